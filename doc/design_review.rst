@@ -1,0 +1,172 @@
+Garret-NPD design review
+========================
+
+The plan of Garret-NPD was reviewed against the requirements before design
+work. Each fault below was shown with a concrete case worked through the plan,
+and the plan was then fixed. Rows DR1 to DR9 come from the review of the plan.
+Rows RV1 to RV5 come from a second reading of the fixed plan against the same
+requirements.
+
+Bench runs are named by their plusarg (+test=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A reset held for its minimum length ignores configuration beats, so the
+       configuration registers' clock gate never opens. Carrier enables, CFAR
+       state and pipeline valid bits are reset synchronously and stay unknown
+       after release, and X reaches rpt_valid.
+     - serious
+     - npd_clock_gate ORs the domain's synchronized reset into every gate
+       enable.
+     - make sim-xcheck (four-state reset simulation), reset_core, reset_noc
+       and reset_both from a random start state
+   * - DR2
+     - The kit's macro models OR each write into the old word and drive X after
+       a cycle without a read. A seed of 0x40 over X keeps X bits, shifting
+       0x38 into a row of 0x40 stores 0x78, and first-group accumulator writes
+       store the OR of new and old sums.
+     - serious
+     - The wrappers contain the project's own macro model (a write replaces the
+       word, a read returns it one cycle later, X after a cycle without a
+       read), also used by sign-off. The CFAR stage registers read data in the
+       cycle after each read, also while stalled.
+     - macro wrapper unit test (tests/unit), workload and backpressure on RTL
+       and netlists
+   * - DR3
+     - Carrier 5 is enabled one cycle before its period starts. Antenna 0 is
+       dropped during seeding, antennas 1 to 3 add onto carrier 4's sums left
+       in the combine buffer, and the CFAR stage reports them as carrier 5's.
+       Enabled in mid-period, the repetition counter starts at t = 0 where the
+       air has t = 5, so tone 4 maps to preamble 10 instead of 3 and a UE's
+       energy enters the noise history.
+     - serious
+     - After seeding a carrier is armed, and becomes active at its next
+       flagged beat at antenna 0, pair 0, where its repetition counter and Gold
+       sequence state are loaded.
+     - dr3 (enable one cycle before a period, enable in mid-period)
+   * - DR4
+     - A period ends while rpt_ready stays low for 5 us. The carrier is
+       disabled and given threshold 0 and a new mask, and the rest of its
+       readout judges old sums by the new settings.
+     - moderate
+     - A write to an enabled carrier is ignored and sets CONFIG. Disabling a
+       carrier drops its unfinished readout and sends a DISABLE status report.
+     - dr4, config
+   * - DR5
+     - N_rep = 2 and the next period's flag is missing. The carrier changes
+       halves at group 7, the next period adds onto the half that holds the
+       earlier sums, and old detections are reported again. An early flag at
+       group 5 clears the half and silently discards groups 0 to 4.
+     - moderate
+     - The symbol-group counter defines the period. A flag that disagrees sets
+       FLAG, sends a status report, discards the unfinished period and
+       restarts at the flag.
+     - dr5 (missing and early flag)
+   * - DR6
+     - Four fakeram7_256x32 macros with pins facing south are 4 x 42 = 168 um
+       wide in a row, which does not fit the 81 um east part of the core.
+     - moderate
+     - The macros stand upright as two facing pairs with a 7 um channel that
+       opens south, about 47 x 42 um, in the north-east corner.
+     - floorplan check in CI (scripts/check_floorplan.py), macro orientation
+       and position
+   * - DR7
+     - Lane 1's two history pairs east of the keep-out need 66.88 + 2c um. At
+       c = 10 um this is 86.9 um against 86.1 um available in a 242.6 um core,
+       and the stated width threshold of 236 um was wrong.
+     - moderate
+     - The channel is 8.5 um, and lane 1 fits east of the keep-out for
+       W >= 237.2 um, with the straddling layout as the named fallback.
+       Utilization is measured over the core less the keep-out.
+     - floorplan check in CI (keep-out clearance, utilization) on the outline
+       fixed at RTL freeze
+   * - DR8
+     - With RVT clock buffers a BUFx12f stage takes 50.3 ps at SS against
+       40.0 ps in LVT, which puts insertion near 380 ps plus a gate stage
+       against a 300 ps target.
+     - moderate
+     - Clock buffers and gates are LVT, the tree's wires are estimated on M5,
+       and the insertion target is 350 ps.
+     - clock tree report after CTS at SS (insertion and skew)
+   * - DR9
+     - Two compare-exchange layers take about 0.65 ns in RVT and 0.5 ns in
+       LVT at SS, not the planned 0.35 ns.
+     - moderate
+     - Budget corrected. The stage still fits the 0.88 ns that the period
+       leaves for logic.
+     - placed timing at SS (runs/), with the sorter stages' worst paths
+   * - RV1
+     - An asynchronously asserted reset reaches the synchronously reset
+       flip-flops untimed, so some of them clear at one edge and others at the
+       next, and a half-cleared report can be presented as valid.
+     - serious
+     - The reset synchronizers use flip-flops without an asynchronous clear,
+       so assertion is synchronous and timed as well as release. The minimum
+       reset length of 20 ns covers the added latency.
+     - reset_noc, reset_both, placed timing at SS of the reset nets
+   * - RV2
+     - A missing antenna-0 beat leaves another carrier's sum in the combine
+       buffer, and antennas 1 to 3 add onto it, which can give a false
+       detection.
+     - serious
+     - An order break discards the unfinished periods of the affected
+       carriers, sends an ORDER status report, and the carriers ignore tones
+       until their next flagged beat at antenna 0, pair 0.
+     - order
+   * - RV3
+     - All eight carriers enabled together need 8 x about 100 cycles of
+       seeding, so a lead time of 100 cycles misses the first period of most
+       of them.
+     - moderate
+     - Seed requests are queued per carrier, lowest number first, and the
+       interface specification gives the lead time per queued carrier (800
+       cycles are always enough).
+     - seed8
+   * - RV4
+     - Status events that occur while the report FIFO is full have no
+       storage and are lost.
+     - moderate
+     - One pending bit per carrier and cause, with repeated events merged.
+       Pending status reports are sent before further detection reports when
+       space returns.
+     - status, dr4
+   * - RV5
+     - The response to a missing first-of-period flag was described in two
+       contradicting ways.
+     - moderate
+     - After a missing flag the carrier is armed and ignores tones until its
+       next flagged beat. The readout of the completed period continues.
+     - dr5
+
+Fully configured 12-tone sets
+-----------------------------
+
+When every preamble of a 12-tone set is configured, no tone of that set is
+ever noise-only, and its floors stay at the seed value. This follows from the
+requirements' definition of the history and is not a fault. Where noise
+tracking is wanted, at least one preamble of each set must be left
+unconfigured. The integration notes say so.
+
+Found sound
+-----------
+
+The review also recomputed the following and found them sound:
+
+* the hopping formulas against 3GPP TS 36.211, section 10.1.6.1, and the
+  opposite parity of a beat's two tones at every hop step and subcarrier offset
+* the history bank timing across antenna, carrier and group boundaries
+* one accumulator access per macro per beat
+* the field widths (sums below 2^27, the 5.3 log code, 8-bit row addresses)
+* the 16-entry FIFO against its pointer round trip
+* the macro areas, the outline arithmetic and the pin counts per edge
+* the read path (about 0.52 ns) and the update cycle (about 0.85 ns with hold
+  buffers)
+* the port budgets and the scan chain split

@@ -1,0 +1,549 @@
+Garret-NPD specification
+========================
+
+Garret-NPD detects NB-IoT NPRACH preambles for eight in-band carriers on four
+receive antennas. It takes two FFT tones per clk_core cycle from the uplink FFT
+engine and keeps a noise floor for each antenna and tone, taken as an order
+statistic of the energies that the tone had while no configured preamble
+occupied it. Each occupied tone is normalized by its floor, the four antennas
+are combined, and the result is accumulated per preamble over an NPRACH period.
+A 64-bit report leaves on the clk_noc side for every configured preamble whose
+sum reaches its carrier's threshold.
+
+The block is one flat level named garret_npd on ASAP7, built with RVT and LVT
+cells only, and contains twelve SRAM macros. Ports, registers and the behaviour
+seen at the ports are given in the interface specification. This document gives
+the design and its implementation targets.
+
+Design
+------
+
+Units
+~~~~~
+
+The design has five units. The hopping logic and the report path are separate
+modules beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - npd_ingress
+     - Input register, tag and configuration decode, carrier table, log energy
+       of both lanes
+   * - Hopping
+     - npd_hop
+     - Gold sequence and repetition counter of each carrier, tone-to-preamble
+       map and occupancy of each beat
+   * - History
+     - npd_history, one per lane
+     - Four bank wrappers, the read-update-write loop, seed writes
+   * - Sorter
+     - npd_sorter, one per lane
+     - Sorting network and rank select
+   * - Normalizer and accumulator
+     - npd_norm_acc
+     - Floor subtraction, log-to-linear table, antenna combine buffer,
+       accumulator macros
+   * - CFAR
+     - npd_cfar
+     - Period-end readout, threshold compare, report format
+   * - Report path
+     - npd_report_fifo, npd_report_port
+     - 16 x 64-bit asynchronous FIFO, clk_noc output stage
+   * - Wrappers
+     - npd_sram_256x128, npd_sram_256x32, npd_clock_gate, npd_sync,
+       npd_reset_sync
+     - The only modules that name kit cells or macros
+
+Tone 2k of a beat goes to lane 0 and tone 2k+1 to lane 1. Each lane has its
+own history and sorter, and the two lanes share the ingress, the hopping logic
+and the normalizer.
+
+Pipeline
+~~~~~~~~
+
+The tone ports end in the input register. Log energy (I² + Q² with two 16 x 16
+squarers and an adder, then a leading-one detector and a three-bit mantissa
+table) takes three pipeline stages and gives an 8-bit code in 5.3 format.
+
+The hopping module follows 3GPP TS 36.211, section 10.1.6.1. Each step of the
+hopping pattern is a permutation of the 12 tones of a set, and npd_hop inverts
+it for each tone to find the preamble that occupies it. The two tones of a beat
+always map to two preambles of the same set and of opposite parity. The
+occupancy of a tone must be known by the history's update cycle, because only
+noise-only tones are written back.
+
+The history of each lane runs the loop below on each beat. R is the cycle in
+which the read address reaches the macro, and the bank is pair[1:0].
+
+===== ===================================================================
+Cycle Work
+===== ===================================================================
+R     read row {carrier, antenna, pair[4:2]} of the bank
+R+1   macro output through the four-way bank mux into the read-data register
+R+2   shift-in 2:1 mux and same-row bypass compare, write-back if noise-only
+R+3   bank idle, available for a seed write
+R+4   next read of the same bank at the earliest
+===== ===================================================================
+
+Pairs arrive in order, and a lane returns to a bank four cycles after its last
+read there. The loop must close within those four cycles. The read-data
+register also feeds the sorter, and a tone's floor therefore comes from the
+history before the tone's code is added.
+
+The sorter is a 16-input network of 60 compare-exchange elements and depth 10
+on 8-bit codes. For HIST_DEPTH below 16 the best known network of that many
+inputs is used. The network is registered after every second layer (five
+stages) and is followed by a 16:1 rank select.
+
+The normalizer subtracts the floor from the code (saturating at zero) and
+converts the difference to a 16-bit linear ratio through a 2^x table. The
+combine buffer holds 24 entries per lane in flip-flops, indexed by tone pair.
+At antenna 0 an entry is loaded with the preamble's accumulator value plus the
+ratio, antennas 1 and 2 add, and antenna 3 adds and writes the sum back. The
+antenna-0 read and the antenna-3 write are issued from one pipeline stage in
+beat order, so each accumulator macro sees at most one access per beat. In the
+first symbol group of a period the accumulator read is skipped and the entry
+starts at zero.
+
+At the end of a carrier's period its accumulator half is handed to the CFAR
+stage, and the carrier's next period uses the other half. The CFAR stage reads
+the finished half in cycles that tones leave free. It registers each read word
+in the cycle after its read, also while stalled, because the macro output is
+not held after a cycle without a read. It stalls while the FIFO is full.
+
+The planned latencies are listed below in clk_core cycles. The latency seen at
+the ports is given in the interface specification.
+
+=====================================  ====================================
+Step                                   Cycles
+=====================================  ====================================
+Input register                         1
+Log energy                             3
+History read to read-data register     2 (R and R+1)
+History write-back                     in R+2
+Sorter network                         5, followed by the rank select
+Last tone of a period to first report  about 30, plus the FIFO crossing
+=====================================  ====================================
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+========  =====  ===========================================================
+Clock     Edge   Logic
+========  =====  ===========================================================
+clk_core  west   tone stream, all processing, FIFO write side
+clk_noc   east   FIFO read side and report port
+========  =====  ===========================================================
+
+The two clocks are asynchronous to each other. The report FIFO is the only
+data crossing. Its pointers are Gray-coded and pass through two-flop
+synchronizers (npd_sync), and its data words are held in flip-flops and read
+under the synchronized write pointer. Each path between the two domains has
+two exceptions:
+
+* set_max_delay of 1.111 ns (one clk_core period) with -ignore_clock_latency.
+  This keeps the bits of a Gray pointer within one period of each other, and
+  a synchronized pointer is then at most one step away from a real value.
+* set_false_path -hold. Hold between asynchronous clocks has no meaning, and
+  the synchronizers absorb the resulting metastability.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin (rst_core_n, rst_noc_n). The pin
+is synchronized by npd_reset_sync, two flip-flops without an asynchronous
+clear, so both assertion and release arrive on a clock edge and are timed like
+any other path. All other flip-flops are reset synchronously, because the
+ASAP7 scan flip-flops have no reset pin.
+
+npd_clock_gate ORs its domain's synchronized reset into the enable of each
+gate. Gated registers are therefore clocked while in reset and reach their
+reset values even when their function enable is low. History and accumulator
+contents are not reset.
+
+A reset of either domain also empties the FIFO on both sides. For this each
+reset is also synchronized into the other domain by two flip-flops, and the
+copy clears that side's pointers and synchronizer stages.
+
+A reset pin may change at any time relative to both clocks. The paths from
+each reset pin to its synchronizers therefore carry the same two exceptions as
+the paths between the domains.
+
+The minimum reset length in the interface specification (20 ns with both
+clocks running) is derived from the longest chain, a reset of clk_noc that must
+also clear the clk_core side. Each synchronizer asserts within three edges of
+its clock (up to one period to the first edge, then two flip-flops), and both
+FIFO sides must then be held together for at least one clk_noc edge:
+
+   3 x 1.666 + 3 x 1.111 + 1.666 = 10.0 ns
+
+The 20 ns minimum (18 clk_core and 12 clk_noc cycles) is twice that figure.
+
+Modes
+~~~~~
+
+=====  =======  =========  ==============================================
+Mode   scan_en  scan_mode  Behaviour
+=====  =======  =========  ==============================================
+func   0        0          normal operation
+shift  1        1          scan chains shift, clock gates open, reset
+                           synchronizers bypassed
+=====  =======  =========  ==============================================
+
+scan_mode selects the reset pin in place of the synchronizer output in each
+domain, so that the resets are controlled directly during test. The test
+enable of the clock gates is driven by scan_en, which holds the gates open
+during shift. Capture uses the functional mode's timing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 8 26 24
+
+   * - Instances
+     - Macro
+     - Rows used
+     - Contents
+     - Access budget
+   * - u_hist_l{0,1}.u_bank{0..3}.u_mem
+     - fakeram_256x128
+     - 192
+     - 16 codes of 8 bits (8 x HIST_DEPTH bits used) at row {carrier, antenna,
+       pair[4:2]}
+     - one read and at most one write in four cycles
+   * - u_norm.u_acc_b{0,1}_p{0,1}.u_mem
+     - fakeram7_256x32
+     - 192
+     - sum of one preamble at row {carrier, preamble[5:1]}, with b the period
+       half and p the preamble parity
+     - at most one access a cycle, the CFAR stage in idle cycles
+
+The history holds 8 carriers x 4 antennas x 48 tones = 1,536 rows, which is
+2 lanes x 4 banks x 192 rows. The largest sum is 4 antennas x 512 symbol
+groups x 2^16, below 2^27, which leaves five bits of headroom in a 32-bit
+word.
+
+Both macro types read with a latency of one cycle. Their typical-only Liberty
+gives 218 ps clock-to-output and 50 ps setup and hold. Timing uses these
+figures with a 10% derate (240 ps and 55 ps), and timing figures that rest
+on them are estimates. All pins of each macro lie on one long edge on
+M4.
+
+The kit's simulation models OR each write into the old word and drive X after a
+cycle without a read. The wrappers therefore contain the project's own model,
+in which a write replaces the word, a read returns it one cycle later, and the
+output is X after a cycle without a read. The same model is the macros' model
+in the sign-off simulations.
+
+Seeding writes a carrier's 192 rows, 24 in each of the eight banks, in the R+3
+slots. At the full tone rate a bank has one free slot in four cycles, so
+seeding takes 24 x 4 = 96 cycles, within the 100 cycles that the interface
+specification allows per carrier.
+
+Size
+----
+
+HIST_DEPTH (D) sets the sorters, the read-data and pipeline registers and the
+rank select. It may be 12 to 16 and is planned at 16. Throughput does not
+depend on it. D is set after the first synthesis to the value that comes
+nearest to 50,000 placed instances.
+
+First estimate at D = 16, in ASAP7 cells:
+
+==========================  ======
+Unit                        Cells
+==========================  ======
+Ingress and configuration    7,000
+Hopping                      2,000
+History                      4,000
+Sorters                     14,000
+Normalizer and accumulator   6,000
+CFAR                         2,000
+Report path                  2,500
+Total synthesized           37,500
+==========================  ======
+
+Scan replacement, the clock trees, repair and hold buffers bring this to
+45,000 to 50,000 placed instances. The cell area at the floorplan is planned
+at 6,300 um².
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells and macros over the core area less
+the keep-out, as measured by the project's floorplan check. The outline is a
+rectangle of 1.6:1 (width to height) at 52% starting utilization.
+
+=================================  ==========================================
+Quantity                           Derivation
+=================================  ==========================================
+History macros                     8 x 16.72 x 84 = 11,235.8 um²
+Accumulator macros                 4 x 8.36 x 42 = 1,404.5 um²
+Cells (planned)                    6,300 um²
+Core less keep-out                 (12,640.3 + 6,300) / 0.52 = 36,424 um²
+Core                               36,424 + 20 x 20 = 36,824 um²
+Height                             sqrt(36,824 / 1.6) = 151.7 um
+Width                              1.6 x 151.7 = 242.7 um
+Planned core                       243 x 152 um
+=================================  ==========================================
+
+Sign-off counts the keep-out as core area. Its utilization therefore reads
+400 / 36,824 = 1.1% lower in relative terms, about 0.6 points at 52%.
+
+The outline is fixed at RTL freeze from the synthesized cell area by the
+derivation above. The frozen width and height then replace the planned core in
+this table and join the specification's limits, and the floorplan check holds
+the placed design to them.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is 20 x 20 um for the chip's process and thermal monitor, centred
+at 60% of the width and 45% of the height. In the planned core the centre is at
+(145.8, 68.4) um and the keep-out spans x 135.8 to 155.8 um and y 58.4 to
+78.4 um. It is a hard placement blockage and a routing blockage on M1 to M5.
+
+History macros
+~~~~~~~~~~~~~~
+
+The eight history macros (16.72 x 84 um, pins on one 84 um edge) stand in one
+band along the south edge, not rotated, in four facing pairs. The pin edges of
+a pair face each other across an 8.5 um channel. A pair is then
+2 x 16.72 + 8.5 = 41.94 um wide and a lane's two pairs 83.88 um. Lane 0's pairs
+stand west of the keep-out and lane 1's pairs east of it, with lane 1's east
+pair flush with the east core edge. Each lane's read-update-write loop then
+stays on one side of the monitor.
+
+Lane 1 needs 83.88 um between the keep-out and the east edge with 1 um
+clearance from the keep-out:
+
+   W - (0.6 W + 10) - 1 = 0.4 W - 11 >= 83.88, so W >= 237.2 um
+
+W is the core width here. The keep-out position is taken on the block outline,
+and a core margin m on each side moves the threshold to W >= 237.2 + 0.5 m.
+
+At W = 237.2 um the core is 237.2 x 148.25 = 35,165 um², which holds
+(35,165 - 400) x 0.52 - 12,640 = 5,440 um² of cells at 52%. A synthesized cell
+area below about 5,440 um² gives a narrower outline, and lane 1's pairs must
+then straddle the keep-out with the write-back and bank-mux wires crossing it
+on M6 and M7. This is the named fallback. In the planned core lane 1 has
+0.4 x 243 - 11 = 86.2 um, a margin of 2.3 um. West of the keep-out lane 0
+has 135.8 - 1 - 83.88 = 50.9 um to spare.
+
+rd_out lies at one end of the pin edge (the south end in R0). The macros are
+flipped so that rd_out faces north, toward the sorters. The west macro of each
+pair is placed R180 and the east macro MX.
+
+The band is 84 um high, and the keep-out (top at 78.4 um) lies within it. The
+152 - 84 = 68 um above the band hold, west to east, the ingress and hopping
+logic along the west edge, lane 0's sorter over lane 0's banks, the normalizer
+between the lanes and lane 1's sorter.
+
+Accumulator macros
+~~~~~~~~~~~~~~~~~~
+
+The four accumulator macros (8.36 x 42 um, pins on a 42 um edge) stand in the
+north-east corner, not rotated, as two facing pairs with a 7 um channel that
+opens south. The group is 2 x (2 x 8.36 + 7) = 47.4 um wide and 42 um high. The
+west macro of each pair is placed MY and the east macro R0, which keeps rd_out
+at the south end where the channel opens. A row of four macros with their pins
+facing south would be 4 x 42 = 168 um wide and cannot fit the east part of the
+core, which is why the macros keep their long edge north to south.
+
+The CFAR logic and the FIFO write side occupy the 30 um between the group and
+the east edge. In the planned core the group then spans x 165.6 to 213.0 um and
+y 110 to 152 um, 26 um above the history band.
+
+Pins
+~~~~
+
+=====  ====  ============================================================
+Edge   Pins  Ports
+=====  ====  ============================================================
+west   83    clk_core, rst_core_n, tone_valid, tone_data, spread along the
+             edge in the order tag, lane 0, lane 1
+east   68    clk_noc, rst_noc_n, rpt_valid, rpt_ready, rpt_data, in the
+             68 um above the history band
+south  34    scan_en, scan_mode, scan_in, scan_out, between the macro pairs
+=====  ====  ============================================================
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7. M8 and M9 carry power only. The grid consists
+of M1 rails, M2 followpins, M5 and M6 straps, and an M7-M8-M9 mesh with the
+block's supply pins on M9. The macros' supply pins (M4) are reached from M5
+straps over each macro. The rails and the straps below M6 are cut around the
+keep-out.
+
+The static IR drop limit is 2% per rail, 12.6 mV at the SS supply of 0.63 V.
+For IR analysis the macros draw 8 x 1.2 + 4 x 0.6 = 12.0 mW, about 19 mA at
+0.63 V.
+
+Clock trees
+-----------
+
+clk_core has one tree from the west edge. The macros' clock pins are moved onto
+the register tree before it is built, so that macros and flip-flops are
+balanced together. clk_noc has a small tree on the east side. At SS the
+insertion must stay under 350 ps and the skew under 30 ps.
+
+Clock buffers and clock gates are LVT, and the tree's wires are estimated on
+M5. At SS a BUFx12f stage takes 40.0 ps in LVT against 50.3 ps in RVT. An
+insertion of about 380 ps estimated with RVT buffers scales to
+380 x 40.0 / 50.3 = 302 ps in LVT, which leaves about 48 ps for the clock-gate
+stage.
+
+Clock gates are ICG cells behind npd_clock_gate and sit next to the groups
+they drive: the ingress pipeline, each sorter's stages, the combine buffer, the
+configuration registers, the CFAR stage and the FIFO word rows.
+
+Registers on port paths must lie within 5% of the period of the mean clock
+arrival, 56 ps on clk_core and 83 ps on clk_noc.
+
+Scan
+----
+
+Full scan replaces all flip-flops except those of the reset synchronizers with
+SDFH flip-flops after the floorplan. The flip-flops are stitched into 16 chains
+by location after global placement, one clock per chain: chains 0 to 14 on
+clk_core and chain 15 on clk_noc. No chain ends on the first stage of a
+synchronizer.
+
+Technology set-up and threshold voltage
+---------------------------------------
+
+The mask set has no SLVT implant. A script builds the technology set-up at
+build time from the installed kit: the technology LEF, the RVT and LVT cell
+LEFs, GDS and Liberty, and a cell list without SLVT cells. DFFHQx4 is also left
+out, as in the kit's own list of cells not to synthesize. The script only
+removes cells, so the kit's rule decks still apply.
+
+Synthesis maps to RVT first with LVT available. Repair may use LVT, and clock
+buffers and gates are LVT. A final recovery step moves cells with positive
+slack back to RVT. Netlists and databases must contain no SLVT instance
+and at least 30% RVT instances.
+
+Timing budgets at SS
+--------------------
+
+The clk_core period is 1.111 ns. After the 35 ps setup uncertainty 1.076 ns
+remain, and about 0.88 ns after register clock-to-output and setup as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Path
+     - Budget
+     - Available
+   * - Macro read to read-data register
+     - 0.24 ns macro, under 0.2 ns wire, 0.06 ns mux, about 0.52 ns in all
+     - 1.076 ns
+   * - History update cycle
+     - register, 2:1 mux, bypass compare, wire to four macros, 0.055 ns macro
+       setup, about 0.85 ns with hold buffers
+     - 1.076 ns
+   * - Sorter stage
+     - two compare-exchange layers, about 0.65 ns in RVT and 0.5 ns in LVT
+     - 0.88 ns
+   * - Tone port to input register
+     - no logic, wire and register setup only
+     - 1.111 - 0.45 - 0.035 = 0.626 ns, budget 0.6 ns
+   * - Report port paths (clk_noc)
+     - rpt_ready to its first register, output register to rpt_valid and
+       rpt_data
+     - 1.666 - 0.8 - 0.05 = 0.816 ns
+   * - Crossing paths
+     - Gray pointer bits, FIFO words and reset copies between the domains, and
+       the reset pins to their synchronizers
+     - 1.111 ns, without clock latency
+
+The sorter stage is expected to set the critical paths and the congestion,
+because it is a dense compare-exchange network across 128 bits fed through the
+bank mux. The update cycle carries macro-to-macro wire around the monitor.
+
+Targets
+-------
+
+Sign-off uses the level and top module garret_npd, the modes func and shift,
+the clocks clk_core and clk_noc (SDC names equal to the ports) and the corners
+SS, TT and FF. The workload run prints the throughput as the line
+FIGURE tones_per_cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Target
+     - Value
+     - Checked by
+   * - Corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, power at SS in func,
+       5% OCV, 10% derate on typical-only macro views
+     - sign-off
+   * - clk_core
+     - 1.111 ns (900 MHz) in func and 10 ns in shift, uncertainty 35 ps for
+       setup and 10 ps for hold
+     - sign-off
+   * - clk_noc
+     - 1.666 ns (600 MHz) in func and 10 ns in shift, uncertainty 50 ps for
+       setup and 10 ps for hold
+     - sign-off
+   * - Tone and report ports
+     - delays of the interface specification, against the mean clock arrival
+     - sign-off
+   * - Other ports
+     - 50% of the period in func, 4.0 ns in shift
+     - sign-off
+   * - Crossing paths
+     - 1.111 ns maximum delay
+     - sign-off
+   * - Throughput
+     - at least 2.0 tones per clk_core cycle, sustained
+     - bench, workload run
+   * - Size
+     - at most 150,000 synthesized cells (1.5 times the setting of 100,000),
+       planned 37,500 synthesized and 45,000 to 50,000 placed
+     - sign-off
+   * - HIST_DEPTH
+     - 12 to 16, planned 16
+     - RTL parameter
+   * - Outline
+     - 1.6:1, 52% starting utilization, fixed at RTL freeze
+     - floorplan check
+   * - Keep-out
+     - 20 x 20 um at 60% of the width and 45% of the height, no cells, no
+       routing on M1 to M5
+     - floorplan check
+   * - Layers
+     - signals on M1 to M7, supply on M8 and M9
+     - sign-off, floorplan check
+   * - Static IR drop
+     - at most 2% per rail, with 1.2 mW per fakeram_256x128 and 0.6 mW per
+       fakeram7_256x32
+     - sign-off
+   * - Threshold voltage
+     - no SLVT instance, at least 30% RVT instances
+     - Vt report
+   * - Clock trees
+     - insertion under 350 ps and skew under 30 ps at SS, port registers within
+       5% of the period of the mean arrival
+     - clock tree report
+   * - Scan
+     - 16 chains (15 clk_core, 1 clk_noc), shift at 100 MHz, clock gating
+     - floorplan check, scan shift simulation
