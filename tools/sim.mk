@@ -1,0 +1,75 @@
+SIM_DIR := build/bench
+SIM_RTL = rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := models/fakeram_256x128.sv models/fakeram7_256x32.sv
+SIM_CELLS := $(SIM_DIR)/cells/asap7_seq_lvt.v
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS)
+SIM_PERIOD := 1.111
+
+SIM_RUNS := workload dr3 dr4 dr5 order seed8 status config reset_core reset_noc reset_both backpressure
+SIM_ARGS_backpressure := +seed=3
+SIM_RANDOM_RUNS := workload reset_both backpressure
+SIM_RANDOM_SEEDS := 1 2 3
+
+# the kit models only its RVT clock gate, so the LVT one is renamed from it
+$(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+sim_plusargs = +test=$(1) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD)
+
+# run name, command, log: a run passes on exit 0 with BENCH PASS as its last own line
+define sim_judge
+start=$$(date +%s%N); if $(2) > $(3) 2>&1; then code=0; else code=$$?; fi; \
+ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+last=$$(grep -v '^- ' $(3) | tail -n 1 || true); \
+if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(3); then \
+  printf '%-36s pass %7d ms  %s\n' '$(1)' $$ms "$$(grep -h '^FIGURE' $(3) | tr '\n' ' ')"; \
+else \
+  printf '%-36s FAIL %7d ms  %s\n' '$(1)' $$ms "$$(grep -h -m 1 'BENCH FAIL' $(3) || tail -n 1 $(3))"; \
+  status=1; \
+fi;
+endef
+
+# four-state runs in the team simulator
+SIM ?= poppy
+SIM_POPPY = $(SIM) sim --threads 1 --build-threads 2 --cache $(SIM_DIR)/poppy/cache
+
+sim: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/poppy
+	@status=0; \
+	$(foreach run,$(SIM_RUNS),$(call sim_judge,$(run),$(SIM_POPPY) $(SIM_SOURCES) tb/garret_npd_tb.sv --top garret_npd_tb $(call sim_plusargs,$(run)),$(SIM_DIR)/poppy/$(run).log)) \
+	exit $$status
+
+# the same runs as the sign-off builds them
+SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/garret_npd_tb
+
+$(SIM_VERILATOR_BIN): $(SIM_SOURCES) tb/garret_npd_tb.sv
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --build-jobs 2 \
+	  -Mdir $(SIM_DIR)/verilator --top-module garret_npd_tb -o garret_npd_tb \
+	  $(SIM_SOURCES) tb/garret_npd_tb.sv > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  || { tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: $(SIM_VERILATOR_BIN)
+	@status=0; \
+	$(foreach run,$(SIM_RUNS),$(call sim_judge,$(run),$(SIM_VERILATOR_BIN) +verilator+quiet $(call sim_plusargs,$(run)),$(SIM_DIR)/verilator/$(run).log)) \
+	exit $$status
+
+# four states from an unknown start: rpt_valid known after every reset
+sim-xcheck: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/xcheck
+	@status=0; \
+	$(call sim_judge,xcheck,$(SIM_POPPY) $(SIM_SOURCES) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck/xcheck.log) \
+	exit $$status
+
+# design in two states from random starts, against the four-state run
+sim-random: $(SIM_CELLS)
+	@mkdir -p $(SIM_DIR)/random
+	@status=0; \
+	$(foreach seed,$(SIM_RANDOM_SEEDS),$(foreach run,$(SIM_RANDOM_RUNS),$(call sim_judge,$(run)-random$(seed),$(SIM_POPPY) --two-state=random:$(seed) --two-state-module garret_npd $(SIM_SOURCES) tb/garret_npd_tb.sv --top garret_npd_tb $(call sim_plusargs,$(run)),$(SIM_DIR)/random/$(run)-$(seed).log))) \
+	exit $$status
+
+sim-clean:
+	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
+
+.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean
