@@ -2,7 +2,10 @@ SIM_DIR := build/bench
 SIM_RTL = rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := models/fakeram_256x128.sv models/fakeram7_256x32.sv
 SIM_CELLS := $(SIM_DIR)/cells/asap7_seq_lvt.v
-SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS)
+# kit cells that the reset synchronizers instantiate
+SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT)
 SIM_PERIOD := 1.111
 
 SIM_RUNS := workload dr3 dr4 dr5 order seed8 status config reset_core reset_noc reset_both backpressure
