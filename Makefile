@@ -26,6 +26,7 @@ SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all tech synth sta equiv equiv-placed vt check-vt-selftest clean FORCE
 all: synth equiv vt
