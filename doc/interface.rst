@@ -219,7 +219,9 @@ For each lane of a processed beat, with k the tone number (2 x pair + lane):
    8 x log2(1 + m/8).
 2. Range. The tone belongs to the carrier's NPRACH band if
    offset <= k < offset + count, with offset and count from RANGE. Tones
-   outside the band are not used any further.
+   outside the band are not used any further. Offset + count must not exceed
+   48; otherwise the preambles of a 12-tone set that extends past tone 47 get
+   no tones in some groups, and their sums and reports are undefined.
 3. Preamble. With s = (k - offset) div 12 and x = (k - offset) mod 12, the
    preamble is p = 12 x s + n, where n is the index n_init mod 12 whose hopping
    position in the current symbol group is x (3GPP TS 36.211, section
@@ -289,7 +291,8 @@ Bits       Field
 Cause and sticky bit order: bit 0 ORDER, bit 1 FLAG, bit 2 DROP, bit 3 DISABLE,
 bit 4 CONFIG. A sticky bit is set by the event of its cause for any carrier,
 and stays set until a STATUS_CLEAR write or a clk_core reset. The sticky field
-of a report includes the event that caused it.
+of a status report is the sticky bits at the time the report enters the report
+path, ORed with the report's own causes.
 
 Status events are kept as one pending bit for each carrier and cause, so they
 are never lost while the report path is full. Repeated events of one cause
