@@ -1,0 +1,263 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $fp(site)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set keepout_area [expr {$fp(keepout_size) * $fp(keepout_size)}]
+set core_target [expr {($cell_area + $macro_area) / $fp(utilization) + $keepout_area}]
+set margin $fp(core_margin)
+set aspect $fp(aspect)
+
+# die height from (aspect*h - 2m)(h - 2m) = core area
+set quad_b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set quad_c [expr {4.0 * $margin * $margin - $core_target}]
+set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
+set core_height [snap [expr {$die_height - 2.0 * $margin}] $row_height]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set core_width [snap [expr {$core_target / $core_height}] $site_width]
+set die_width [expr {$core_width + 2.0 * $margin}]
+
+initialize_floorplan -site $fp(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PD_PLATFORM)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set core_avail [expr {$core_width * $core_height - $keepout_area}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_avail}]]
+
+# keep-out for the process and thermal monitor
+set keepout_x [expr {$fp(keepout_x) * $die_width}]
+set keepout_y [expr {$fp(keepout_y) * $die_height}]
+set half [expr {$fp(keepout_size) / 2.0}]
+set keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] \
+  [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]
+lassign $keepout keepout_llx keepout_lly keepout_urx keepout_ury
+foreach layer $fp(keepout_layers) {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [um $keepout_llx] [um $keepout_lly] [um $keepout_urx] [um $keepout_ury]
+}
+
+# history macros in the south band
+set hist_width 0.0
+set hist_height 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hist_l([01])\.u_bank([0-3])\.u_mem$} [$inst getName] -> lane bank]} {
+    set hist($lane,$bank) $inst
+    set hist_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set hist_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  }
+}
+if {[array size hist] != 8} {
+  error "floorplan: expected 8 history macros, found [array size hist]"
+}
+set pair_width [expr {2.0 * $hist_width + $fp(hist_channel)}]
+set lane_width [expr {2.0 * $pair_width}]
+
+# Each pair puts its pin edges face to face across the channel. R180 and MX
+# both flip the macro in y, which brings rd_out to the north end.
+proc place_pair {left right x y width channel} {
+  place_inst -name [$left getName] -location [list $x $y] -orientation R180 -status FIRM
+  place_inst -name [$right getName] -location [list [expr {$x + $width + $channel}] $y] \
+    -orientation MX -status FIRM
+}
+
+set east_room [expr {$core_urx - $keepout_urx - $fp(keepout_clearance)}]
+set band_y $core_lly
+if {$east_room >= $lane_width} {
+  set fp_style east
+  set lane1_x [expr {$core_urx - $lane_width}]
+  set lane0_x [expr {$keepout_llx - ($lane1_x - $keepout_urx) - $lane_width}]
+  place_pair $hist(1,2) $hist(1,3) [expr {$lane1_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
+  place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
+} else {
+  # lane 1 straddles the keep-out; its bank-mux and write-back wires cross it on M6 and M7
+  set fp_style straddle
+  set lane1_x [expr {$keepout_llx - $fp(keepout_clearance) - $pair_width}]
+  set lane0_x $core_llx
+  place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
+  place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
+}
+set lane0_x [expr {max($core_llx, [snap $lane0_x $site_width])}]
+place_pair $hist(0,0) $hist(0,1) $lane0_x $band_y $hist_width $fp(hist_channel)
+place_pair $hist(0,2) $hist(0,3) [expr {$lane0_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
+puts "floorplan: lane 1 placed $fp_style of the keep-out"
+
+# accumulator macros in the north-east corner
+foreach inst [$block getInsts] {
+  if {[regexp {^u_norm\.u_acc_b([01])_p([01])\.u_mem$} [$inst getName] -> half parity]} {
+    set acc($half,$parity) $inst
+    set acc_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set acc_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  }
+}
+if {[array size acc] != 4} {
+  error "floorplan: expected 4 accumulator macros, found [array size acc]"
+}
+
+# The channel opens south, so rd_out stays at the south end of each pin edge
+# (MY and R0) and the read data leaves the channel first.
+set acc_pair [expr {2.0 * $acc_width + $fp(acc_channel)}]
+set acc_x [snap [expr {$core_urx - $fp(acc_east_gap) - 2.0 * $acc_pair}] $site_width]
+set acc_y [expr {floor(($core_ury - $acc_height) / $fp(macro_pin_pitch)) * $fp(macro_pin_pitch)}]
+foreach half {0 1} {
+  set x [expr {$acc_x + $half * $acc_pair}]
+  place_inst -name [$acc($half,0) getName] -location [list $x $acc_y] -orientation MY -status FIRM
+  place_inst -name [$acc($half,1) getName] -location [list [expr {$x + $acc_width + $fp(acc_channel)}] $acc_y] \
+    -orientation R0 -status FIRM
+}
+
+# placement blockages
+# Any gap between macros, the keep-out and the core edge that is too narrow for
+# a tapped row holds wires only: the pin channels and the slivers beside the
+# keep-out.
+set band_top [expr {$band_y + $hist_height}]
+create_blockage -region $keepout
+set obstacles [list $keepout [list $core_llx $core_lly $core_llx $core_ury] \
+  [list $core_urx $core_lly $core_urx $core_ury]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set narrow [expr {$fp(min_row_piece) + 2.0 * $fp(macro_halo)}]
+foreach west $obstacles {
+  lassign $west west_llx west_lly west_urx west_ury
+  set nearest ""
+  foreach east $obstacles {
+    lassign $east east_llx east_lly east_urx east_ury
+    if {$east_llx > $west_urx - 0.001 && min($west_ury, $east_ury) > max($west_lly, $east_lly) &&
+        ($nearest eq "" || $east_llx < [lindex $nearest 0])} {
+      set nearest $east
+    }
+  }
+  if {$nearest ne "" && [lindex $nearest 0] - $west_urx > 0.001 && [lindex $nearest 0] - $west_urx < $narrow} {
+    lassign $nearest east_llx east_lly east_urx east_ury
+    create_blockage -region [list $west_urx [expr {max($west_lly, $east_lly)}] \
+      $east_llx [expr {min($west_ury, $east_ury)}]]
+  }
+}
+
+# Rows are cut clear of the keep-out, so the rails stop short of its edge
+# instead of being broken up by the routing blockage.
+set cut [list [expr {$keepout_llx - $fp(keepout_clearance)}] [expr {$keepout_lly - $fp(keepout_clearance)}] \
+  [expr {$keepout_urx + $fp(keepout_clearance)}] [expr {$keepout_ury + $fp(keepout_clearance)}]]
+lassign [lmap value $cut {um $value}] cut_llx cut_lly cut_urx cut_ury
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cut_lly || [$box yMin] >= $cut_ury || [$box xMax] <= $cut_llx || [$box xMin] >= $cut_urx} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set pieces [list [list [$box xMin] [expr {[$box xMin] + ($cut_llx - [$box xMin]) / $step * $step}]] \
+    [list [expr {[$box xMax] - ([$box xMax] - $cut_urx) / $step * $step}] [$box xMax]]]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    if {$x1 - $x0 >= [um $fp(min_row_piece)]} {
+      odb::dbRow_create $block ${name}_$part $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+    }
+    incr part
+  }
+}
+
+# pins
+proc place_pin_column {names x y0 y1 layer} {
+  set count [llength $names]
+  set step [expr {($y1 - $y0) / double($count)}]
+  set index 0
+  foreach name $names {
+    set y [expr {$y1 - ($index + 0.5) * $step}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+proc bus_bits {name high low} {
+  set bits {}
+  for {set bit $high} {$bit >= $low} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# west: tone stream (tag, lane 0, lane 1) with the core clock and reset at mid height
+set tone [concat tone_valid [bus_bits tone_data 79 64] [bus_bits tone_data 31 0] [bus_bits tone_data 63 32]]
+set middle [expr {[llength $tone] / 2}]
+set west [concat [lrange $tone 0 [expr {$middle - 1}]] clk_core rst_core_n [lrange $tone $middle end]]
+place_pin_column $west 0 $fp(pin_margin) [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
+
+# east: report port above the band, with the NoC clock and reset at mid height
+set report [concat rpt_valid rpt_ready [bus_bits rpt_data 63 0]]
+set middle [expr {[llength $report] / 2}]
+set east [concat [lrange $report 0 [expr {$middle - 1}]] clk_noc rst_noc_n [lrange $report $middle end]]
+place_pin_column $east $die_width [expr {$band_top + $fp(pin_margin)}] \
+  [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
+
+# south: scan pins under the keep-out, between the macro pairs
+set south [list scan_en scan_mode]
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set step [expr {$fp(keepout_size) / double([llength $south])}]
+set index 0
+foreach name $south {
+  set x [expr {$keepout_llx + ($index + 0.5) * $step}]
+  place_pin -pin_name $name -layer $fp(pin_layer_v) -location [list $x 0] -force_to_die_boundary
+  incr index
+}
+
+# scan flops
+swap_scan_flops $block
+
+# taps and rows
+tapcell -distance $fp(tap_distance) \
+  -tapcell_master $fp(tap_cell) -endcap_master $fp(tap_cell) \
+  -halo_width_x $fp(macro_halo) -halo_width_y $fp(macro_halo) \
+  -row_min_width $fp(min_row_piece)
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

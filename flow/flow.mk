@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+PD_SDC := $(SYNTH_DIR)/$(TOP).sdc
+PD_LOGS := $(BLOCK)/logs
+PD_REPORTS := $(BLOCK)/reports
+PD_HOOKS := $(wildcard tools/pnr_hooks.tcl)
+PD_COMMON := flow/setup.tcl $(PD_HOOKS)
+
+# a stage's settings are the lines of flow/config.tcl in its groups
+pd_open := (
+pd_settings = $(shell grep -E '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl)
+PD_PICTURE_WIDTH ?= 800
+
+.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-selftest
+
+# $(1) stage; the stage script reads the previous database and writes its own
+define pnr_run
+	mkdir -p $(PD_LOGS)
+	env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  PD_NETLIST=$(NETLIST) PD_SDC=$(PD_SDC) PD_RESULTS=$(BLOCK) PD_REPORTS=$(PD_REPORTS) \
+	  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) \
+	  $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PD_LOGS)/$(1).log 2>&1 \
+	  || { tail -30 $(PD_LOGS)/$(1).log; exit 1; }
+endef
+
+# floorplan, with the scan flops swapped in
+floorplan: $(BLOCK)/floorplan.odb
+$(eval $(call stamp_rule,$(BLOCK)/floorplan.sha256,$(TECH)/stamp $(NETLIST) $(PD_SDC) $(PD_COMMON) flow/floorplan.tcl flow/scan.tcl,$(THREADS) $(call pd_settings,fp scan)))
+$(BLOCK)/floorplan.odb: $(BLOCK)/floorplan.sha256
+	$(call pnr_run,floorplan)
+$(BLOCK)/floorplan.def: $(BLOCK)/floorplan.odb
+
+# power grid
+pdn: $(BLOCK)/pdn.odb
+$(eval $(call stamp_rule,$(BLOCK)/pdn.sha256,$(BLOCK)/floorplan.odb $(PD_COMMON) flow/pdn.tcl,$(THREADS) $(call pd_settings,pdn)))
+$(BLOCK)/pdn.odb: $(BLOCK)/pdn.sha256
+	$(call pnr_run,pdn)
+$(BLOCK)/pdn.def: $(BLOCK)/pdn.odb
+
+# placement, with the scan chains stitched after global placement
+place: $(BLOCK)/place.odb
+$(eval $(call stamp_rule,$(BLOCK)/place.sha256,$(BLOCK)/pdn.odb $(PD_COMMON) flow/place.tcl flow/scan.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp scan place route)))
+$(BLOCK)/place.odb: $(BLOCK)/place.sha256
+	$(call pnr_run,place)
+	cat $(PD_REPORTS)/place_summary.txt
+$(BLOCK)/place.def $(BLOCK)/place/$(TOP).v: $(BLOCK)/place.odb
+
+# clock tree
+cts: $(BLOCK)/cts.odb
+$(eval $(call stamp_rule,$(BLOCK)/cts.sha256,$(BLOCK)/place.odb $(PD_COMMON) flow/cts.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp cts route)))
+$(BLOCK)/cts.odb: $(BLOCK)/cts.sha256
+	$(call pnr_run,cts)
+	cat $(PD_REPORTS)/cts_summary.txt
+$(BLOCK)/cts.def: $(BLOCK)/cts.odb
+
+# routing
+route: $(BLOCK)/route.odb
+$(eval $(call stamp_rule,$(BLOCK)/route.sha256,$(BLOCK)/cts.odb $(PD_COMMON) flow/route.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp route)))
+$(BLOCK)/route.odb: $(BLOCK)/route.sha256
+	$(call pnr_run,route)
+	cat $(PD_REPORTS)/route_summary.txt
+$(BLOCK)/route.def: $(BLOCK)/route.odb
+
+# hand-off layout for sign-off
+final: $(BLOCK)/final/$(TOP).def $(BLOCK)/final/$(TOP).gds
+$(BLOCK)/final/$(TOP).def: $(BLOCK)/route.odb
+	mkdir -p $(@D)
+	cp $(BLOCK)/route.def $@
+$(BLOCK)/final/$(TOP).gds: $(BLOCK)/final/$(TOP).def scripts/def_to_gds.py
+	env GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" \
+	  GDS_CELLS="$$(grep -v '^#' $(TECH)/gds.list | xargs)" GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$(TOP) \
+	  klayout -zz -r scripts/def_to_gds.py > $(PD_LOGS)/gds.log 2>&1 || { tail -20 $(PD_LOGS)/gds.log; exit 1; }
+	tail -1 $(PD_LOGS)/gds.log
+
+# layout picture
+picture: $(BLOCK)/place.png
+$(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
+	env PICTURE_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=$(PD_PICTURE_WIDTH) klayout -zz -r scripts/layout_picture.py > $(PD_LOGS)/picture_$*.log 2>&1 \
+	  || { tail -20 $(PD_LOGS)/picture_$*.log; exit 1; }
+	@test -s $@ && echo "picture: $@ ($$(stat -c %s $@) bytes)"
+
+# floorplan and scan targets on the placed design
+PD_CHECK = $(PYTHON) scripts/check_floorplan.py --tech-setup $(TECH)/setup.mk --netlist $(NETLIST) \
+  --config flow/config.tcl
+check-floorplan: $(BLOCK)/place.def
+	$(PD_CHECK) $(BLOCK)/place.def
+
+# the check must reject a placed design with a cell moved into the keep-out
+check-floorplan-selftest: $(BLOCK)/place.def
+	mkdir -p $(BLOCK)/selftest
+	$(PYTHON) scripts/plant_keepout_cell.py $(BLOCK)/place.def $(BLOCK)/selftest/keepout_cell.def
+	if $(PD_CHECK) $(BLOCK)/selftest/keepout_cell.def > $(BLOCK)/selftest/keepout_cell.log 2>&1; then \
+	  cat $(BLOCK)/selftest/keepout_cell.log; echo "check_floorplan passed a cell in the keep-out"; exit 1; fi
+	grep -q "inside the keep-out" $(BLOCK)/selftest/keepout_cell.log
+	grep "FAIL" $(BLOCK)/selftest/keepout_cell.log
+	if $(PD_CHECK) $(BLOCK)/selftest/missing.def > /dev/null 2>&1; then \
+	  echo "check_floorplan passed a missing DEF"; exit 1; fi
+	@echo "check-floorplan-selftest: the bad inputs failed as they should"

@@ -1,0 +1,720 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed DEF of garret_npd and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# targets of the specification
+UTILIZATION = 0.52
+ASPECT = 1.6
+KEEPOUT_SIZE = 20.0
+KEEPOUT_CENTRE = (0.60, 0.45)
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_PIN_LAYER = "M9"
+CHAINS = {"clk_core": 15, "clk_noc": 1}
+HIST_MACRO = "fakeram_256x128"
+ACC_MACRO = "fakeram7_256x32"
+HIST_CHANNEL = 8.5
+ACC_CHANNEL = 7.0
+ACC_EAST_GAP = 30.0
+KEEPOUT_CLEARANCE = 1.0
+PLAIN_FLOPS = re.compile(r"^u_rst_\w+\.sync_stage[12]_reg")
+SIDES = [
+    (re.compile(r"^(tone_|clk_core$|rst_core_n$)"), "west"),
+    (re.compile(r"^(rpt_|clk_noc$|rst_noc_n$)"), "east"),
+    (re.compile(r"^scan_"), "south"),
+]
+SCAN_ENABLE_FANOUT = 64
+TOLERANCE = 0.005
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+ROUTE_WORDS = {"+", ";", "SHAPE", "STYLE", "MASK", "VIRTUAL", "DO", "BY", "STEP", "STRIPE", "FOLLOWPIN", "RING",
+               "COREWIRE", "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING", "FILLWIRE", "DRCFILL", "BLOCKAGEWIRE"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("PASS " if passed else "FAIL ") + text)
+        if not passed:
+            self.failures += 1
+
+    def note(self, text):
+        print("NOTE " + text)
+
+
+def read(path):
+    try:
+        return Path(path).read_text(errors="replace")
+    except OSError as error:
+        raise Unreadable(f"can't read {path}: {error}") from error
+
+
+def read_make_variables(path):
+    variables = {}
+    for line in read(path).splitlines():
+        match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line)
+        if match:
+            variables[match.group(1)] = match.group(2).split()
+    for name in ("TECH_LEF", "CELL_LEFS", "MACRO_LEFS"):
+        if not variables.get(name):
+            raise Unreadable(f"{path} names no {name}")
+    return variables
+
+
+def read_tcl_settings(path):
+    settings = {}
+    for line in read(path).splitlines():
+        match = re.match(r"^\s*set\s+(\w+\(\w+\))\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    if not settings:
+        raise Unreadable(f"{path} holds no settings")
+    return settings
+
+
+class Lef:
+    def __init__(self, paths):
+        self.layers = []
+        self.widths = {}
+        self.vias = {}
+        self.macros = {}
+        for path in paths:
+            self.parse(read(path), path)
+        if not self.layers or not self.macros:
+            raise Unreadable("the LEF files hold no layers or no cells")
+
+    def parse(self, text, path):
+        lines = iter(text.splitlines())
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["PROPERTYDEFINITIONS"]:
+                for inner in lines:
+                    if inner.split()[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                        break
+            elif len(words) >= 2 and words[0] == "LAYER" and words[1] not in self.layers:
+                name = words[1]
+                for inner in lines:
+                    inner_words = inner.split()
+                    if inner_words[:1] == ["TYPE"] and inner_words[1] in ("ROUTING", "CUT"):
+                        self.layers.append(name)
+                    if inner_words[:1] == ["WIDTH"] and len(inner_words) == 3 and name not in self.widths:
+                        self.widths[name] = float(inner_words[1])
+                    if inner_words[:2] == ["END", name]:
+                        break
+            elif len(words) >= 2 and words[0] == "VIA":
+                name = words[1]
+                rects = []
+                layer = None
+                for inner in lines:
+                    inner_words = inner.replace(";", " ").split()
+                    if inner_words[:1] == ["LAYER"]:
+                        layer = inner_words[1]
+                    elif inner_words[:1] == ["RECT"] and layer:
+                        rects.append((layer, tuple(float(value) for value in inner_words[1:5])))
+                    if inner_words[:2] == ["END", name]:
+                        break
+                self.vias[name] = rects
+            elif len(words) >= 2 and words[0] == "MACRO":
+                self.parse_macro(words[1], lines, path)
+
+    def parse_macro(self, name, lines, path):
+        macro = {"size": None, "class": "", "pins": {}}
+        pin = None
+        for line in lines:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = {"direction": "", "use": "", "rects": []}
+                macro["pins"][words[1]] = pin
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif words[0] == "RECT" and pin is not None:
+                pin["rects"].append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in macro["pins"]:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                break
+        if macro["size"] is None:
+            raise Unreadable(f"{path}: macro {name} has no size")
+        self.macros[name] = macro
+
+    def index(self, layer):
+        return self.layers.index(layer)
+
+
+def points(text):
+    return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", text)]
+
+
+class Def:
+    def __init__(self, path):
+        text = read(path)
+        units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.MULTILINE)
+        die = re.search(r"^\s*DIEAREA\s+(.*?);", text, re.MULTILINE)
+        if not units or not die:
+            raise Unreadable(f"{path} has no UNITS or DIEAREA")
+        self.scale = float(units.group(1))
+        corners = points(die.group(1))
+        self.die = (min(corners[0::2]) / self.scale, min(corners[1::2]) / self.scale,
+                    max(corners[0::2]) / self.scale, max(corners[1::2]) / self.scale)
+        self.rows = [tuple(float(value) / self.scale for value in match)
+                     for match in re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.MULTILINE)]
+        self.vias = {}
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_wires = []
+        self.wires = []
+        for name, body in self.sections(text, path):
+            getattr(self, "parse_" + name)(body)
+
+    def sections(self, text, path):
+        found = []
+        for name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+            match = re.search(rf"^\s*{name}\s+(\d+)\s*;(.*?)^\s*END\s+{name}\b", text, re.MULTILINE | re.DOTALL)
+            if match is None:
+                if name in ("COMPONENTS", "PINS", "NETS"):
+                    raise Unreadable(f"{path} has no {name} section")
+                continue
+            statements = [item for item in re.split(r";\s*\n", match.group(2)) if item.strip().startswith("-")]
+            if len(statements) != int(match.group(1)):
+                raise Unreadable(f"{path}: {name} declares {match.group(1)} items, {len(statements)} found")
+            found.append((name.lower(), statements))
+        return found
+
+    def parse_vias(self, statements):
+        for statement in statements:
+            name = statement.split()[1]
+            layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+            if layers:
+                # a generated via: its cut array and the larger enclosure
+                cut = points(re.search(r"CUTSIZE([^+]*)", statement).group(1))
+                spacing = points(re.search(r"CUTSPACING([^+]*)", statement).group(1))
+                enclosure = points(re.search(r"ENCLOSURE([^+]*)", statement).group(1))
+                rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", statement)
+                rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+                half_x = (columns * cut[0] + (columns - 1) * spacing[0]) / 2 + max(enclosure[0::2])
+                half_y = (rows * cut[1] + (rows - 1) * spacing[1]) / 2 + max(enclosure[1::2])
+                box = (-half_x / self.scale, -half_y / self.scale, half_x / self.scale, half_y / self.scale)
+                self.vias[name] = [(layer, box) for layer in layers.groups()]
+            else:
+                self.vias[name] = [(layer, tuple(value / self.scale for value in points(rect)))
+                                   for layer, rect in re.findall(r"\+\s*RECT\s+(\S+)\s*(\([^)]*\)\s*\([^)]*\))", statement)]
+
+    def parse_components(self, statements):
+        for statement in statements:
+            words = statement.split()
+            placed = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+            location = None
+            if placed:
+                location = (float(placed.group(2)) / self.scale, float(placed.group(3)) / self.scale, placed.group(4))
+            self.components[words[1]] = {"master": words[2], "location": location}
+
+    def parse_pins(self, statements):
+        for statement in statements:
+            name = statement.split()[1]
+            placed = re.search(r"\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            layers = re.findall(r"\+\s*LAYER\s+(\S+)\s*(\([^)]*\)\s*\([^)]*\))", statement)
+            use = re.search(r"\+\s*USE\s+(\w+)", statement)
+            direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+            box = None
+            if placed and layers:
+                x = float(placed.group(1)) / self.scale
+                y = float(placed.group(2)) / self.scale
+                rect = [value / self.scale for value in points(layers[0][1])]
+                box = (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+            self.pins[name] = {"box": box, "layers": [layer for layer, _ in layers],
+                               "use": use.group(1) if use else "SIGNAL",
+                               "direction": direction.group(1) if direction else ""}
+
+    def parse_nets(self, statements):
+        for statement in statements:
+            name = statement.split()[1]
+            head = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)", statement, maxsplit=1)[0]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            self.wires.extend(self.routing(statement, special=False))
+
+    def parse_specialnets(self, statements):
+        for statement in statements:
+            self.special_wires.extend(self.routing(statement, special=True))
+
+    def routing(self, statement, special):
+        shapes = []
+        for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+|\bNEW\s+", statement)[1:]:
+            tokens = re.findall(r"\(\s*[^)]*\)|\S+", part)
+            if not tokens:
+                continue
+            layer = tokens[0]
+            width = None
+            position = 1
+            if special and position < len(tokens) and re.fullmatch(r"\d+", tokens[position]):
+                width = float(tokens[position]) / self.scale
+                position += 1
+            last = None
+            while position < len(tokens):
+                token = tokens[position]
+                if token.startswith("("):
+                    values = token.strip("()").split()
+                    x = last[0] if values[0] == "*" else float(values[0]) / self.scale
+                    y = last[1] if values[1] == "*" else float(values[1]) / self.scale
+                    if last is not None:
+                        shapes.append(("wire", layer, width, last, (x, y)))
+                    last = (x, y)
+                elif token == "RECT" and position + 1 < len(tokens) and last is not None:
+                    box = points(tokens[position + 1])
+                    shapes.append(("rect", layer, None, (last[0] + box[0] / self.scale, last[1] + box[1] / self.scale),
+                                   (last[0] + box[2] / self.scale, last[1] + box[3] / self.scale)))
+                    position += 1
+                elif token in ROUTE_WORDS or re.fullmatch(r"-?\d+", token):
+                    pass
+                elif last is not None:
+                    shapes.append(("via", token, None, last, last))
+                position += 1
+        return shapes
+
+
+def overlaps(box, other):
+    return box[0] < other[2] - TOLERANCE and other[0] < box[2] - TOLERANCE and \
+        box[1] < other[3] - TOLERANCE and other[1] < box[3] - TOLERANCE
+
+
+def placed_box(component, lef):
+    macro = lef.macros.get(component["master"])
+    if macro is None or component["location"] is None:
+        return None
+    x, y, orient = component["location"]
+    width, height = macro["size"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def pin_centre(component, lef, pin_name):
+    x, y, orient = component["location"]
+    width, height = lef.macros[component["master"]]["size"]
+    rect = lef.macros[component["master"]]["pins"][pin_name]["rects"][0]
+    centre_x = (rect[0] + rect[2]) / 2
+    centre_y = (rect[1] + rect[3]) / 2
+    if orient in ("S", "FN"):
+        centre_x = width - centre_x
+    if orient in ("S", "FS"):
+        centre_y = height - centre_y
+    return x + centre_x, y + centre_y
+
+
+def check_settings(report, settings):
+    def value(name):
+        if name not in settings:
+            raise Unreadable(f"the flow's settings have no {name}")
+        return settings[name]
+
+    report.check(abs(float(value("fp(utilization)")) - UTILIZATION) < 1e-6,
+                 f"flow sets starting utilization {value('fp(utilization)')} (target {UTILIZATION})")
+    report.check(abs(float(value("fp(aspect)")) - ASPECT) < 1e-6, f"flow sets aspect {value('fp(aspect)')} (target {ASPECT})")
+    report.check(abs(float(value("fp(keepout_size)")) - KEEPOUT_SIZE) < 1e-6 and
+                 abs(float(value("fp(keepout_x)")) - KEEPOUT_CENTRE[0]) < 1e-6 and
+                 abs(float(value("fp(keepout_y)")) - KEEPOUT_CENTRE[1]) < 1e-6,
+                 "flow sets the keep-out to 20 x 20 um at 60% and 45% of the outline")
+    report.check(value("fp(keepout_layers)").split() == KEEPOUT_LAYERS,
+                 f"flow blocks routing in the keep-out on {value('fp(keepout_layers)')}")
+    report.check(abs(float(value("fp(hist_channel)")) - HIST_CHANNEL) < 1e-6 and
+                 abs(float(value("fp(acc_channel)")) - ACC_CHANNEL) < 1e-6,
+                 "flow sets pin channels of 8.5 um (history) and 7 um (accumulators)")
+    report.check(int(value("scan(chains)")) == sum(CHAINS.values()) and int(value("scan(noc_chains)")) == CHAINS["clk_noc"],
+                 f"flow stitches {value('scan(chains)')} chains, {value('scan(noc_chains)')} on clk_noc")
+    for name in ("route(signal_layers)", "route(clock_layers)"):
+        top = value(name).split("-")[-1]
+        report.check(top == TOP_SIGNAL_LAYER, f"flow routes {name} on {value(name)}, at most up to {TOP_SIGNAL_LAYER}")
+    report.check(value("pdn(pin_layer)") == SUPPLY_PIN_LAYER, f"flow puts supply pins on {value('pdn(pin_layer)')}")
+
+
+def netlist_area(path, lef):
+    text = read(path)
+    area = {"cells": 0.0, "macros": 0.0}
+    found = 0
+    for master, _ in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE):
+        macro = lef.macros.get(master)
+        if macro is None:
+            continue
+        found += 1
+        size = macro["size"][0] * macro["size"][1]
+        area["macros" if macro["class"].startswith("BLOCK") else "cells"] += size
+    if found == 0:
+        raise Unreadable(f"{path} instantiates no cell of the LEF files")
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--tech-setup", required=True, help="make include of the technology set-up (LEF lists)")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--config", required=True, help="the flow's settings (Tcl)")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        variables = read_make_variables(args.tech_setup)
+        lef = Lef(variables["TECH_LEF"] + variables["CELL_LEFS"] + variables["MACRO_LEFS"])
+        settings = read_tcl_settings(args.config)
+        design = Def(args.def_file)
+        synthesized = netlist_area(args.netlist, lef)
+        check_settings(report, settings)
+        check_design(report, design, lef, settings, synthesized)
+    except Unreadable as error:
+        print(f"FAIL unreadable input: {error}")
+        return 1
+    print(f"check_floorplan: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+def check_design(report, design, lef, settings, synthesized):
+    die_llx, die_lly, die_urx, die_ury = design.die
+    width = die_urx - die_llx
+    height = die_ury - die_lly
+    margin = float(settings["fp(core_margin)"])
+    core = (die_llx + margin, die_lly + margin, die_urx - margin, die_ury - margin)
+    report.check(abs(width / height - ASPECT) < 0.01 * ASPECT, f"outline {width:.3f} x {height:.3f} um, ratio {width / height:.3f}")
+    if design.rows:
+        row_box = (min(x for x, _ in design.rows), min(y for _, y in design.rows))
+        report.check(row_box[0] >= core[0] - TOLERANCE and row_box[1] >= core[1] - TOLERANCE,
+                     f"rows start inside the core at ({core[0]:.3f}, {core[1]:.3f})")
+    else:
+        report.check(False, "the DEF has rows")
+
+    # keep-out
+    centre = (die_llx + KEEPOUT_CENTRE[0] * width, die_lly + KEEPOUT_CENTRE[1] * height)
+    keepout = (centre[0] - KEEPOUT_SIZE / 2, centre[1] - KEEPOUT_SIZE / 2,
+               centre[0] + KEEPOUT_SIZE / 2, centre[1] + KEEPOUT_SIZE / 2)
+    report.note(f"keep-out at x {keepout[0]:.3f}-{keepout[2]:.3f}, y {keepout[1]:.3f}-{keepout[3]:.3f} um")
+
+    # utilization over the core less the keep-out
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2
+    start = (synthesized["cells"] + synthesized["macros"]) / core_area
+    report.check(abs(start - UTILIZATION) <= 0.005,
+                 f"starting utilization {100 * start:.2f}% from the synthesized netlist (target {100 * UTILIZATION:.0f}%)")
+    cells = macros = taps = 0.0
+    unplaced = []
+    inside = []
+    for name, component in design.components.items():
+        macro = lef.macros.get(component["master"])
+        if macro is None:
+            raise Unreadable(f"no LEF cell {component['master']} for {name}")
+        box = placed_box(component, lef)
+        if box is None:
+            unplaced.append(name)
+            continue
+        area = macro["size"][0] * macro["size"][1]
+        if macro["class"].startswith("BLOCK"):
+            macros += area
+        elif "WELLTAP" in macro["class"] or "ENDCAP" in macro["class"]:
+            taps += area
+        else:
+            cells += area
+        if overlaps(box, keepout):
+            inside.append(name)
+    report.check(not unplaced, f"every instance is placed ({len(unplaced)} not: {unplaced[:3]})")
+    report.note(f"placed utilization {100 * (cells + macros) / core_area:.2f}% "
+                f"({100 * (cells + taps + macros) / core_area:.2f}% with taps), "
+                f"{len(design.components)} instances")
+    report.check(not inside, f"no instance inside the keep-out ({len(inside)} found: {inside[:3]})")
+
+    layers_below = set(KEEPOUT_LAYERS)
+    cut_below = {layer for layer in lef.layers if layer.startswith("V") and
+                 lef.index(layer) < lef.index(KEEPOUT_LAYERS[-1])}
+    shapes_inside = []
+    for kind, layer, wire_width, start_point, end_point in design.special_wires + design.wires:
+        if kind == "via":
+            rects = design.vias.get(layer) or lef.vias.get(layer)
+            if rects is None:
+                raise Unreadable(f"via {layer} has no definition")
+            for via_layer, rect in rects:
+                box = (start_point[0] + rect[0], start_point[1] + rect[1], start_point[0] + rect[2], start_point[1] + rect[3])
+                if via_layer in layers_below | cut_below and overlaps(box, keepout):
+                    shapes_inside.append(f"via {layer} at {start_point}")
+                    break
+            continue
+        if layer not in layers_below:
+            continue
+        half = (wire_width if wire_width is not None else lef.widths.get(layer, 0.0)) / 2
+        if kind == "rect":
+            box = (start_point[0], start_point[1], end_point[0], end_point[1])
+        else:
+            box = (min(start_point[0], end_point[0]) - half, min(start_point[1], end_point[1]) - half,
+                   max(start_point[0], end_point[0]) + half, max(start_point[1], end_point[1]) + half)
+        if overlaps(box, keepout):
+            shapes_inside.append(f"{layer} {box}")
+    report.check(not shapes_inside, f"no wire or via on {KEEPOUT_LAYERS[0]}-{KEEPOUT_LAYERS[-1]} inside the keep-out "
+                 f"({len(shapes_inside)} found: {shapes_inside[:3]})")
+
+    top = lef.index(TOP_SIGNAL_LAYER)
+    high = sorted({layer for kind, layer, _, _, _ in design.wires if kind != "via" and lef.index(layer) > top})
+    report.check(not high, f"signal wires on {TOP_SIGNAL_LAYER} and below ({len(design.wires)} shapes, above: {high})")
+
+    band_top = check_macros(report, design, lef, core, keepout)
+    check_pins(report, design, lef, keepout, band_top)
+    check_scan(report, design, lef, SCAN_ENABLE_FANOUT)
+
+
+def check_macros(report, design, lef, core, keepout):
+    hist = {name: item for name, item in design.components.items() if item["master"] == HIST_MACRO}
+    acc = {name: item for name, item in design.components.items() if item["master"] == ACC_MACRO}
+    report.check(len(hist) == 8 and len(acc) == 4, f"{len(hist)} history and {len(acc)} accumulator macros (8 and 4)")
+    if len(hist) != 8 or len(acc) != 4:
+        return core[1]
+
+    # history band: unrotated, rd_out north, facing pairs
+    boxes = {name: placed_box(item, lef) for name, item in hist.items()}
+    band_top = max(box[3] for box in boxes.values())
+    report.check(all(abs(box[1] - core[1]) < TOLERANCE for box in boxes.values()),
+                 "history macros stand in one band on the south core edge")
+    north = []
+    for name, item in hist.items():
+        height = lef.macros[HIST_MACRO]["size"][1]
+        _, pin_y = pin_centre(item, lef, "rd_out[0]")
+        north.append(item["location"][2] in ("S", "FS") and pin_y > boxes[name][1] + height / 2)
+    report.check(all(north), "history macros are unrotated and flipped so rd_out faces north")
+    pairs = pair_up(report, "history", hist, boxes, lef, HIST_CHANNEL)
+
+    lane = {name: re.match(r"^u_hist_l([01])\.", name) for name in hist}
+    report.check(all(lane.values()), "history macros are named u_hist_l0.* and u_hist_l1.*")
+    lane0 = [boxes[name] for name, match in lane.items() if match and match.group(1) == "0"]
+    lane1 = [boxes[name] for name, match in lane.items() if match and match.group(1) == "1"]
+    report.check(all(box[2] <= keepout[0] + TOLERANCE for box in lane0), "lane 0 pairs stand west of the keep-out")
+    report.check(abs(max(box[2] for box in lane1) - core[2]) < TOLERANCE, "lane 1's east pair is flush with the east core edge")
+    pair_width = 2 * lef.macros[HIST_MACRO]["size"][0] + HIST_CHANNEL
+    fits = core[2] - keepout[2] - KEEPOUT_CLEARANCE >= 2 * pair_width - TOLERANCE
+    east_of = all(box[0] >= keepout[2] - TOLERANCE for box in lane1)
+    if fits:
+        report.check(east_of, "lane 1 pairs stand east of the keep-out")
+    else:
+        west_pair = [box for box in lane1 if box[2] <= keepout[0] + TOLERANCE]
+        report.check(len(west_pair) == 2 and pairs == 4,
+                     f"outline too narrow for lane 1 east of the keep-out ({core[2] - keepout[2] - KEEPOUT_CLEARANCE:.2f} um "
+                     f"for {2 * pair_width:.2f}): lane 1 straddles it, one pair on each side")
+
+    # accumulators: north-east corner, facing pairs opening south
+    boxes = {name: placed_box(item, lef) for name, item in acc.items()}
+    report.check(all(item["location"][2] in ("N", "FN") for item in acc.values()),
+                 "accumulator macros are unrotated with rd_out at the south end")
+    report.check(all(abs(box[3] - core[3]) < 0.1 for box in boxes.values()),
+                 "accumulator macros are flush with the north core edge")
+    east = max(box[2] for box in boxes.values())
+    report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1, f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
+    pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
+    return band_top
+
+
+def pair_up(report, kind, items, boxes, lef, channel):
+    order = sorted(items, key=lambda name: boxes[name][0])
+    pairs = 0
+    for left, right in zip(order[0::2], order[1::2]):
+        gap = boxes[right][0] - boxes[left][2]
+        left_pin, _ = pin_centre(items[left], lef, "clk")
+        right_pin, _ = pin_centre(items[right], lef, "clk")
+        facing = abs(left_pin - boxes[left][2]) < 0.1 and abs(right_pin - boxes[right][0]) < 0.1
+        if facing and abs(gap - channel) < TOLERANCE:
+            pairs += 1
+    report.check(pairs == len(items) // 2, f"{kind} macros form {pairs} facing pairs with {channel} um channels "
+                 f"(of {len(items) // 2})")
+    return pairs
+
+
+def check_pins(report, design, lef, keepout, band_top):
+    die_llx, die_lly, die_urx, die_ury = design.die
+    wrong = []
+    signal_layers = []
+    supply_layers = set()
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            supply_layers.update(pin["layers"])
+            continue
+        signal_layers.extend(pin["layers"])
+        if pin["box"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        llx, lly, urx, ury = pin["box"]
+        side = "west" if llx <= die_llx + TOLERANCE else "east" if urx >= die_urx - TOLERANCE else \
+            "south" if lly <= die_lly + TOLERANCE else "north" if ury >= die_ury - TOLERANCE else "inside"
+        wanted = next((edge for pattern, edge in SIDES if pattern.match(name)), None)
+        if wanted is None or side != wanted:
+            wrong.append(f"{name} on {side}")
+        elif wanted == "east" and lly < band_top:
+            wrong.append(f"{name} below the macro band")
+    report.check(not wrong, f"pins on their edges: tone, clk_core, rst_core west; rpt, clk_noc, rst_noc east above the band; "
+                 f"scan south ({len(wrong)} wrong: {wrong[:4]})")
+    top = lef.index(TOP_SIGNAL_LAYER)
+    report.check(all(lef.index(layer) <= top for layer in signal_layers), f"signal pins on {TOP_SIGNAL_LAYER} or below")
+    report.check(supply_layers == {SUPPLY_PIN_LAYER}, f"supply pins on {sorted(supply_layers)}")
+
+    # tone pins north to south: valid, tag, lane 0, lane 1
+    def group(name):
+        match = re.match(r"^tone_data\[(\d+)\]$", name)
+        if name == "tone_valid":
+            return 0
+        bit = int(match.group(1))
+        return 1 if bit >= 64 else 2 if bit < 32 else 3
+    tone = sorted((name for name in design.pins if name.startswith("tone_")),
+                  key=lambda name: -design.pins[name]["box"][1])
+    groups = [group(name) for name in tone]
+    report.check(len(tone) == 81 and groups == sorted(groups), "tone pins run north to south in tag, then lane order")
+
+    # scan pins between the macro pairs of the band
+    hist = [placed_box(item, lef) for item in design.components.values() if item["master"] == HIST_MACRO]
+    blocked = [name for name in design.pins if name.startswith("scan_") and
+               any(box[0] < design.pins[name]["box"][0] < box[2] for box in hist)]
+    report.check(not blocked, f"scan pins lie between macro pairs ({len(blocked)} under a macro: {blocked[:3]})")
+
+
+def check_scan(report, design, lef, enable_fanout):
+    pin_net = {}
+    net_pins = defaultdict(list)
+    for net, members in design.nets.items():
+        for instance, pin in members:
+            pin_net[(instance, pin)] = net
+            net_pins[net].append((instance, pin))
+
+    def master(instance):
+        return design.components[instance]["master"]
+
+    def direction(instance, pin):
+        return lef.macros[master(instance)]["pins"].get(pin, {}).get("direction", "")
+
+    def driver(net):
+        for instance, pin in net_pins.get(net, []):
+            if instance == "PIN":
+                if design.pins.get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif direction(instance, pin) == "OUTPUT":
+                return (instance, pin)
+        return None
+
+    def clock_of(instance):
+        net = pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            inputs = [pin for pin in ("CLK", "A") if (source[0], pin) in pin_net]
+            if not inputs:
+                return None
+            net = pin_net[(source[0], inputs[0])]
+        return None
+
+    def through_buffers(net):
+        loads = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for instance, pin in net_pins.get(current, []):
+                if instance == "PIN":
+                    loads.append(("PIN", pin))
+                elif direction(instance, pin) == "INPUT":
+                    if BUFFERS.match(master(instance)):
+                        output = pin_net.get((instance, "Y"))
+                        if output:
+                            pending.append(output)
+                    else:
+                        loads.append((instance, pin))
+        return loads
+
+    flops = {name for name, item in design.components.items() if re.match(r"^(SDF|DFF)", item["master"])}
+    scan_flops = {name for name in flops if design.components[name]["master"].startswith("SDFH")}
+    plain = sorted(flops - scan_flops)
+    report.check(all(PLAIN_FLOPS.match(name) for name in plain),
+                 f"every flop but the reset synchronizers' is a scan flop ({len(scan_flops)} scan, {len(plain)} plain: "
+                 f"{[name for name in plain if not PLAIN_FLOPS.match(name)][:3]})")
+
+    def first_stage(name, clock):
+        net = pin_net.get((name, "D"))
+        for _ in range(8):
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN":
+                return False
+            if source[0] in flops:
+                return clock_of(source[0]) != clock
+            if not BUFFERS.match(master(source[0])):
+                return False
+            net = pin_net.get((source[0], "A"))
+        return False
+
+    # chains from scan_in to scan_out
+    seen = set()
+    per_clock = defaultdict(int)
+    problems = []
+    index = 0
+    while f"scan_in[{index}]" in design.pins:
+        net = pin_net.get(("PIN", f"scan_in[{index}]"))
+        chain = []
+        clocks = set()
+        end = None
+        while net is not None and end is None:
+            loads = through_buffers(net)
+            shifts = [item for item in loads if item[0] != "PIN" and item[1] == "SI"]
+            outputs = [item for item in loads if item[0] == "PIN" and item[1] == f"scan_out[{index}]"]
+            if len(shifts) == 1 and shifts[0][0] not in chain:
+                flop = shifts[0][0]
+                chain.append(flop)
+                clocks.add(clock_of(flop))
+                net = pin_net.get((flop, "QN"))
+            elif outputs:
+                end = chain[-1] if chain else None
+            else:
+                problems.append(f"chain {index} breaks after {len(chain)} flops")
+                net = None
+        if end is not None:
+            clock = next(iter(clocks)) if len(clocks) == 1 else None
+            if clock is None:
+                problems.append(f"chain {index} mixes clocks {sorted(map(str, clocks))}")
+            else:
+                per_clock[clock] += 1
+            if first_stage(end, clock):
+                problems.append(f"chain {index} ends on synchronizer stage {end}")
+            report.note(f"chain {index}: {len(chain)} flops on {clock}, ends at {end}")
+        seen.update(chain)
+        index += 1
+    report.check(index == sum(CHAINS.values()) and dict(per_clock) == CHAINS and not problems,
+                 f"{index} scan chains, {dict(per_clock)} by clock (target {CHAINS}) {problems[:3]}")
+    report.check(seen == scan_flops, f"every scan flop is on one chain ({len(scan_flops - seen)} left off)")
+
+    # scan_en reaches every scan flop through a buffer tree
+    widest = 0
+    reached = set()
+    pending = [pin_net.get(("PIN", "scan_en"))]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        members = [item for item in net_pins[net] if item[0] != "PIN" and direction(*item) == "INPUT"]
+        widest = max(widest, len(members))
+        for instance, pin in members:
+            if BUFFERS.match(master(instance)):
+                pending.append(pin_net.get((instance, "Y")))
+            elif pin == "SE":
+                reached.add(instance)
+    report.check(scan_flops <= reached and widest <= enable_fanout,
+                 f"scan_en reaches {len(reached & scan_flops)} of {len(scan_flops)} scan flops through a tree, "
+                 f"at most {widest} loads a net (bound {enable_fanout})")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,71 @@
+"""Draws a placed or routed DEF of the block as a small PNG; run with klayout -zz -r.
+
+Reads PICTURE_LEFS (the technology LEF first), PICTURE_DEF, PICTURE_PNG and
+PICTURE_WIDTH from the environment. Of a routed design only the wires on M6 and
+M7 are drawn, which leaves the cells visible.
+"""
+
+import os
+import sys
+
+import pya
+
+# layer name, fill, frame, dither pattern (0 solid, 1 hollow, 5 hatched)
+STYLE = [
+    ("OUTLINE", 0x5a6470, 0x5a6470, 1),
+    ("M4.OBS", 0x64b464, 0xa0f0a0, 0),
+    ("BLOCKAGE", 0xc87832, 0xc87832, 5),
+    ("M5.BLK", 0xdc3232, 0xff5050, 0),
+    ("M6", 0x8c6ef0, 0x8c6ef0, 1),
+    ("M7", 0xf06eaa, 0xf06eaa, 1),
+    ("M4.PIN", 0xffff00, 0xffff00, 0),
+    ("M5.PIN", 0xffff00, 0xffff00, 0),
+]
+
+
+def main():
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = os.environ["PICTURE_LEFS"].split()
+    config.read_lef_with_def = False
+    config.produce_special_routing = False
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE"
+    config.produce_placement_blockages = True
+    config.placement_blockage_layer = "BLOCKAGE"
+    config.produce_obstructions = True
+    config.macro_resolution_mode = 1
+
+    view = pya.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.load_layout(os.environ["PICTURE_DEF"], options, True)
+    layout = view.cellview(index).layout()
+    names = {info.name: info for info in layout.layer_infos() if info.name}
+    if "OUTLINE" not in names:
+        sys.exit("layout_picture: no cell outlines in the DEF")
+
+    # fill, decap and tap cells would cover the logic
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
+            layout.delete_cell(cell.cell_index())
+
+    view.clear_layers()
+    for name, fill, frame, dither in reversed(STYLE):
+        if name not in names:
+            continue
+        node = pya.LayerPropertiesNode()
+        node.source = f"{names[name].layer}/{names[name].datatype}@1"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = dither
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    width = int(os.environ.get("PICTURE_WIDTH", "800"))
+    box = layout.top_cell().dbbox()
+    view.save_image(os.environ["PICTURE_PNG"], width, int(width * box.height() / box.width()))
+
+
+main()
