@@ -351,9 +351,11 @@ Outcomes of requests that meet
 ==================================================  ==================================================================
 Requests                                             Outcome
 ==================================================  ==================================================================
-tone read and write-back of one history bank         cannot meet in a stream that keeps the order rule; after a
-                                                     break, a new block's first beat can read a bank in the cycle
-                                                     of an earlier beat's write-back, and that write-back is dropped
+tone read and write-back of one history bank         cannot meet in a stream that keeps the order rule; when a beat
+                                                     at antenna 0, pair 0 of an armed or active carrier follows an
+                                                     order break in the next cycle, and the beat in the cycle before
+                                                     the break was processed at a pair that is a multiple of 4, that
+                                                     beat's history write is dropped
 tone read of a row with a write-back pending         the newer data is used (same-row bypass); cannot occur in an
                                                      ordered stream
 seed write and tone access to one bank               the tone access goes first; the seed write waits for an idle cycle

@@ -262,6 +262,8 @@ class NpdModel:
         self.current = None
         self.block = None
         self.combine = {}
+        self.last_break = None
+        self.last_writes = None
 
     # timing contract
 
@@ -556,7 +558,19 @@ class NpdModel:
         if pair >= PAIRS:
             in_order = False
 
+        # A corner beat right after a break reads bank 0 in the cycle of the
+        # write-back of the beat two cycles before it, whose write is dropped.
+        ready = self.carriers[number].state in (ARMED, ACTIVE)
+        if antenna == 0 and pair == 0 and ready and self.last_break == self.time - 1:
+            if self.last_writes is not None and self.last_writes[0] == self.time - 2:
+                written_pair, undo = self.last_writes[1], self.last_writes[2]
+                if written_pair % 4 == 0:
+                    for row, old in undo:
+                        row[:] = old
+                    self.stats["clashes"] = self.stats.get("clashes", 0) + 1
+
         if not in_order:
+            self.last_break = self.time
             affected = {number}
             if self.block is not None:
                 affected.add(self.block[0])
@@ -624,6 +638,8 @@ class NpdModel:
     def process(self, carrier, antenna, pair, data):
         number = carrier.index
         offsets = hop_offsets(carrier.n_id)
+        undo = []
+        self.last_writes = (self.time, pair, undo)
         for lane in (0, 1):
             tone = 2 * pair + lane
             relative = tone - carrier.offset
@@ -641,6 +657,7 @@ class NpdModel:
                                     % (self.time, number, antenna, tone))
             floor = noise_floor(row, self.rank)
             if not carrier.mask >> preamble & 1:
+                undo.append((row, list(row)))
                 shift_in(row, code)
             ratio = linear_ratio(code - floor)
 

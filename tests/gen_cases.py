@@ -388,6 +388,9 @@ def case_dr5(seed=15):
     for air in [missing, early] + others:
         air.add_user(configured(air.mask, air.count)[0], STRONG)
         scenario.configure(air)
+    longest = scenario.air(4, n_id=404, repetitions=npd.MAX_REPETITIONS, mask=random_mask(rng, 48))
+    longest.add_user(configured(longest.mask, 48)[0], STRONG)
+    scenario.configure(longest)
 
     # missing flag at the start of the second period, then a new occasion two groups later
     edits = {(10, 1): without_flag}
@@ -395,12 +398,23 @@ def case_dr5(seed=15):
              (12, 1): lambda s: missing.restart(),
              (14, 6): lambda s: early.restart()}
     scenario.play(22, (0, 1, 3, 6, 7), hooks=hooks, edits=edits)
+
+    # one period of the largest NREP, alone
+    scenario.play(longest.groups, (4,))
     return finish(scenario)
 
 
 def drop_beat(index):
     def edit(scenario, words):
         scenario.extend(words[:index] + words[index + 1:])
+    return edit
+
+
+def cut_after_corner(word):
+    # pairs 0 to 4 of antenna 0 with a silent pair 4, then pair 9 out of order, and the next
+    # carrier's block at once: its first beat meets pair 4's write-back in bank 0
+    def edit(scenario, words):
+        scenario.extend(words[:4] + [word] + [words[9]])
     return edit
 
 
@@ -414,6 +428,14 @@ def replace_pair(index, pair):
     def edit(scenario, words):
         words = list(words)
         words[index] = (words[index] & ~(31 << 64)) | (pair << 64)
+        scenario.extend(words)
+    return edit
+
+
+def replace_antenna(index, antenna):
+    def edit(scenario, words):
+        words = list(words)
+        words[index] = (words[index] & ~(3 << (64 + 10))) | (antenna << (64 + 10))
         scenario.extend(words)
     return edit
 
@@ -438,27 +460,21 @@ def case_order(seed=16):
         (4, 1): drop_beat(5),
         (8, 2): insert_beat(npd.PAIRS + 12, stray),
         (12, 4): replace_pair(2 * npd.PAIRS + 7, 27),
+        (15, 3): replace_antenna(2 * npd.PAIRS, 3),
+        (7, 1): cut_after_corner(tone_word(tone_tag(1, 0, 4), [(0, 0), (0, 0)])),
     }
     hooks = {
         (10, 0): lambda s: s.block_config(npd.REG_STATUS_CLEAR, 0),
         (12, 0): lambda s: s.add(lone),
+        # rank 0 around the cut, so that pair 4's silent code, if written, becomes a floor
+        (6, 4): lambda s: s.block_config(npd.REG_RANK, 0),
+        (10, 4): lambda s: s.block_config(npd.REG_RANK, npd.RANK_RESET),
     }
     scenario.play(18, range(5), hooks=hooks, edits=edits)
     return finish(scenario)
 
 
-def case_seed8(seed=17):
-    scenario = Scenario("seed8", seed)
-    rng = scenario.rng
-    scenario.start()
-    airs = []
-    for carrier in range(npd.CARRIERS):
-        count = 12 * (1 + carrier % 4)
-        air = scenario.air(carrier, n_id=17 * carrier + 5, offset=48 - count if carrier % 2 else 0,
-                           count=count, group=2, mask=random_mask(rng, count))
-        air.add_user(configured(air.mask, air.count)[0], STRONG)
-        scenario.configure(air, enable=False)
-        airs.append(air)
+def seed_all(scenario, rounds):
     # carrier 7 is enabled last and sends the first flagged beat, 800 cycles after its enable
     order = list(reversed(range(npd.CARRIERS)))
     scenario.play(1, order)
@@ -467,7 +483,42 @@ def case_seed8(seed=17):
     last_enable = scenario.now - 1
     scenario.play(1, order)
     scenario.idle(last_enable + npd.SEED_CYCLES * npd.CARRIERS - scenario.now)
-    scenario.play(8, order)
+    scenario.play(rounds, order)
+
+
+def case_seed8(seed=17):
+    scenario = Scenario("seed8", seed)
+    rng = scenario.rng
+    scenario.start()
+
+    # THRESH stays at its reset value, so every configured preamble is reported
+    for carrier in range(npd.CARRIERS):
+        even = carrier % 2 == 0
+        count = npd.TONES if even else 12 * (1 + carrier % 4)
+        air = scenario.air(carrier, n_id=17 * carrier + 5, offset=0 if even else 48 - count,
+                           count=count, group=2, mask=random_mask(rng, count), threshold=0)
+        air.add_user(configured(air.mask, air.count)[0], STRONG)
+        scenario.configure(air, enable=False, skip=(npd.REG_THRESH,))
+    seed_all(scenario, 8)
+
+    # After a clk_core reset every mask is inverted. Even carriers read all 48 preambles again
+    # over two repetitions, and odd carriers write only MASK and SEED. A seed of 0 would
+    # saturate every ratio for several periods and hide the band.
+    scenario.idle(TAIL_LINES)
+    scenario.reset(core=True, noc=False)
+    scenario.idle(2)
+    for carrier in range(npd.CARRIERS):
+        even = carrier % 2 == 0
+        mask = ~scenario.airs[carrier].mask & ((1 << npd.PREAMBLES) - 1)
+        if even:
+            air = scenario.air(carrier, repetitions=2, count=npd.TONES, group=6, mask=mask, threshold=0)
+            skip = (npd.REG_CELL, npd.REG_THRESH)
+        else:
+            air = scenario.air(carrier, count=npd.SET_SIZE, group=2, mask=mask, threshold=0)
+            skip = (npd.REG_CELL, npd.REG_NREP, npd.REG_RANGE, npd.REG_THRESH)
+        air.add_user(configured(air.mask, air.count)[0], STRONG)
+        scenario.configure(air, enable=False, skip=skip)
+    seed_all(scenario, 16)
     return finish(scenario)
 
 
@@ -561,6 +612,9 @@ def case_config(seed=19):
     }
     for round_number in range(6, 14):
         edits[(round_number, 1)] = reserved_tones
+    # idle cycles after a corner beat of carrier 0, so the history's same-row compare matches
+    for round_number in (9, 10, 11):
+        edits[(round_number, 0)] = inside(1, 0, 0)
     hooks = {
         (5, 0): lambda s: s.add(config_word(5, npd.REG_RANK, 0, block=True, reserved=reserved)),
         (6, 0): lambda s: s.block_config(npd.REG_RANK, 15),
@@ -720,9 +774,9 @@ CASES = {
     "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
     "dr3": (case_dr3, "enable one line before a flagged beat, enable in mid-period"),
     "dr4": (case_dr4, "stalled readout of 44 detections, disable and reconfiguration"),
-    "dr5": (case_dr5, "missing first-of-period flag, early flag"),
-    "order": (case_order, "missing beat, foreign beat, pair 27, lone pair 30"),
-    "seed8": (case_seed8, "eight consecutive enables, flagged beats 800 cycles later"),
+    "dr5": (case_dr5, "missing first-of-period flag, early flag, 128 repetitions"),
+    "order": (case_order, "missing beat, foreign beat, wrong antenna, pair 27, lone pair 30"),
+    "seed8": (case_seed8, "eight consecutive enables twice, registers at reset, inverted masks"),
     "status": (case_status, "all causes while the path is full, merging, sticky, clear"),
     "config": (case_config, "writes inside blocks and to enabled carriers, RANK, reserved bits"),
     "reset_core": (case_reset_core, "clk_core resets in a block, stalled, seeding, after a period"),
