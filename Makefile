@@ -107,3 +107,25 @@ clean:
 FORCE:
 
 -include flow/flow.mk
+
+# continuous integration, every step judged and counted
+CI_DIR := $(BUILD)/ci_steps
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_FUNCTION_CHECKS ?= lock,design,bench
+ci:
+	$(PYTHON) scripts/run_steps.py --log-dir $(CI_DIR) \
+	  "model=$(PYTHON) -m unittest tests/test_model.py" \
+	  "cases=$(PYTHON) tests/gen_cases.py --check" \
+	  "function=signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function" \
+	  "xcheck=$(MAKE) sim-xcheck" \
+	  "vt-selftest=$(MAKE) check-vt-selftest" \
+	  "place=$(MAKE) place" \
+	  "equiv-placed=$(MAKE) equiv-placed" \
+	  "floorplan=$(MAKE) check-floorplan" \
+	  "floorplan-selftest=$(MAKE) check-floorplan-selftest" \
+	  "vt=$(MAKE) vt" \
+	  "scan-shift=$(MAKE) scan-shift-placed" \
+	  "scan-selftest=$(MAKE) scan-shift-selftest" \
+	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BLOCK)/place.def --out $(CI_DIR)/signoff_early"
+
+.PHONY: ci
