@@ -72,7 +72,59 @@ sim-random: $(SIM_CELLS)
 	$(foreach seed,$(SIM_RANDOM_SEEDS),$(foreach run,$(SIM_RANDOM_RUNS),$(call sim_judge,$(run)-random$(seed),$(SIM_POPPY) --two-state=random:$(seed) --two-state-module garret_npd $(SIM_SOURCES) tb/garret_npd_tb.sv --top garret_npd_tb $(call sim_plusargs,$(run)),$(SIM_DIR)/random/$(run)-$(seed).log))) \
 	exit $$status
 
+# scan shift of the layout netlists, from chain lengths and polarity traced in flow/flow.mk
+SCAN_SIM_DIR := build/scan
+SCAN_SIM_CELLS := $(SCAN_SIM_DIR)/cells/asap7_lvt.v
+
+# $(1) folder of scan_chains.svh, $(2) netlist, $(3) work folder
+scan_sim = $(SIM) sim --threads 1 --build-threads 2 --cache $(3)/cache -nospecify +incdir+$(1) \
+  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SIM_MODELS) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb
+
+scan-shift: $(SCAN_SIM_DIR)/route/scan_chains.svh $(SCAN_SIM_CELLS)
+	@status=0; \
+	$(call sim_judge,scan-shift-route,$(call scan_sim,$(SCAN_SIM_DIR)/route,$(BLOCK)/route/$(TOP).v,$(SCAN_SIM_DIR)/route),$(SCAN_SIM_DIR)/route/shift.log) \
+	exit $$status
+
+scan-shift-placed: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
+	@status=0; \
+	$(call sim_judge,scan-shift-placed,$(call scan_sim,$(SCAN_SIM_DIR)/place,$(BLOCK)/place/$(TOP).v,$(SCAN_SIM_DIR)/place),$(SCAN_SIM_DIR)/place/shift.log) \
+	exit $$status
+
+# bad cases: a chain link left open and a flop bypassed, both run against the
+# chains traced from the good placed netlist, then chain 0 given the wrong
+# polarity, a core chain held to clk_noc and every chain end barred
+SCAN_SELFTEST := $(SCAN_SIM_DIR)/selftest
+scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
+	mkdir -p $(SCAN_SELFTEST)/polarity
+	cp $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SELFTEST)/
+	for mode in cut bypass; do \
+	  $(PYTHON) scripts/break_scan_chain.py --netlist $(BLOCK)/place/$(TOP).v --top $(TOP) --cells $(SCAN_KIT_MODELS) \
+	    --chain 7 --mode $$mode --out $(SCAN_SELFTEST)/$$mode.v; \
+	  if $(SCAN_TRACE) --netlist $(SCAN_SELFTEST)/$$mode.v > $(SCAN_SELFTEST)/$$mode.trace.log 2>&1; then \
+	    echo "scan_chains passed the $$mode netlist"; exit 1; fi; \
+	  grep -m 1 'FAIL' $(SCAN_SELFTEST)/$$mode.trace.log; \
+	  if $(call scan_sim,$(SCAN_SELFTEST),$(SCAN_SELFTEST)/$$mode.v,$(SCAN_SELFTEST)/$$mode) > $(SCAN_SELFTEST)/$$mode.log 2>&1; then \
+	    echo "the shift bench passed the $$mode netlist"; exit 1; fi; \
+	  grep 'BENCH FAIL' $(SCAN_SELFTEST)/$$mode.log; \
+	done
+	sed -E '/CHAIN_INVERTS/ { s/\{0,/{X,/; s/\{1,/{0,/; s/\{X,/{1,/ }' $(SCAN_SIM_DIR)/place/scan_chains.svh \
+	  > $(SCAN_SELFTEST)/polarity/scan_chains.svh
+	! cmp -s $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SELFTEST)/polarity/scan_chains.svh
+	if $(call scan_sim,$(SCAN_SELFTEST)/polarity,$(BLOCK)/place/$(TOP).v,$(SCAN_SELFTEST)/polarity) > $(SCAN_SELFTEST)/polarity.log 2>&1; then \
+	  echo "the shift bench passed chain 0 with the wrong polarity"; exit 1; fi
+	grep 'BENCH FAIL' $(SCAN_SELFTEST)/polarity.log
+	grep -q 'chain 0 returns the complement' $(SCAN_SELFTEST)/polarity.log
+	if $(SCAN_TRACE) --netlist $(BLOCK)/place/$(TOP).v --clock clk_noc:0 > $(SCAN_SELFTEST)/clock.trace.log 2>&1; then \
+	  echo "scan_chains passed a core chain held to clk_noc"; exit 1; fi
+	grep -m 1 'should hold only' $(SCAN_SELFTEST)/clock.trace.log
+	if $(SCAN_TRACE) --netlist $(BLOCK)/place/$(TOP).v --no-end '*' > $(SCAN_SELFTEST)/end.trace.log 2>&1; then \
+	  echo "scan_chains passed a chain end that is barred"; exit 1; fi
+	grep -m 1 'ends on synchronizer' $(SCAN_SELFTEST)/end.trace.log
+	if $(SCAN_TRACE) --netlist $(SCAN_SELFTEST)/missing.v > /dev/null 2>&1; then \
+	  echo "scan_chains passed a missing netlist"; exit 1; fi
+	@echo "scan-shift-selftest: the bad inputs failed as they should"
+
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean
+.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-placed scan-shift-selftest
