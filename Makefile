@@ -116,6 +116,7 @@ ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(CI_DIR) \
 	  "model=$(PYTHON) -m unittest tests/test_model.py" \
 	  "cases=$(PYTHON) tests/gen_cases.py --check" \
+	  "unit=$(MAKE) -C tests/unit test JOBS=4" \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "vt-selftest=$(MAKE) check-vt-selftest" \
