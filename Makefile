@@ -111,7 +111,7 @@ FORCE:
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(CI_DIR) \
 	  "model=$(PYTHON) -m unittest tests/test_model.py" \
