@@ -107,6 +107,7 @@ clean:
 FORCE:
 
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps
