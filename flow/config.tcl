@@ -3,6 +3,9 @@ set fp(site) asap7sc7p5t
 set fp(utilization) 0.52
 set fp(aspect) 1.6
 set fp(core_margin) 1.08
+# outline frozen at RTL freeze
+set fp(core_width) 229.662
+set fp(core_height) 142.560
 set fp(keepout_size) 20.0
 set fp(keepout_x) 0.60
 set fp(keepout_y) 0.45
@@ -51,6 +54,8 @@ set cts(leaf_buffer) BUFx4_ASAP7_75t_L
 set cts(max_skew) 25
 set cts(setup_margin) 20
 set cts(hold_margin) 10
+set cts(macro_tolerance) 8
+set cts(macro_stages) 4
 
 # routing
 set route(signal_layers) M2-M7
@@ -59,3 +64,7 @@ set route(adjustment) 0.25
 set route(setup_margin) 10
 set route(hold_margin) 10
 set route(fill_cells) {DECAPx*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
+
+# engineering change
+set eco(setup_margin) 0
+set eco(hold_margin) 0

@@ -34,18 +34,25 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set keepout_area [expr {$fp(keepout_size) * $fp(keepout_size)}]
-set core_target [expr {($cell_area + $macro_area) / $fp(utilization) + $keepout_area}]
 set margin $fp(core_margin)
-set aspect $fp(aspect)
-
-# die height from (aspect*h - 2m)(h - 2m) = core area
-set quad_b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set quad_c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
-set core_height [snap [expr {$die_height - 2.0 * $margin}] $row_height]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [snap [expr {$core_target / $core_height}] $site_width]
+if {[info exists fp(core_width)] && [info exists fp(core_height)]} {
+  set core_width $fp(core_width)
+  set core_height $fp(core_height)
+  if {abs($core_width - [snap $core_width $site_width]) > 1e-6 || abs($core_height - [snap $core_height $row_height]) > 1e-6} {
+    error "floorplan: the frozen core $core_width x $core_height um is off the site grid"
+  }
+} else {
+  # die height from (aspect*h - 2m)(h - 2m) = core area
+  set core_target [expr {($cell_area + $macro_area) / $fp(utilization) + $keepout_area}]
+  set aspect $fp(aspect)
+  set quad_b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+  set quad_c [expr {4.0 * $margin * $margin - $core_target}]
+  set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
+  set core_height [snap [expr {$die_height - 2.0 * $margin}] $row_height]
+  set core_width [snap [expr {$core_target / $core_height}] $site_width]
+}
 set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 
 initialize_floorplan -site $fp(site) \
   -die_area [list 0 0 $die_width $die_height] \

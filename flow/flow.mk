@@ -10,7 +10,8 @@ pd_open := (
 pd_settings = $(shell grep -E '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl)
 PD_PICTURE_WIDTH ?= 800
 
-.PHONY: floorplan pdn place cts route final picture check-floorplan check-floorplan-selftest check-scan-chains
+.PHONY: floorplan pdn place cts route eco final picture check-floorplan check-floorplan-selftest check-scan-chains \
+  clock-report clock-report-selftest
 
 # $(1) stage; the stage script reads the previous database and writes its own
 define pnr_run
@@ -60,11 +61,19 @@ $(BLOCK)/route.odb: $(BLOCK)/route.sha256
 	cat $(PD_REPORTS)/route_summary.txt
 $(BLOCK)/route.def $(BLOCK)/route/$(TOP).v: $(BLOCK)/route.odb
 
+# engineering change on the routed layout
+eco: $(BLOCK)/eco.odb
+$(eval $(call stamp_rule,$(BLOCK)/eco.sha256,$(BLOCK)/route.odb $(PD_COMMON) flow/eco.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp route eco)))
+$(BLOCK)/eco.odb: $(BLOCK)/eco.sha256
+	$(call pnr_run,eco)
+	cat $(PD_REPORTS)/eco_summary.txt
+$(BLOCK)/eco.def $(BLOCK)/eco/$(TOP).v: $(BLOCK)/eco.odb
+
 # hand-off layout for sign-off
 final: $(BLOCK)/final/$(TOP).def $(BLOCK)/final/$(TOP).gds
-$(BLOCK)/final/$(TOP).def: $(BLOCK)/route.odb
+$(BLOCK)/final/$(TOP).def: $(BLOCK)/eco.odb
 	mkdir -p $(@D)
-	cp $(BLOCK)/route.def $@
+	cp $(BLOCK)/eco.def $@
 $(BLOCK)/final/$(TOP).gds: $(BLOCK)/final/$(TOP).def scripts/def_to_gds.py
 	env GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" \
 	  GDS_CELLS="$$(grep -v '^#' $(TECH)/gds.list | xargs)" GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$(TOP) \
@@ -78,6 +87,41 @@ $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
 	  PICTURE_WIDTH=$(PD_PICTURE_WIDTH) klayout -zz -r scripts/layout_picture.py > $(PD_LOGS)/picture_$*.log 2>&1 \
 	  || { tail -20 $(PD_LOGS)/picture_$*.log; exit 1; }
 	@test -s $@ && echo "picture: $@ ($$(stat -c %s $@) bytes)"
+
+# clock trees of the hand-off layout, held to the insertion and skew targets at SS
+CLOCK_STAGE ?= eco
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_INSERTION_LIMIT_PS ?= 350
+CLOCK_SKEW_LIMIT_PS ?= 30
+# $(1) report file, $(2) stage, $(3) corners, $(4) insertion limit, $(5) skew limit
+define clock_report_run
+env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+  PD_NETLIST=$(NETLIST) PD_SDC=$(PD_SDC) PD_RESULTS=$(BLOCK) PD_REPORTS=$(PD_REPORTS) \
+  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) CLOCK_REPORT=$(1) CLOCK_STAGE=$(2) \
+  CLOCK_CORNERS="$(3)" CLOCK_INSERTION_LIMIT_PS=$(4) CLOCK_SKEW_LIMIT_PS=$(5) \
+  $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(1:.txt=.log) 2>&1
+endef
+
+clock-report: $(BLOCK)/$(CLOCK_STAGE).odb
+	mkdir -p $(PD_REPORTS)
+	$(call clock_report_run,$(PD_REPORTS)/clock_tree.txt,$(CLOCK_STAGE),$(CLOCK_CORNERS),$(CLOCK_INSERTION_LIMIT_PS),$(CLOCK_SKEW_LIMIT_PS)) \
+	  || { cat $(PD_REPORTS)/clock_tree.txt 2>/dev/null || tail -20 $(PD_REPORTS)/clock_tree.log; exit 1; }
+	cat $(PD_REPORTS)/clock_tree.txt
+
+# the clock report must fail on a skew limit below the tree's, without the slow
+# corner and on a missing database
+clock-report-selftest: $(BLOCK)/$(CLOCK_STAGE).odb
+	mkdir -p $(BLOCK)/selftest
+	if $(call clock_report_run,$(BLOCK)/selftest/clock_low_limit.txt,$(CLOCK_STAGE),$(CLOCK_CORNERS),$(CLOCK_INSERTION_LIMIT_PS),5); then \
+	  echo "clock report passed a skew limit of 5 ps"; exit 1; fi
+	grep "FAIL SS clk_core skew" $(BLOCK)/selftest/clock_low_limit.txt
+	if $(call clock_report_run,$(BLOCK)/selftest/clock_no_ss.txt,$(CLOCK_STAGE),TT FF,$(CLOCK_INSERTION_LIMIT_PS),$(CLOCK_SKEW_LIMIT_PS)); then \
+	  echo "clock report passed without the slow corner"; exit 1; fi
+	grep "FAIL no section at SS" $(BLOCK)/selftest/clock_no_ss.txt
+	if $(call clock_report_run,$(BLOCK)/selftest/clock_missing.txt,missing,$(CLOCK_CORNERS),$(CLOCK_INSERTION_LIMIT_PS),$(CLOCK_SKEW_LIMIT_PS)); then \
+	  echo "clock report passed a missing database"; exit 1; fi
+	grep "no database" $(BLOCK)/selftest/clock_missing.log
+	@echo "clock-report-selftest: the bad inputs failed as they should"
 
 # floorplan and scan targets on the placed design
 PD_CHECK = $(PYTHON) scripts/check_floorplan.py --tech-setup $(TECH)/setup.mk --netlist $(NETLIST) \

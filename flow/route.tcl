@@ -36,6 +36,8 @@ write_verilog $results/route/$design.v
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(PD_PLATFORM)/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
 report_stage route
 report_clock_tree route
 report_wires route

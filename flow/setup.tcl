@@ -7,12 +7,14 @@ source $::env(PD_TECH_SETUP)
 source [file join [file dirname [info script]] config.tcl]
 
 # corners
-define_corners ss ff
-foreach lib [concat $cell_libs_SS $macro_libs] {
-  read_liberty -corner ss $lib
+if {![info exists corners]} {
+  set corners {SS FF}
 }
-foreach lib [concat $cell_libs_FF $macro_libs] {
-  read_liberty -corner ff $lib
+define_corners {*}[string tolower $corners]
+foreach corner $corners {
+  foreach lib [concat [set cell_libs_$corner] $macro_libs] {
+    read_liberty -corner [string tolower $corner] $lib
+  }
 }
 
 # design
@@ -61,16 +63,17 @@ proc read_constraints {} {
 
 read_constraints
 
-# options that only some tools take
-set cts(tool_options) [list]
-if {$::env(PD_HOOKS) ne ""} {
-  source $::env(PD_HOOKS)
-}
-
 # wire estimates
 source $::env(PD_PLATFORM)/setRC.tcl
 set_wire_rc -signal -layers {M2 M3}
 set_wire_rc -clock -layer M5
+
+# options that only some tools take
+set cts(tool_options) [list]
+set eco(tool_options) [list]
+if {$::env(PD_HOOKS) ne ""} {
+  source $::env(PD_HOOKS)
+}
 
 # cell choice
 set dont_use [list]

@@ -405,8 +405,15 @@ def check_design(report, design, lef, settings, synthesized):
                centre[0] + KEEPOUT_SIZE / 2, centre[1] + KEEPOUT_SIZE / 2)
     report.note(f"keep-out at x {keepout[0]:.3f}-{keepout[2]:.3f}, y {keepout[1]:.3f}-{keepout[3]:.3f} um")
 
-    # utilization over the core less the keep-out
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2
+    # utilization over the core less the keep-out, on the frozen outline once there is one
+    core_size = (core[2] - core[0], core[3] - core[1])
+    if "fp(core_width)" in settings or "fp(core_height)" in settings:
+        frozen = (float(settings.get("fp(core_width)", "nan")), float(settings.get("fp(core_height)", "nan")))
+        report.check(all(abs(size - fixed) < TOLERANCE for size, fixed in zip(core_size, frozen)),
+                     f"core {core_size[0]:.3f} x {core_size[1]:.3f} um on the frozen outline "
+                     f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
+        core_size = frozen
+    core_area = core_size[0] * core_size[1] - KEEPOUT_SIZE ** 2
     start = (synthesized["cells"] + synthesized["macros"]) / core_area
     report.check(abs(start - UTILIZATION) <= 0.005,
                  f"starting utilization {100 * start:.2f}% from the synthesized netlist (target {100 * UTILIZATION:.0f}%)")
