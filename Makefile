@@ -131,3 +131,21 @@ ci:
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BLOCK)/place.def --out $(CI_DIR)/signoff_early"
 
 .PHONY: ci
+
+# full sign-off: the layout rebuilt from committed files, then the sign-off
+# command and the project's own checks on the final layout
+SIGNOFF_ARGS ?=
+signoff:
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps \
+	  "layout=$(MAKE) final" \
+	  "handoff=$(MAKE) handoff" \
+	  "signoff=signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
+	  "bench-simulator=$(MAKE) sim" \
+	  "xcheck=$(MAKE) sim-xcheck" \
+	  "random-starts=$(MAKE) sim-random" \
+	  "scan-shift=$(MAKE) scan-shift" \
+	  "vt=$(PYTHON) scripts/vt_report.py $(BLOCK)/final/$(TOP).def" \
+	  "floorplan=$(PD_CHECK) $(BLOCK)/final/$(TOP).def" \
+	  "clock-tree=$(MAKE) clock-report"
+
+.PHONY: signoff

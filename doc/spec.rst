@@ -278,6 +278,16 @@ Scan replacement, the clock trees, repair and hold buffers bring this to
 45,000 to 50,000 placed instances. The cell area at the floorplan is planned
 at 6,300 um².
 
+Synthesis of the frozen RTL at D = 16 gives 25,979 cells, 8,051 of them
+registers, and 4,176 um² of standard cells (run record "Trial netlist and
+first placement"). The layout of that netlist
+holds about 34,900 instances without fill and taps. Every D below 16 moves the
+count further from 50,000, so D is 16, the largest value allowed. The design is
+smaller than planned because the sorters (about 4,800 cells each) and the
+report path came out well under their estimates. No logic is added to reach a
+size, so the miss on the planned instance count stands, and the outline below
+follows the real area.
+
 Floorplan
 ---------
 
@@ -305,9 +315,20 @@ Sign-off counts the keep-out as core area. Its utilization therefore reads
 400 / 36,824 = 1.1% lower in relative terms, about 0.6 points at 52%.
 
 The outline is fixed at RTL freeze from the synthesized cell area by the
-derivation above. The frozen width and height then replace the planned core in
-this table and join the specification's limits, and the floorplan check holds
-the placed design to them.
+derivation above, and the floorplan check holds the placed design to it. At
+RTL freeze the synthesized cell area is 4,176 um², which gives:
+
+=================================  ==========================================
+Quantity                           Frozen value
+=================================  ==========================================
+Cells at the floorplan             4,176 um²
+Core less keep-out                 (12,640.3 + 4,176) / 0.52 = 32,339 um²
+Core                               229.662 x 142.560 um = 32,741 um²
+Die (1.08 um margin)               231.822 x 144.720 um = 33,549 um²
+=================================  ==========================================
+
+The frozen core is narrower than 237.2 um, so the history macros use the
+named fallback below.
 
 Keep-out
 ~~~~~~~~
@@ -402,8 +423,11 @@ the register tree before it is built, so that macros and flip-flops are
 balanced together. clk_noc has a small tree on the east side. At SS the
 insertion must stay under 350 ps and the skew under 30 ps.
 
-Clock buffers and clock gates are LVT, and the tree's wires are estimated on
-M5. At SS a BUFx12f stage takes 40.0 ps in LVT against 50.3 ps in RVT. An
+Clock buffers and clock gates are LVT. The tree's wires are estimated with
+the extraction rules, because the history macros' clock pins lie at the closed
+end of their pin channels and an estimate on the lower layers made them arrive
+30 to 45 ps early once routed. A macro that is still early after the tree is
+built gets a buffer stage beside its leaf buffer. At SS a BUFx12f stage takes 40.0 ps in LVT against 50.3 ps in RVT. An
 insertion of about 380 ps estimated with RVT buffers scales to
 380 x 40.0 / 50.3 = 302 ps in LVT, which leaves about 48 ps for the clock-gate
 stage.
