@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup WNS is at SS
+and hold WNS at FF, in ps, clk_core first and clk_noc second. Area is
+standard-cell area without fill and taps. Overflow is global-route gcell edges
+over capacity.
+
+===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
+Run  Name                           Stage     Setup WNS     TNS       Hold WNS    Overflow  DRC    Area um²   Record
+===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
+1    first placement                place     -214 / n.m.   -337      n.m.        n.m.      n.r.   n.m.       trial_netlist
+2    legalize before repair         place     +97.5/+239.1  0         +7.0/+16.1  22        n.r.   5,028.0    trial_netlist
+3    first routed layout            route     +86.4/+237.2  0         +8.9/+10.3  19        0      5,469.0    clock_tree_balance
+4    first full sign-off            sign-off  +100.2        0         +8.8        n.r.      0      5,469.0    first_signoff
+5    macro clock balance            route     +38.9/+174.5  0         +8.9/+10.2  26        0      5,300.5    clock_tree_balance
+6    full sign-off, recorded        sign-off  +53.0         0         +9.1        n.r.      0      5,300.5    first_signoff
+===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
+
+n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
+the command's worst slack over both modes and all corners. Runs 4 and 6 report
+clk_core and clk_noc together. The figures of run 6 are in runs/signoff.csv.
