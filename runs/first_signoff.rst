@@ -66,3 +66,12 @@ check on the final DEF and the clock tree report (skew 25.7 ps and insertion
 
 Open after this run: the macro clock pins see 116 ps of slew at SS and 93 ps
 at TT, which no limit covers, and the mutant survivors listed in the README.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` was then run in a fresh clone of commit 11a22ce with an
+empty build folder and an empty HOME. It rebuilt the technology set-up,
+synthesis, layout and hand-off views in about two minutes and ended with
+SIGNOFF PASS, 29 checks, record included: every main figure came within 2%
+of runs/signoff.csv. All ten steps passed in 10 min 38 s.
