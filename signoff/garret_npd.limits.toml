@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed instances; the bar is 1.5 times this
-cells = 100000
+# planned size, corrected after trial synthesis at HIST_DEPTH 16: about
+# 35,000 placed instances; twice this as a ceiling
+cells = 70000
 
 # SS 0.63 V 100 C for setup, FF for hold, TT for power
 [[corner]]
@@ -108,3 +109,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tones_per_cycle"
 min = 2.0
+
+# outline frozen with the RTL: die 231.822 x 144.720 um, 1.6:1, 52% starting
+# utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 33540
+max = 33560
