@@ -1,5 +1,6 @@
-# The router's tree builder spends skew on timing unless a bound is given.
-set cts(tool_options) [list -max_skew $cts(max_skew)]
+# The router's tree builder spends skew on timing unless a bound is given, and
+# aims its slew at the constraints' clock-path limit unless given its own.
+set cts(tool_options) [list -max_skew $cts(max_skew) -max_slew $cts(max_slew)]
 # Repair in an engineering change leaves the placed cells where they stand.
 set eco(tool_options) [list -skip_cell_moves]
 # Estimates follow the router's extraction rules. The platform's per-layer
