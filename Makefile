@@ -108,6 +108,7 @@ FORCE:
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/clock_slew.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps
@@ -146,6 +147,8 @@ signoff:
 	  "scan-shift=$(MAKE) scan-shift" \
 	  "vt=$(PYTHON) scripts/vt_report.py $(BLOCK)/final/$(TOP).def" \
 	  "floorplan=$(PD_CHECK) $(BLOCK)/final/$(TOP).def" \
-	  "clock-tree=$(MAKE) clock-report"
+	  "clock-tree=$(MAKE) clock-report" \
+	  "clock-slew=$(MAKE) check-clock-slew" \
+	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest"
 
 .PHONY: signoff

@@ -5,6 +5,10 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -setup 50 [get_clocks clk_noc]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_noc}]
 
+# clock-tree transition at the slow corner; the typical and fast corners are
+# held to 60 ps by the project's clock slew report
+set_max_transition -clock_path 85 [all_clocks]
+
 # the flow sources the constraints again after clock tree synthesis
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

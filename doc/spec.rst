@@ -257,7 +257,7 @@ Size
 HIST_DEPTH (D) sets the sorters, the read-data and pipeline registers and the
 rank select. It may be 12 to 16 and is planned at 16. Throughput does not
 depend on it. D is set after the first synthesis to the value that comes
-nearest to 50,000 placed instances.
+nearest to the planned size, about 50,000 placed instances at the start.
 
 First estimate at D = 16, in ASAP7 cells:
 
@@ -280,13 +280,16 @@ at 6,300 um².
 
 Synthesis of the frozen RTL at D = 16 gives 25,979 cells, 8,051 of them
 registers, and 4,176 um² of standard cells (run record "Trial netlist and
-first placement"). The layout of that netlist
-holds about 34,900 instances without fill and taps. Every D below 16 moves the
-count further from 50,000, so D is 16, the largest value allowed. The design is
-smaller than planned because the sorters (about 4,800 cells each) and the
-report path came out well under their estimates. No logic is added to reach a
-size, so the miss on the planned instance count stands, and the outline below
-follows the real area.
+first placement"). The layout of that netlist holds about 35,000 instances
+without fill and taps. Every D below 16 gives fewer cells, so D is 16, the top
+of its range. The design is smaller than the first estimate because the
+sorters (about 4,800 cells each) and the report path came out well under it.
+
+The planned size is therefore corrected after trial synthesis from about
+50,000 to about 35,000 placed instances. The size setting of the limits is
+70,000 cells, twice the corrected estimate, and sign-off allows 1.5 times the
+setting. No logic is added to reach a size, and the outline below follows the
+real area.
 
 Floorplan
 ---------
@@ -421,16 +424,48 @@ Clock trees
 clk_core has one tree from the west edge. The macros' clock pins are moved onto
 the register tree before it is built, so that macros and flip-flops are
 balanced together. clk_noc has a small tree on the east side. At SS the
-insertion must stay under 350 ps and the skew under 30 ps.
+insertion must stay under 350 ps and the skew under 30 ps, over registers and
+macros together.
 
 Clock buffers and clock gates are LVT. The tree's wires are estimated with
-the extraction rules, because the history macros' clock pins lie at the closed
-end of their pin channels and an estimate on the lower layers made them arrive
-30 to 45 ps early once routed. A macro that is still early after the tree is
-built gets a buffer stage beside its leaf buffer. At SS a BUFx12f stage takes 40.0 ps in LVT against 50.3 ps in RVT. An
-insertion of about 380 ps estimated with RVT buffers scales to
-380 x 40.0 / 50.3 = 302 ps in LVT, which leaves about 48 ps for the clock-gate
-stage.
+the extraction rules. At SS a BUFx12f stage takes 40.0 ps in LVT against
+50.3 ps in RVT. An insertion of about 380 ps estimated with RVT buffers scales
+to 380 x 40.0 / 50.3 = 302 ps in LVT, which leaves about 48 ps for the
+clock-gate stage.
+
+A macro's clock pin lies at the closed end of its pin channel, 42 um (the
+accumulators) or 84 um (the history macros) from the nearest row at the
+channel's mouth. A leaf buffer at the mouth would drive that wire into the
+macro's 25 fF pin, which gave 116 ps of slew at SS. Each channel therefore has
+a pocket of three short rows at its closed end, each row with its own tap, and
+each macro clock pin gets two buffers before the tree is built:
+
+* a pocket buffer in the pocket row beside the pin, which drives only the pin
+  and takes, of the sizes that keep the pin's slew under 40 ps at SS in the
+  placement estimate, the one that brings the macro nearest the mean arrival of
+  the registers
+* a mouth buffer (BUFx12f) in the first row at the channel's mouth, which
+  drives the channel wire into the pocket buffer's input
+
+The channel wire runs on M5 to M7 (the clock layers of nets that reach no
+register or macro) under a rule of twice the width and spacing. The tree
+builder reaches each macro at its mouth buffer and balances it through both
+stages. A macro that is still early after the tree is built gets one more
+stage ahead of its mouth buffer.
+
+Every pin of the clock trees (buffers, clock gates, the reset bypass cells and
+the register and macro clock pins) is held to a clock-path transition limit at
+each corner. Sign-off holds register clock pins to 60 ps at TT, and the same
+60 ps applies at TT and FF to every clock pin. At SS the limit is 60 ps scaled
+by the ratio of SS to TT output slew of the tree's own buffers at the same load
+and input slew. Near 60 ps that ratio is 1.53 for BUFx4, 1.49 for BUFx8 and
+1.46 for BUFx12f in LVT. The smallest ratio gives 60 x 1.46 = 87 ps, rounded
+down to 85 ps. The macros' timing views are characterized for clock slews of 9
+to 227 ps, so 85 ps stays within their tables. The constraints of both modes
+set 85 ps with set_max_transition -clock_path, which sign-off applies at every
+corner, and the project's clock slew report holds every clock pin to 85 ps at
+SS and 60 ps at TT and FF in both modes. The tree builder aims at 60 ps on
+register clock pins at SS.
 
 Clock gates are ICG cells behind npd_clock_gate and sit next to the groups
 they drive: the ingress pipeline, each sorter's stages, the combine buffer, the
@@ -541,9 +576,12 @@ FIGURE tones_per_cycle.
      - at least 2.0 tones per clk_core cycle, sustained
      - bench, workload run
    * - Size
-     - at most 150,000 synthesized cells (1.5 times the setting of 100,000),
-       planned 37,500 synthesized and 45,000 to 50,000 placed
+     - at most 105,000 synthesized cells (1.5 times the setting of 70,000),
+       about 35,000 placed instances (corrected after trial synthesis)
      - sign-off
+   * - Die area
+     - 33,540 to 33,560 um², the outline frozen at RTL freeze
+     - sign-off (goal)
    * - HIST_DEPTH
      - 12 to 16, planned 16
      - RTL parameter
@@ -568,6 +606,10 @@ FIGURE tones_per_cycle.
      - insertion under 350 ps and skew under 30 ps at SS, port registers within
        5% of the period of the mean arrival
      - clock tree report
+   * - Clock-path transition
+     - every clock-tree pin at most 85 ps at SS and 60 ps at TT and FF, in
+       both modes
+     - sign-off (85 ps), clock slew report
    * - Scan
      - 16 chains (15 clk_core, 1 clk_noc), shift at 100 MHz, clock gating
      - floorplan check, scan shift simulation

@@ -22,6 +22,7 @@ set fp(tap_distance) 25
 set fp(pin_layer_h) M4
 set fp(pin_layer_v) M5
 set fp(pin_margin) 4.0
+set fp(clock_pocket_rows) 3
 
 # power grid: width spacing pitch offset
 set pdn(pin_layer) M9
@@ -52,17 +53,21 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(leaf_buffer) BUFx4_ASAP7_75t_L
 set cts(max_skew) 25
+set cts(max_slew) 60
 set cts(setup_margin) 20
 set cts(hold_margin) 10
 set cts(macro_tolerance) 8
 set cts(macro_stages) 4
+set cts(pocket_reach) 2.0
+set cts(pocket_slew) 40
 
 # routing
 set route(signal_layers) M2-M7
-set route(clock_layers) M4-M7
+set route(clock_layers) M5-M7
 set route(adjustment) 0.25
 set route(setup_margin) 10
 set route(hold_margin) 10
+set route(slew_margin) 10
 set route(fill_cells) {DECAPx*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_L}
 
 # engineering change

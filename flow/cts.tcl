@@ -2,23 +2,87 @@ set start_db $::env(PD_RESULTS)/place.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
 
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+
+# macro clock pockets
+# Each macro clock pin gets a buffer of its own in the pocket rows beside it,
+# and that buffer a driver of its own in the first row at the channel's mouth.
+# The wire down the channel then runs between two buffers of the tree's largest
+# size, and the tree reaches the macro at the mouth like any register near by.
+# Both stand before the tree is built, which balances the macros through them.
+set pocket_rows [lsearch -all -inline -glob [lmap row [$block getRows] {list [$row getName] $row}] {POCKET_*}]
+set pockets [dict create]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach entry $pocket_rows {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} {
+      continue
+    }
+    set distance [expr {min(abs($pin_x - [$box xMin]), abs($pin_x - [$box xMax]))}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $row $distance]
+    }
+  }
+  if {$best eq "" || [lindex $best 1] > [um $cts(pocket_reach)]} {
+    error "cts: no pocket row beside the clock pin of [$inst getName]"
+  }
+  set row [lindex $best 0]
+  set box [$row getBBox]
+  set width [[[ord::get_db] findMaster [lindex $cts(buffers) end]] getWidth]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set x [$box xMin]
+  } else {
+    set x [expr {[$box xMax] - $width}]
+  }
+  set location [list [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set pin [get_pins "[$inst getName]/clk"]
+  set buffer [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $pin \
+    -location $location -buffer_name clkpocket -net_name clkpocket_net]
+  place_inst -name [get_full_name $buffer] -location $location -orientation [$row getOrient] -status FIRM
+
+  set macro_box [$inst getBBox]
+  set mouth_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+    set mouth_y [expr {([$macro_box yMax] + [um $fp(macro_halo)]) / double($dbu)}]
+  } else {
+    set mouth_y [expr {([$macro_box yMin] - [um $fp(macro_halo)]) / double($dbu) - $row_height}]
+  }
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set mouth [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $input \
+    -location [list $mouth_x $mouth_y] -buffer_name clkmouth -net_name clkchannel_net]
+  set_dont_touch [list $buffer $mouth]
+  dict set pockets [get_full_name $pin] [list $buffer [get_pins -of_objects $mouth -filter "direction == input"] $input]
+}
+detailed_placement
 
 # Macro clock pins stay on the register tree, so that the tree builder gives
 # each macro a leaf of its own and balances it against the registers.
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_buffer $cts(leaf_buffer) {*}$cts(tool_options)
 
-# macro clock balance
-# A macro's clock pin lies at the closed end of its pin channel, which has no
-# rows, so its leaf buffer drives 30 to 90 um of wire into a 25 fF pin, and the
-# tree builder leaves some macros up to 15 ps early. Each early macro gets one
-# more stage beside its leaf buffer per round, sized from the tree's buffers to
-# come nearest the mean of its clock's registers, or none if no size helps.
+# the wire down each pin channel runs on the clock layers under a wide rule
+create_ndr -name clock_pocket -width *2 -spacing *2
+dict for {pin entry} $pockets {
+  assign_ndr -ndr clock_pocket -net [get_full_name [get_nets -of_objects [lindex $entry 2]]]
+}
+
+# mean clock arrival of each clock's registers
 estimate_parasitics -placement
-set dbu [$block getDefUnits]
 set macro_pins [list]
 set register_pins [dict create]
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
@@ -38,6 +102,39 @@ dict for {clock pins} $register_pins {
   dict set mean $clock [expr {$total / [llength $pins]}]
 }
 
+# pocket buffer size
+# Of the sizes that hold the macro pin's slew, each pocket buffer takes the one
+# that brings its macro nearest the mean of the registers.
+unset_dont_touch [lmap entry [dict values $pockets] {lindex $entry 0}]
+set pocket_size [dict create]
+foreach cell $cts(buffers) {
+  dict for {pin entry} $pockets {
+    replace_cell [lindex $entry 0] $cell
+  }
+  estimate_parasitics -placement
+  foreach macro $macro_pins {
+    lassign $macro pin clock
+    set name [get_full_name $pin]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set miss [expr {abs([get_property $pin arrival_max_rise] - [dict get $mean $clock])}]
+    if {$slew <= $cts(pocket_slew) && (![dict exists $pocket_size $name] || $miss < [lindex [dict get $pocket_size $name] 1])} {
+      dict set pocket_size $name [list $cell $miss]
+    }
+  }
+}
+dict for {pin entry} $pockets {
+  set cell [expr {[dict exists $pocket_size $pin] ? [lindex [dict get $pocket_size $pin] 0] : [lindex $cts(buffers) end]}]
+  replace_cell [lindex $entry 0] $cell
+  set_dont_touch [lindex $entry 0]
+  puts "clock pocket: $pin gets $cell at [[$block findInst [get_full_name [lindex $entry 0]]] getLocation]"
+}
+
+# macro clock balance
+# The tree builder balances a macro on its estimate of the channel wire, which
+# can leave it early. Each early macro gets one more stage ahead of its pocket
+# buffer per round, sized from the tree's buffers to come nearest the mean of
+# its clock's registers, or none if no size helps.
+estimate_parasitics -placement
 for {set round 1} {$round <= $cts(macro_stages)} {incr round} {
   set early [list]
   foreach entry $macro_pins {
@@ -56,11 +153,15 @@ for {set round 1} {$round <= $cts(macro_stages)} {incr round} {
   set stages [list]
   foreach entry $early {
     lassign $entry pin clock latency
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set load [lindex [dict get $pockets [get_full_name $pin]] 1]
+    set mouth [get_cells -of_objects $load]
+    unset_dont_touch $mouth
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
     lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
-    set stage [insert_buffer -buffer_cell [lindex $cts(buffers) 0] -load_pins [list $pin] \
+    set stage [insert_buffer -buffer_cell [lindex $cts(buffers) 0] -load_pins [list $load] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbalance -net_name clkbalance_net]
+    set_dont_touch $mouth
     lappend stages [list $stage $pin $clock [expr {[dict get $mean $clock] - $latency}]]
   }
   estimate_parasitics -placement

@@ -266,5 +266,103 @@ tapcell -distance $fp(tap_distance) \
   -halo_width_x $fp(macro_halo) -halo_width_y $fp(macro_halo) \
   -row_min_width $fp(min_row_piece)
 
+# clock pockets
+# A macro's clock pin lies at the closed end of its pin channel, far from any
+# row. A few short rows there, each with its own tap, give the macro's last
+# clock buffer a place beside the pin. The channel's blockage is soft over the
+# pocket, so that fixed cells may stand there while placement keeps away.
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+set macro_boxes [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [list $inst [$inst getBBox]]
+  }
+}
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set halo_dbu [um $fp(macro_halo)]
+set pockets [dict create]
+foreach entry $macro_boxes {
+  lassign $entry inst box
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set west_side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
+  set channel ""
+  foreach other $macro_boxes {
+    set other_box [lindex $other 1]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    if {$west_side && [$other_box xMax] <= [$box xMin]} {
+      set gap [list [$other_box xMax] [$box xMin]]
+    } elseif {!$west_side && [$other_box xMin] >= [$box xMax]} {
+      set gap [list [$box xMax] [$other_box xMin]]
+    } else {
+      continue
+    }
+    if {$channel eq "" || [lindex $gap 1] - [lindex $gap 0] < [lindex $channel 1] - [lindex $channel 0]} {
+      set channel $gap
+    }
+  }
+  if {$channel eq "" || [lindex $channel 1] - [lindex $channel 0] >= [um $narrow]} {
+    error "floorplan: no pin channel beside the clock pin of [$inst getName]"
+  }
+  lassign $channel channel_x0 channel_x1
+  set x0 [expr {(($channel_x0 + $halo_dbu + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set x1 [expr {(($channel_x1 - $halo_dbu) / $site_dbu) * $site_dbu}]
+  set core_y0 [$core yMin]
+  set pin_row [expr {($pin_y - $core_y0) / $row_dbu}]
+  set rows [list]
+  for {set index [expr {$pin_row - $fp(clock_pocket_rows) / 2}]} \
+      {$index <= $pin_row + $fp(clock_pocket_rows) / 2} {incr index} {
+    set y [expr {$core_y0 + $index * $row_dbu}]
+    if {$y >= max([$box yMin], $core_y0) && $y + $row_dbu <= min([$box yMax], [$core yMax])} {
+      lappend rows $y
+    }
+  }
+  dict set pockets [list $x0 $x1] $rows
+}
+set pocket_count 0
+dict for {span rows} $pockets {
+  lassign $span x0 x1
+  set y0 [tcl::mathfunc::min {*}$rows]
+  set y1 [expr {[tcl::mathfunc::max {*}$rows] + $row_dbu}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set keep [list]
+    if {[$box yMin] < $y0} {
+      lappend keep [list [$box xMin] [$box yMin] [$box xMax] $y0]
+    }
+    if {[$box yMax] > $y1} {
+      lappend keep [list [$box xMin] $y1 [$box xMax] [$box yMax]]
+    }
+    set pocket_box [list [$box xMin] $y0 [$box xMax] $y1]
+    odb::dbBlockage_destroy $blockage
+    foreach rect $keep {
+      create_blockage -region [lmap value $rect {expr {$value / double($dbu)}}]
+    }
+    create_blockage -soft -region [lmap value $pocket_box {expr {$value / double($dbu)}}]
+  }
+  foreach y $rows {
+    set model [dict get $rows_by_y $y]
+    set name "POCKET_${pocket_count}"
+    set row [odb::dbRow_create $block $name [$model getSite] $x0 $y [$model getOrient] HORIZONTAL \
+      [expr {($x1 - $x0) / $site_dbu}] $site_dbu]
+    set tap_x [expr {$x0 + (($x1 - $x0) / 2 / $site_dbu) * $site_dbu}]
+    place_inst -name "TAP_POCKET_${pocket_count}" -cell $fp(tap_cell) \
+      -location [list [expr {$tap_x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -orientation [$model getOrient] -status FIXED
+    incr pocket_count
+  }
+}
+puts "floorplan: $pocket_count clock pocket rows in [dict size $pockets] channels"
+
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 # global route, and repair on its wires
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route(slew_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
 global_route -start_incremental
