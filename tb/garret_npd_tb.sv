@@ -9,6 +9,7 @@ module garret_npd_tb;
   localparam int NOC_RESET_CYCLES = 12;
   localparam int DRAIN_CYCLES = 20000;
   localparam int QUIET_CYCLES = 500;
+  localparam int SCAN_RELEASE_LINES = 4;
   localparam logic [63:0] MARKER = 64'hC000_0000_0000_0000;
   localparam logic [63:0] TERMINATOR = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -77,6 +78,7 @@ module garret_npd_tb;
   string test;
   string cases;
   bit backpressure = 1'b0;
+  bit scan_resets = 1'b0;
   bit figure_wanted = 1'b0;
   int accepted_beats = 0;
   int burst_cycles = 0;
@@ -109,6 +111,7 @@ module garret_npd_tb;
       die();
     end
     backpressure = (test == "backpressure");
+    scan_resets = (test == "scan_reset");
     figure_wanted = (test == "workload");
     stim_file = {cases, "/", test, ".stim"};
     expect_file = {cases, "/", test, ".exp"};
@@ -214,6 +217,15 @@ module garret_npd_tb;
     rst_core_n = !line[82];
   endtask
 
+  // The scan_reset case applies every clk_core reset run in test mode (scan_mode high, scan_en
+  // low), so that the pins reach both domains directly. scan_mode falls a few lines before the
+  // run ends, while the synchronizers still hold the reset, so release stays functional. Test
+  // mode holds the clock gates open, which leaves the clk_core logic undefined outside reset.
+  function automatic bit test_mode_at(int index);
+    return scan_resets && index + SCAN_RELEASE_LINES < end_line && stim[index][82] &&
+           stim[index + SCAN_RELEASE_LINES][82];
+  endfunction
+
   always @(posedge clk_core) begin
     core_cycle++;
     if (end_line > 0 && core_cycle > end_line + DRAIN_CYCLES + QUIET_CYCLES + 100) begin
@@ -227,12 +239,15 @@ module garret_npd_tb;
 
     load_case();
     apply_line(stim[0]);
+    scan_mode = test_mode_at(0);
     for (int i = 1; i < end_line; i++) begin
       @(negedge clk_core);
       apply_line(stim[i]);
+      scan_mode = test_mode_at(i);
     end
     @(negedge clk_core);
     apply_line('0);
+    scan_mode = 1'b0;
 
     drain = 0;
     while (!all_received()) begin

@@ -106,10 +106,32 @@ class Air:
                     lanes.append((clip16(real), clip16(imaginary)))
                 tag = tone_tag(self.carrier, antenna, pair, flag, group % 4)
                 words.append(tone_word(tag, lanes))
+        self.advance()
+        return words
+
+    def advance(self):
         self.group += 1
         if self.group == self.groups:
             self.group = 0
             self.period += 1
+
+
+# corners of the I/Q range, each 64 or more codes above any seed up to 183
+FULL_SCALE = ((-32768, -32768), (32767, -32768), (-32768, 32767), (32767, 32767))
+
+
+class FullScaleAir(Air):
+    """Every tone of the carrier at full scale on every antenna."""
+
+    def block(self):
+        flag = int(self.group == 0)
+        words = []
+        for antenna in range(npd.ANTENNAS):
+            for pair in range(npd.PAIRS):
+                lanes = [FULL_SCALE[(self.carrier + antenna + 2 * lane) % 4] for lane in (0, 1)]
+                tag = tone_tag(self.carrier, antenna, pair, flag, self.group % 4)
+                words.append(tone_word(tag, lanes))
+        self.advance()
         return words
 
 
@@ -175,8 +197,8 @@ class Scenario:
     def noc_reset(self, start, end):
         self.noc_resets.append((start, end))
 
-    def air(self, carrier, **settings):
-        air = Air(carrier, random.Random(self.rng.randrange(1 << 30)), **settings)
+    def air(self, carrier, kind=Air, **settings):
+        air = kind(carrier, random.Random(self.rng.randrange(1 << 30)), **settings)
         self.airs[carrier] = air
         return air
 
@@ -240,8 +262,8 @@ class Scenario:
         return lines
 
 
-def finish(scenario):
-    scenario.idle(TAIL_LINES)
+def finish(scenario, tail=TAIL_LINES):
+    scenario.idle(tail)
     return scenario.build()
 
 
@@ -769,6 +791,89 @@ def case_reset_both(seed=22):
     return finish(scenario)
 
 
+def case_scan_reset(seed=25):
+    scenario = Scenario("scan_reset", seed)
+    scenario.start()
+    busy, slow, third = three_carriers(scenario, 3000)
+    for air in (busy, slow, third):
+        scenario.configure(air)
+
+    core = reset_then(True, False, config_word(1, npd.REG_CTRL, 1),
+                      config_word(0, npd.REG_RANK, 3, block=True))
+    both = reset_then(True, True, config_word(2, npd.REG_CTRL, 1),
+                      config_word(0, npd.REG_SEED, busy.seed))
+
+    def end_stall(s):
+        s.stall(s.marks["stall"], s.now)
+
+    # clk_core reset, then both, each while the stalled path holds reports
+    hooks = {
+        (4, 0): mark("stall"),
+        (7, 1): lambda s: core(s),
+        (8, 0): chain(end_stall, bring_up((0, 1, 2))),
+        (12, 0): mark("stall"),
+        (15, 1): lambda s: both(s),
+        (16, 0): chain(end_stall, bring_up((0, 1, 2), {0: (npd.REG_SEED,)})),
+    }
+    scenario.play(22, (0, 1, 2), hooks=hooks)
+    return finish(scenario)
+
+
+def case_full(seed=23):
+    scenario = Scenario("full", seed)
+    scenario.start()
+
+    # Every preamble is configured, so no tone is noise-only and every floor stays at its seed.
+    # Each sum then reaches the largest value of the accumulator, which is carrier 6's threshold
+    # exactly and one below carrier 5's.
+    largest = npd.ANTENNAS * 4 * npd.MAX_REPETITIONS * npd.RATIO_SATURATED
+    seeds = (0, 135, 183, 60, 183, 100, 7, 170)
+    for carrier in range(npd.CARRIERS):
+        threshold = {5: largest + 1, 6: largest}.get(carrier, largest // 2 + carrier)
+        air = scenario.air(carrier, kind=FullScaleAir, n_id=61 * carrier + 13,
+                           repetitions=npd.MAX_REPETITIONS, mask=(1 << npd.PREAMBLES) - 1,
+                           threshold=threshold, seed=seeds[carrier])
+        scenario.configure(air)
+    scenario.idle(npd.SEED_CYCLES * npd.CARRIERS)
+    scenario.play(4 * npd.MAX_REPETITIONS, range(npd.CARRIERS))
+
+    # eight readouts of 48 preambles queue up behind the last block
+    return finish(scenario, TAIL_LINES * 4)
+
+
+def case_mixed(seed=24):
+    scenario = Scenario("mixed", seed)
+    rng = scenario.rng
+    scenario.start()
+    plans = [
+        (3, 1, 0, 48), (140, 2, 12, 36), (277, 4, 0, 24), (58, 8, 24, 24),
+        (409, 16, 0, 48), (195, 3, 6, 36), (326, 6, 0, 36), (461, 12, 36, 12),
+    ]
+    late, late_round = 5, 6
+    for carrier, (n_id, repetitions, offset, count) in enumerate(plans):
+        groups = 4 * repetitions
+        air = scenario.air(carrier, n_id=n_id, repetitions=repetitions, offset=offset, count=count,
+                           group=(-late_round) % groups if carrier == late else 0,
+                           mask=random_mask(rng, count))
+        chosen = configured(air.mask, count)
+        rng.shuffle(chosen)
+        air.add_user(chosen[0], STRONG)
+        air.add_user(chosen[1], WEAK, periods=set(range(0, 64, 3)))
+        air.add_user(rng.choice(unconfigured(air.mask, count)), STRONG)
+        scenario.configure(air, enable=carrier != late)
+    scenario.idle(npd.SEED_CYCLES * (npd.CARRIERS - 1))
+
+    # Carrier 5 is enabled exactly SEED_CYCLES lines before its first flagged beat, with tones of
+    # active carriers on every line between, so its seeding has only the slots that tones leave.
+    # Periods of carriers 0 to 2 end together in round 15, of 0 to 3 in round 31, of 0 to 4 in
+    # round 63, and of 0, 1, 2, 6 and 7 in round 47.
+    block = npd.ANTENNAS * npd.PAIRS
+    enable = config_word(late, npd.REG_CTRL, 1)
+    edits = {(late_round, late - 2): insert_beat(2 * block + 1 - npd.SEED_CYCLES, enable)}
+    scenario.play(64, range(npd.CARRIERS), edits=edits)
+    return finish(scenario)
+
+
 CASES = {
     "workload": (case_workload, "eight carriers, four antennas, full rate, detections and misses"),
     "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
@@ -782,6 +887,9 @@ CASES = {
     "reset_core": (case_reset_core, "clk_core resets in a block, stalled, seeding, after a period"),
     "reset_noc": (case_reset_noc, "clk_noc resets over a period end, stalled, status pending"),
     "reset_both": (case_reset_both, "both resets at 18 lines, path idle, holding, full"),
+    "scan_reset": (case_scan_reset, "clk_core resets in test mode while the stalled path holds reports"),
+    "full": (case_full, "eight carriers at 128 repetitions, full-scale tones, largest sums"),
+    "mixed": (case_mixed, "1 to 16 repetitions, periods ending in one round, enable at the bound"),
 }
 
 

@@ -327,5 +327,34 @@ class StreamRuleTest(unittest.TestCase):
         self.assertEqual(len(detections(words)), 2)
 
 
+
+class FullLoadTest(unittest.TestCase):
+    def test_full_scale_sums_reach_the_largest_value(self):
+        scenario = cases.Scenario("full", 3)
+        scenario.start()
+        largest = npd.ANTENNAS * 4 * npd.MAX_REPETITIONS * npd.RATIO_SATURATED
+        air = scenario.air(2, kind=cases.FullScaleAir, n_id=90, repetitions=npd.MAX_REPETITIONS,
+                           mask=(1 << npd.PREAMBLES) - 1, threshold=largest, seed=183)
+        scenario.configure(air)
+        scenario.idle(npd.SEED_CYCLES)
+        scenario.play(air.groups, (2,))
+        model, words = run(cases.finish(scenario))
+        found = detections(words)
+        self.assertEqual([preamble for _, preamble, _ in found], list(range(npd.PREAMBLES)))
+        self.assertTrue(all(total == largest for _, _, total in found))
+        self.assertLess(largest, 1 << 27)
+
+    def test_late_enable_meets_the_seeding_bound(self):
+        lines = cases.case_mixed()
+        enable = cases.config_word(5, npd.REG_CTRL, 1)
+        start = lines.index(enable)
+        flagged = [index for index, line in enumerate(lines)
+                   if line >> 64 & 0xFFFF == cases.tone_tag(5, 0, 0, flag=1) and line & cases.VALID]
+        self.assertEqual(flagged[0] - start, npd.SEED_CYCLES)
+        self.assertTrue(all(line & cases.VALID for line in lines[start:flagged[0]]))
+        model, words = run(lines)
+        self.assertTrue(detections(words, 5))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+RTL = os.path.join(ROOT, "rtl")
+
+# kit cells of the reset synchronizers, as their Liberty functions give them
+CELLS = """module INVx1_ASAP7_75t_R (input A, output Y);
+  assign Y = ~A;
+endmodule
+
+module AO22x1_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+"""
+
+
+def rtl(name):
+    with open(os.path.join(RTL, name)) as handle:
+        return handle.read()
+
+
+def replace_once(text, old, new):
+    if text.count(old) != 1:
+        raise SystemExit("FAIL: %r found %d times, the RTL has moved" % (old, text.count(old)))
+    return text.replace(old, new)
+
+
+def connections(body):
+    ports = {}
+    for match in re.finditer(r"\.(\w+)\s*\(", body):
+        depth, index = 1, match.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(body[index], 0)
+            index += 1
+        ports[match.group(1)] = body[match.end():index - 1].strip()
+    return ports
+
+
+def open_gates(text):
+    # An npd_clock_gate latches its enable while the clock is low, so in functional mode
+    # (test_en low) the flops behind it act as flops with that enable on the ungated clock.
+    # The rewrite keeps the proofs to one clock edge per domain.
+    for match in list(re.finditer(r"npd_clock_gate\s+\w+\s*\((.*?)\);", text, re.S)):
+        ports = connections(match.group(1))
+        text = text.replace(match.group(0), "")
+        text, count = re.subn(r"@\(posedge %s\)\s*begin" % re.escape(ports["gclk"]),
+                              "@(posedge %s) if ((%s) | (%s)) begin" % (ports["clk"], ports["en"], ports["rst"]),
+                              text)
+        if not count:
+            raise SystemExit("FAIL: no flop found behind %s" % ports["gclk"])
+    return text
+
+
+def rename(text, old, new):
+    return replace_once(text, "module %s" % old, "module %s" % new)
+
+
+def cfar_files(bad):
+    design = open_gates(rtl("npd_cfar.sv"))
+    mutant = replace_once(design, "assign slot_shift = head_retire & hold_valid[i+1];",
+                          "assign slot_shift = head_retire & ((i == 1) ? 1'b1 : hold_valid[i+1]);")
+    if bad:
+        mutant = replace_once(mutant, "assign head_hit = hold_sum[0] >= run_thresh;",
+                              "assign head_hit = hold_sum[0] > run_thresh;")
+    with open(os.path.join(HERE, "cfar_miter.sv")) as handle:
+        miter = handle.read()
+    return {
+        "npd_pkg.sv": rtl("npd_pkg.sv"),
+        "gold.sv": rename(design, "npd_cfar", "gold"),
+        "mutant.sv": rename(mutant, "npd_cfar", "mutant"),
+        "cfar_miter.sv": miter,
+    }
+
+
+def fifo_files(loosen=None):
+    fifo = open_gates(rtl("npd_report_fifo.sv"))
+    fifo = replace_once(fifo, "  input  logic                    rd_pop\n);",
+                        "  input  logic                    rd_pop,\n  output logic [4:0]              rd_gray_probe\n);")
+    fifo = fifo.rstrip()[:-len("endmodule")] + "  assign rd_gray_probe = rd_gray;\n\nendmodule\n"
+    with open(os.path.join(HERE, "fifo_reset_check.v")) as handle:
+        check = handle.read()
+    if loosen == "reset":
+        check = replace_once(check, " && core_pin_noc >= 12", "")
+        check = replace_once(check, " && noc_pin_noc >= 12", "")
+    elif loosen == "ratio":
+        check = replace_once(check, "always @* if (SCAN_MODE) assume", "always @* if (1'b0) assume")
+    return {
+        "npd_pkg.sv": rtl("npd_pkg.sv"),
+        "npd_sync.sv": rtl("npd_sync.sv"),
+        "npd_reset_sync.sv": rtl("npd_reset_sync.sv"),
+        "npd_report_port.sv": rtl("npd_report_port.sv"),
+        "npd_report_fifo.sv": fifo,
+        "cells.v": CELLS,
+        "fifo_reset_check.v": check,
+    }
+
+
+CFAR_SCRIPT = """read_slang npd_pkg.sv gold.sv mutant.sv cfar_miter.sv --top cfar_miter
+prep -top cfar_miter
+flatten
+setundef -zero -init
+opt_clean
+"""
+
+FIFO_SCRIPT = """read_slang npd_pkg.sv npd_sync.sv npd_reset_sync.sv npd_report_port.sv npd_report_fifo.sv cells.v --top npd_report_fifo --top npd_reset_sync --top npd_report_port
+read_verilog -formal fifo_reset_check.v
+chparam -set SCAN_MODE {scan} fifo_reset_check
+prep -top fifo_reset_check
+flatten
+setundef -zero -init
+opt_clean
+"""
+
+
+def sby_file(files, script, mode, multiclock):
+    options = ["mode %s" % mode]
+    if multiclock:
+        options.append("multiclock on")
+    if mode == "cover":
+        options.append("depth 120")
+    engine = "abc pdr" if mode == "prove" else "smtbmc yices"
+    return "[options]\n%s\n\n[engines]\n%s\n\n[script]\n%s\n[files]\n%s\n" % (
+        "\n".join(options), engine, script, "\n".join(sorted(files)))
+
+
+# name, files, script, mode, multiclock
+def proofs(bad):
+    cfar = cfar_files(bad)
+    if bad:
+        # resets too short for clk_noc, and test mode with clocks of any ratio
+        return [("cfar_slot_shift", cfar, CFAR_SCRIPT, "prove", False),
+                ("fifo_reset", fifo_files("reset"), FIFO_SCRIPT.format(scan=0), "prove", True),
+                ("fifo_reset_test_mode", fifo_files("ratio"), FIFO_SCRIPT.format(scan=1), "prove", True)]
+    fifo = fifo_files()
+    return [("cfar_slot_shift", cfar, CFAR_SCRIPT, "prove", False),
+            ("fifo_reset", fifo, FIFO_SCRIPT.format(scan=0), "prove", True),
+            ("fifo_reset_test_mode", fifo, FIFO_SCRIPT.format(scan=1), "prove", True),
+            ("fifo_reset_cover", fifo, FIFO_SCRIPT.format(scan=0), "cover", True),
+            ("fifo_reset_test_mode_cover", fifo, FIFO_SCRIPT.format(scan=1), "cover", True)]
+
+
+def run(out, name, files, script, mode, multiclock, seconds):
+    folder = os.path.join(out, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    for file_name, text in files.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
+    with open(os.path.join(folder, "proof.sby"), "w") as handle:
+        handle.write(sby_file(files, script, mode, multiclock))
+    command = ["sby", "-f", "proof.sby"]
+    try:
+        result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=seconds)
+        log = result.stdout
+        code = result.returncode
+    except subprocess.TimeoutExpired as error:
+        log = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
+        code = None
+    except FileNotFoundError:
+        raise SystemExit("FAIL: sby is not on PATH")
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(log)
+    done = [line for line in log.splitlines() if " DONE (" in line]
+    if code is None:
+        verdict = "TIMEOUT"
+    elif code == 0 and done and "DONE (PASS" in done[-1]:
+        verdict = "PASS"
+    else:
+        verdict = "FAIL"
+    print("%-28s %-7s %s" % (name, verdict, done[-1].split("] ", 1)[-1] if done else "no verdict in run.log"))
+    return verdict
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="proofs for mutants that no legal stimulus shows")
+    parser.add_argument("--out", required=True, help="work folder, outside the checkout")
+    parser.add_argument("--selftest", action="store_true",
+                        help="run each proof on a planted fault or a loosened assumption, which must fail")
+    parser.add_argument("--seconds", type=int, default=900)
+    arguments = parser.parse_args(argv)
+    out = os.path.abspath(arguments.out)
+    if out == ROOT or out.startswith(ROOT + os.sep):
+        raise SystemExit("FAIL: --out must lie outside the checkout")
+
+    failed = 0
+    for name, files, script, mode, multiclock in proofs(arguments.selftest):
+        verdict = run(out, name, files, script, mode, multiclock, arguments.seconds)
+        wanted = "FAIL" if arguments.selftest else "PASS"
+        if verdict != wanted:
+            failed += 1
+    if failed:
+        print("FAIL: %d of the runs did not end as they should" % failed)
+        return 1
+    print("bad inputs failed as they should" if arguments.selftest else "all proofs passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
