@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import shlex
 import subprocess
@@ -16,7 +17,9 @@ from pin_order import EDGES, edge_of, read_def
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SUPPLY_USES = {"POWER", "GROUND"}
 MODES = ("func", "shift")
-Layout = namedtuple("Layout", "units die pins blockages masters routed nets")
+TECH_FILES = ("setup.tcl", "dont_use.txt", "usable.txt", "physical.txt")
+VT_ROW = re.compile(r"^(RVT|LVT|SLVT|SRAM|physical|macro|other|logic)\s+(\d+)(?:\s+([\d.]+)%)?", re.MULTILINE)
+Layout = namedtuple("Layout", "units die pins blockages masters routed nets wires")
 
 
 class Missing(Exception):
@@ -57,6 +60,10 @@ def short(names, limit=6):
     return " ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
+def views_of(args):
+    return [(mode, corner) for mode in args.modes for corner in args.corners]
+
+
 # layout
 
 def def_layout(path):
@@ -72,11 +79,25 @@ def def_layout(path):
     masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1) if components else "", re.MULTILINE)
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
     names, routed = set(), set()
+    wires = {}
     for entry in re.split(r"^\s*-\s+", nets.group(1) if nets else "", flags=re.MULTILINE)[1:]:
         names.add(entry.split()[0].replace("\\", ""))
         if "ROUTED" in entry:
             routed.add(entry.split()[0].replace("\\", ""))
-    return Layout(units, die, pins, blockages, masters, routed, names)
+        for layer, x1, y1, x2, y2 in WIRE.findall(entry):
+            x1, y1 = int(x1), int(y1)
+            x2, y2 = x1 if x2 == "*" else int(x2), y1 if y2 == "*" else int(y2)
+            wires.setdefault(layer, []).append((x1, y1, x2, y2))
+    return Layout(units, die, pins, blockages, masters, routed, names, wires)
+
+
+WIRE = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s*"
+                  r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
+
+
+def clip(rect, box):
+    x1, y1, x2, y2 = max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3])
+    return (x1, y1, x2, y2) if x1 < x2 and y1 < y2 else None
 
 
 # LEF
@@ -152,10 +173,33 @@ def check_lef(report, args, layout):
     report.check(not off_edge, "every LEF signal pin lies on an edge" + (f": not {short(off_edge)}" if off_edge else ""))
 
     die_area = width * height
+    outlines = {tuple((value - die[index % 2]) * to_um for index, value in enumerate(rect))
+                for rects in blockages.values() for rect in rects}
     for layer in args.obstruct:
         holes = [tuple((value - die[index % 2]) * to_um for index, value in enumerate(rect))
                  for rect in blockages.get(layer, [])]
         rects = macro["obs"].get(layer, [])
+        if not holes and layer in args.over:
+            # closed outside the keep-out, and over each of the block's wires inside it
+            report.check(len(outlines) == 1, f"one keep-out outline among the DEF's routing blockages ({len(outlines)})")
+            if len(outlines) != 1:
+                continue
+            keepout = next(iter(outlines))
+            inside = [piece for piece in (clip(rect, keepout) for rect in rects) if piece]
+            outside = area(rects) - area(inside)
+            expected = die_area - area([keepout])
+            report.check(rects and abs(outside - expected) < 0.01,
+                         f"LEF obstructions on {layer} cover {outside:.1f} of {expected:.1f} um2 outside the keep-out")
+            wires = [tuple((value - die[index % 2]) * to_um for index, value in enumerate(wire))
+                     for wire in layout.wires.get(layer, [])]
+            middles = [((x1 + x2) / 2, (y1 + y2) / 2) for x1, y1, x2, y2 in wires]
+            middles = [(x, y) for x, y in middles if keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]]
+            bare = [(x, y) for x, y in middles if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in inside)]
+            report.check(not bare and area(inside) < area([keepout]) - 1.0,
+                         f"LEF on {layer} closes the keep-out over the block's {len(middles)} wires only"
+                         f" ({area(inside):.1f} of {area([keepout]):.1f} um2 closed)"
+                         + (f", but {len(bare)} wires are bare, first at ({bare[0][0]:.3f}, {bare[0][1]:.3f})" if bare else ""))
+            continue
         covered = area(rects)
         expected = die_area - area(holes)
         crossing = [rect for rect in rects for hole in holes if overlap(rect, hole)]
@@ -163,6 +207,12 @@ def check_lef(report, args, layout):
                      f"LEF obstructions on {layer} cover {covered:.1f} of {die_area:.1f} um2"
                      + (f", open over the block's {len(holes)} routing blockage(s)" if holes else "")
                      + (f", but {len(crossing)} cross them" if crossing else ""))
+    for layer in args.open:
+        rects = macro["obs"].get(layer, [])
+        holes = blockages.get(layer, [])
+        report.check(rects and holes and area(rects) < die_area - 1.0,
+                     f"LEF leaves the keep-out open on {layer}: {die_area - area(rects):.1f} um2 free"
+                     f" over {len(holes)} routing blockage(s) of the DEF")
     return macro
 
 
@@ -281,8 +331,8 @@ def check_liberty(report, args, layout, tech):
     signals = {name: pin for name, pin in pins.items() if pin.use not in SUPPLY_USES}
     supplies = {name for name, pin in pins.items() if pin.use in SUPPLY_USES}
     figures = {}
-    for corner in args.corners:
-        path = args.dir / f"{args.top}_{corner}.lib"
+    for mode, corner in views_of(args):
+        path = args.dir / f"{args.top}_{mode}_{corner}.lib"
         try:
             library = parse_liberty(read(path))
             _, lib_pins, lib_supplies = lib_cell(library, args.top)
@@ -291,7 +341,7 @@ def check_liberty(report, args, layout, tech):
             continue
         kit = tech["kit"][corner]
 
-        report.check(library.names == [f"{args.top}_{corner}"], f"{path.name} library name {library.names}")
+        report.check(library.names == [f"{args.top}_{mode}_{corner}"], f"{path.name} library name {library.names}")
         units = lib_units(library)
         kit_units = {name: kit[name] for name in ("time_unit", "capacitive_load_unit")}
         report.check(units == kit_units, f"{path.name} units {units['time_unit']} and {units.get('capacitive_load_unit')}"
@@ -326,17 +376,20 @@ def check_liberty(report, args, layout, tech):
             for timing in pin.find("timing"):
                 if timing.attributes.get("timing_type") in ("rising_edge", "falling_edge"):
                     outputs += table_values(timing, {"cell_rise", "cell_fall"})
-        figures[corner] = (min(outputs) if outputs else None, max(insertion.values(), default=None) if insertion else None)
-        report.check(bool(outputs), f"{path.name} clock-to-output arcs, fastest {figures[corner][0]}")
+        figures[(mode, corner)] = (min(outputs) if outputs else None,
+                                   max(insertion.values(), default=None) if insertion else None)
+        report.check(bool(outputs), f"{path.name} clock-to-output arcs, fastest {figures[(mode, corner)][0]}")
 
     # Each view is written with one corner loaded, so its clock-to-output must
     # fall from the slow corner to the fast one.
-    ordered = [corner for corner in ("SS", "TT", "FF") if corner in figures and None not in figures[corner]]
-    for slower, faster in zip(ordered, ordered[1:]):
-        report.check(figures[faster][0] < figures[slower][0] and figures[faster][1] < figures[slower][1],
-                     f"{faster} view is faster than the {slower} one:"
-                     f" clock-to-output {figures[faster][0]} against {figures[slower][0]},"
-                     f" clock insertion {figures[faster][1]} against {figures[slower][1]}")
+    for mode in args.modes:
+        ordered = [corner for corner in ("SS", "TT", "FF")
+                   if (mode, corner) in figures and None not in figures[(mode, corner)]]
+        for slower, faster in zip(ordered, ordered[1:]):
+            fast, slow = figures[(mode, faster)], figures[(mode, slower)]
+            report.check(fast[0] < slow[0] and fast[1] < slow[1],
+                         f"{mode} {faster} view is faster than the {slower} one:"
+                         f" clock-to-output {fast[0]} against {slow[0]}, clock insertion {fast[1]} against {slow[1]}")
 
 
 # netlist and parasitics
@@ -442,9 +495,9 @@ def check_sta(report, args, layout, tech, instances):
     wrapper_path = args.work / f"{args.top}_wrapper.v"
     wrapper_path.write_text(wrapper(args.top, signals))
 
-    for corner in args.corners:
-        lib = (args.dir / f"{args.top}_{corner}.lib").resolve()
-        code, output = run_sta(args, f"lib_{corner}", f"""
+    for mode, corner in views_of(args):
+        lib = (args.dir / f"{args.top}_{mode}_{corner}.lib").resolve()
+        code, output = run_sta(args, f"lib_{mode}_{corner}", f"""
 read_liberty {lib}
 read_verilog {wrapper_path.resolve()}
 link_design {args.top}_wrapper
@@ -503,7 +556,7 @@ def check_copies(report, args):
         digest = [hashlib.sha256(path.read_bytes()).hexdigest() for path in (gds, args.gds)]
         report.check(digest[0] == digest[1] and gds.read_bytes()[:4] == b"\x00\x06\x00\x02",
                      f"{gds.name} is the final GDS ({gds.stat().st_size} bytes)")
-    for mode in MODES:
+    for mode in args.modes:
         path = args.dir / f"{args.top}_{mode}.sdc"
         lines = read(path).splitlines()
         expected, _ = flatten(args.constraints / f"{args.top}_{mode}.sdc")
@@ -534,6 +587,101 @@ def check_pin_order(report, args, layout, macro):
                  + (f": {short(moved)} on another edge" if moved else ""))
 
 
+# technology set-up and Vt mix
+
+def check_tech(report, args):
+    path = (args.dir / "tech" / "setup.tcl").resolve()
+    build = Path(os.path.abspath(args.tech_setup.parent))
+    fixed = [line for line in read(path).splitlines() if not line.startswith("#") and "::env(TECH_DIR)" not in line
+             and (str(build) in line or str(build.resolve()) in line)]
+    report.check(not fixed, f"technology set-up names {build} only as its default"
+                 + (f": {len(fixed)} line(s) such as {fixed[0].strip()[:80]}" if fixed else ""))
+
+    # sourced once pointed at the set-up folder, and once at another path to it
+    moved = args.work / "tech_dir"
+    args.work.mkdir(parents=True, exist_ok=True)
+    if moved.is_symlink() or moved.exists():
+        moved.unlink()
+    moved.symlink_to(build)
+    script = args.work / "tech_setup.tcl"
+    script.write_text(f"""set before [info globals]
+source {{{path}}}
+foreach name [lsort [info globals]] {{
+  if {{$name ni [concat $before before tech_dir list_dir]}} {{
+    puts "variable $name [llength [set $name]]"
+    foreach word [set $name] {{ puts "path $name $word" }}
+  }}
+}}
+""")
+    plain = {name: value for name, value in os.environ.items() if name != "TECH_DIR"}
+    for label, environment in (("in place", plain), ("moved", {**plain, "TECH_DIR": str(moved)})):
+        try:
+            result = subprocess.run(["tclsh", str(script)], capture_output=True, text=True, timeout=60, env=environment)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Missing(f"tclsh did not run: {error}") from error
+        words = re.findall(r"^path (\S+) (\S+)$", result.stdout, re.MULTILINE)
+        files = [(name, word) for name, word in words if "/" in word]
+        missing = [word for _, word in files if not Path(word).is_file()]
+        root = str(moved) if "TECH_DIR" in environment else str(build)
+        astray = [word for _, word in files if not word.startswith((root + "/", str(path.parent) + "/"))]
+        names = {name for name, _ in words}
+        corners = [corner for corner in args.corners if f"cell_libs_{corner}" not in names]
+        slvt = [word for _, word in files if re.search(r"SLVT|_SL[_.]", Path(word).name)]
+        astray += [word for _, word in files if Path(word).name in TECH_FILES and Path(word).parent != path.parent]
+        report.check(result.returncode == 0 and files and not missing and not astray and not corners and not slvt,
+                     f"technology set-up runs {label} and gives {len(files)} files"
+                     + (f": exit {result.returncode} {result.stderr.strip()[:80]}" if result.returncode else "")
+                     + (f": {short(missing, 3)} missing" if missing else "")
+                     + (f": {short(astray, 3)} outside {root}, or cell lists outside {path.parent}" if astray else "")
+                     + (f": no cell libraries for {' '.join(corners)}" if corners else "")
+                     + (f": SLVT files {short(slvt, 3)}" if slvt else ""))
+
+    for name in TECH_FILES[1:]:
+        copy, original = args.dir / "tech" / name, build / name
+        report.check(copy.is_file() and original.is_file() and copy.read_bytes() == original.read_bytes(),
+                     f"tech/{name} is the set-up's {name}")
+
+
+def vt_sections(text):
+    sections = {}
+    current = None
+    for line in text.splitlines():
+        match = re.match(r"^vt_report: (?!PASS|FAIL)(\S+)$", line)
+        if match:
+            current = match.group(1)
+            sections[current] = []
+        elif current:
+            sections[current].append(line)
+    return sections
+
+
+def check_vt(report, args, layout):
+    sections = vt_sections(read(args.dir / "vt_report.txt"))
+    netlist = args.dir / f"{args.top}.v"
+    expected = {"hand-off netlist": netlist, "routed layout": args.def_file}
+    for label, design in expected.items():
+        found = [name for name in sections if Path(name).name == design.name]
+        if not report.check(len(found) == 1, f"Vt report has one section for the {label} {design.name}"):
+            continue
+        lines = sections[found[0]]
+        rows = {kind: (int(count), float(share) if share else None) for kind, count, share in VT_ROW.findall("\n".join(lines))}
+        faults = [f"{kind} {rows.get(kind, (None,))[0]}" for kind in ("SLVT", "SRAM", "other") if rows.get(kind, (1,))[0] != 0]
+        rvt = rows.get("RVT", (0, None))[1]
+        if rvt is None or rvt < args.min_rvt:
+            faults.append(f"RVT {rvt}%")
+        if "vt_report: PASS" not in lines:
+            faults.append("no PASS line")
+        report.check(not faults, f"Vt report of the {label}: RVT {rvt}%" + (f", {', '.join(faults)}" if faults else ""))
+
+        # the report must be the current one
+        result = subprocess.run([sys.executable, str(Path(__file__).with_name("vt_report.py")), str(design)]
+                                + (["--top", args.top] if design == netlist else []),
+                                capture_output=True, text=True, timeout=600)
+        fresh = VT_ROW.findall(result.stdout)
+        report.check(fresh and fresh == VT_ROW.findall("\n".join(lines)),
+                     f"Vt report of the {label} equals a fresh count")
+
+
 def tech_setup(args):
     settings = dict(re.findall(r"^(\w+)\s*:=\s*(.*)$", read(args.tech_setup), re.MULTILINE))
     kit = {}
@@ -558,16 +706,23 @@ def main():
     parser.add_argument("--tech-setup", type=Path, required=True, help="setup.mk of the technology set-up")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--obstruct", nargs="+", default=[f"M{level}" for level in range(1, 8)],
                         help="layers the LEF must obstruct")
+    parser.add_argument("--open", nargs="*", default=[], help="layers the LEF must leave open over the keep-out")
+    parser.add_argument("--over", nargs="*", default=[],
+                        help="layers the LEF must close over the keep-out only where the block has wires")
     parser.add_argument("--supply-layer", default="M9")
+    parser.add_argument("--min-rvt", type=float, default=30.0, help="least RVT share of logic cells, in percent")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     parser.add_argument("--work", type=Path, required=True, help="folder for OpenSTA's scripts and logs")
     args = parser.parse_args()
 
     report = Report()
-    views = [f"{args.top}{suffix}" for suffix in (".gds", ".lef", ".v", ".spef", "_func.sdc", "_shift.sdc")]
-    views += [f"{args.top}_{corner}.lib" for corner in args.corners] + ["pin_order.txt"]
+    views = [f"{args.top}{suffix}" for suffix in (".gds", ".lef", ".v", ".spef")]
+    views += [f"{args.top}_{mode}.sdc" for mode in args.modes]
+    views += [f"{args.top}_{mode}_{corner}.lib" for mode, corner in views_of(args)]
+    views += ["pin_order.txt", "vt_report.txt"] + [f"tech/{name}" for name in TECH_FILES]
     absent = [name for name in views if not (args.dir / name).is_file() or (args.dir / name).stat().st_size == 0]
     report.check(not absent, f"{len(views) - len(absent)} of {len(views)} views in {args.dir}"
                  + (f": {' '.join(absent)} missing or empty" if absent else ""))
@@ -586,7 +741,9 @@ def main():
              ("Liberty", lambda: check_liberty(report, args, layout, tech)),
              ("netlist", lambda: check_netlist(report, args, layout, tech)),
              ("SPEF", lambda: check_spef(report, args, layout)),
-             ("copies", lambda: check_copies(report, args))]
+             ("copies", lambda: check_copies(report, args)),
+             ("technology set-up", lambda: check_tech(report, args)),
+             ("Vt report", lambda: check_vt(report, args, layout))]
     for name, step in steps:
         try:
             result = step()
