@@ -5,7 +5,8 @@ The plan of Garret-NPD was reviewed against the requirements before design
 work. Each fault below was shown with a concrete case worked through the plan,
 and the plan was then fixed. Rows DR1 to DR9 come from the review of the plan.
 Rows RV1 to RV5 come from a second reading of the fixed plan against the same
-requirements.
+requirements. Rows CL1 to CL7 come from the closure of the signed-off layout
+against the specification's limits and the hand-off.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -145,6 +146,67 @@ Bench runs are named by their plusarg (+test=NAME).
      - After a missing flag the carrier is armed and ignores tones until its
        next flagged beat. The readout of the completed period continues.
      - dr5
+   * - CL1
+     - Each macro clock pin lies at the closed end of its pin channel, so its
+       leaf buffer drove 45 to 90 um of wire into a 25 fF pin. The macro clock
+       pins saw 116 ps of slew at SS and 93 ps at TT, where the registers saw
+       34 ps at TT.
+     - serious
+     - Three pocket rows with taps at each channel's closed end. Each macro
+       clock pin gets a pocket buffer beside it and a BUFx12f at the channel's
+       mouth, both placed before the tree is built, with the channel wire on
+       M5 to M7 under a double-width rule.
+     - make clock-report (insertion and skew over registers and macros),
+       make check-clock-slew, runs/closure.rst
+   * - CL2
+     - No limit covered the slew at clock buffers, clock gates and macro clock
+       pins. Sign-off holds only register clock pins, at TT.
+     - moderate
+     - set_max_transition -clock_path of 85 ps in both modes, derived in the
+       specification (section Clock trees), and a project report that holds
+       every clock pin to 85 ps at SS and 60 ps at TT and FF in func and shift.
+     - sign-off electrical check, make check-clock-slew and its self-test
+   * - CL3
+     - The planned size of about 50,000 placed instances could not be reached
+       without adding logic, since HIST_DEPTH was already 16.
+     - minor
+     - The planned size is corrected after trial synthesis to about 35,000
+       placed instances, with a setting of 70,000 cells in the limits.
+     - sign-off size check
+   * - CL4
+     - Four mutants survived the bench: one visible only in scan mode, the
+       first stage of a pointer synchronizer, a rewrite of the same seed word,
+       and one whose equivalence proof did not finish.
+     - moderate
+     - The scan-mode mutant is caught by a new run. The synchronizer and CFAR
+       mutants are shown invisible by finished proofs and stay counted as
+       survivors. The seed rewrite only delays seeding by one cycle a row,
+       within the specification's lead time, and stays open.
+     - scan_reset, tb/proofs/mutant_proofs.py, runs/mutants.rst
+   * - CL5
+     - Only one carrier saw more than two repetitions per period in the bench,
+       so the accumulator headroom and simultaneous readouts were untested.
+     - moderate
+     - Runs with all eight carriers at 128 repetitions and full-scale tones,
+       and with mixed repetitions whose periods end in the same round, both
+       checked against the model.
+     - full, mixed
+   * - CL6
+     - The hand-off SPEF was extracted from the DEF read back into a new
+       session, which drops most via resistance (a clock net kept a median 46%
+       of its resistance).
+     - serious
+     - The hand-off takes the SPEF that the last layout stage extracted from
+       its own database, after checking that the DEF is that stage's.
+     - make check-handoff, make check-views
+   * - CL7
+     - The abstract closed M6 to M8 over the whole block, so the chip could
+       not reach its monitor in the keep-out from above.
+     - moderate
+     - Over the keep-out the abstract closes M6 to M8 only over the block's
+       own shapes, which the hand-off check holds against every wire of the
+       DEF there.
+     - make check-handoff and its self-test
 
 Fully configured 12-tone sets
 -----------------------------

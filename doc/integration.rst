@@ -13,34 +13,74 @@ Ports and edges
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 8 40 42
 
    * - Edge
+     - Layer
      - Ports
      - Connects to
    * - West
-     - clk_core, rst_core_n, tone_valid, tone_data
+     - M4
+     - clk_core, rst_core_n, tone_valid, tone_data (83 pins)
      - The uplink FFT engine, which abuts this edge. The tone pins are spread
-       along the edge in the order tag, lane 0, lane 1.
+       along the edge in the order tag, lane 0, lane 1, with clk_core and
+       rst_core_n at mid height.
    * - East
-     - clk_noc, rst_noc_n, rpt_valid, rpt_ready, rpt_data
-     - The chip's NoC. The pins lie above the history macro band.
+     - M4
+     - clk_noc, rst_noc_n, rpt_valid, rpt_ready, rpt_data (68 pins)
+     - The chip's NoC. The pins lie above the history macro band, with
+       clk_noc and rst_noc_n at mid height.
    * - South
-     - scan_en, scan_mode, scan_in, scan_out
-     - The chip's test controller.
+     - M5
+     - scan_en, scan_mode, scan_in, scan_out (34 pins)
+     - The chip's test controller. The pins lie under the keep-out, between
+       the macro pairs.
 
-The port budgets of the interface specification
-are taken against the mean clock arrival at the block's registers. The block's
-Liberty view includes the clock insertion from the pins to those registers,
-and the chip's timing must use it.
+The hand-off file pin_order.txt gives every pin with its edge, index, layer
+and position in um from the die's lower-left corner. Pins on the west and
+east edges are listed from bottom to top, those on the south edge from left
+to right. The die is 231.822 x 144.720 um.
 
-Clocks and resets
------------------
+Clocks
+------
 
 clk_core (900 MHz) and clk_noc (600 MHz) are asynchronous to each other, and
-the block contains the synchronizers for the crossings between them. The
-crossing exceptions are part of the block's SDC and must be kept wherever the
-chip times the block's netlist flat.
+the block contains the synchronizers for the crossings between them. Each
+clock has its own tree inside the block, from its pin to the registers and
+the macros. The insertion below is the late arrival of the rising edge at the
+clock pins, with the constraints' derates and the extracted parasitics of the
+routed block (run 8 of the run table).
+
+======  ========  ==============  ===========
+Corner  Clock     Insertion (ps)  Skew (ps)
+======  ========  ==============  ===========
+SS      clk_core  275.8 to 290.5  14.7
+SS      clk_noc   109.6 to 113.3  3.7
+TT      clk_core  203.7 to 215.6  11.8
+TT      clk_noc   77.6 to 80.5    2.9
+FF      clk_core  162.4 to 173.7  11.3
+FF      clk_noc   60.0 to 62.6    2.6
+======  ========  ==============  ===========
+
+The Liberty views include the insertion in their arcs. Setup and hold
+requirements of the inputs and the clock-to-output delays count from the
+clock pin, so the chip's tree must not add the insertion again. The netlist
+and SPEF carry the block's trees, and a flat chip timing propagates them.
+
+The port budgets of the interface specification count from the mean clock
+arrival at the block's registers. The block's SDC reaches that arrival through
+at_mean_arrival, which needs the block's registers. Read onto the Liberty view
+in a chip, the same SDC finds none and counts the budgets from the clock pin,
+which loses the insertion. On the hand-off of the run 6 layout at SS in func
+mode that showed -185.4 ps of hold and -92.5 ps of setup on ports that have
++32.0 and +49.1 ps in the block. The chip
+must count the block's port budgets from the view's insertion.
+
+Every clock-tree pin is held to 85 ps of slew at SS and 60 ps at TT and FF.
+The chip's clock must reach clk_core and clk_noc within these limits.
+
+Resets
+------
 
 Each reset pin may be driven asynchronously. It is synchronized inside the
 block in both domains, and it must be held low for at least 20 ns with both
@@ -50,6 +90,13 @@ rst_core_n all carriers are disabled and their registers are at their reset
 values, and the carriers must be configured and enabled again. A reset of
 clk_noc alone loses the reports in flight and does not disturb the
 processing.
+
+The reset pins are bounded by set_max_delay of 1.111 ns with
+-ignore_clock_latency and have no hold check. A Liberty view cannot carry a
+bound without clock latency, so the views let rst_core_n and rst_noc_n arrive
+later than the block allows by the capture clock's insertion to the reset
+synchronizers (up to 75.5 ps at SS, 55.9 ps at TT and 44.8 ps at FF in run 8). A chip that bounds these pins without clock
+latency must take that insertion off the bound.
 
 Enabling carriers
 -----------------
@@ -84,9 +131,18 @@ status report.
 Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by clk_core and chain
-15 by clk_noc, on scan_in and scan_out bits of the same number. All
-flip-flops except those of the reset synchronizers are on the chains.
+The block has 16 scan chains, on scan_in and scan_out bits of the same
+number. All flip-flops except the eight of the reset synchronizers are on the
+chains. The scan flip-flops (SDFHx1) have only an inverted output, so the data
+of a chain is inverted at every stage. The chain lengths come from the routed
+netlist.
+
+======  ========  ===============================
+Chains  Clock     Flip-flops per chain
+======  ========  ===============================
+0-14    clk_core  530 or 531 (7,957 in all)
+15      clk_noc   86
+======  ========  ===============================
 
 =====  =======  =========  ==================================================
 Mode   scan_en  scan_mode  Use
@@ -95,49 +151,125 @@ func   0        0          normal operation, both pins tied low
 shift  1        1          shift at 100 MHz on both clocks
 =====  =======  =========  ==================================================
 
+In shift mode both clocks run at 10 ns, both reset pins are held high, and
+every port is driven and sampled by the tester 4 ns from the clock edge.
 scan_mode bypasses the reset synchronizers, so the reset pins control the
 domain resets directly in test. scan_en holds the clock gates open during
-shift. Capture is timed in the functional mode. The chain lengths and order
-follow from the routed netlist.
+shift. Capture is timed in the functional mode.
+
+Constraints
+-----------
+
+The hand-off gives one SDC for each mode, with the common constraints written
+in. Times are in ps and capacitances in fF.
+
+======  =======================================================================
+Mode    Contents
+======  =======================================================================
+func    clk_core at 1,111 ps and clk_noc at 1,666 ps, scan_en and scan_mode at
+        0 by case analysis, tone inputs at 450 ps and report ports at 800 ps
+        from the mean clock arrival, scan pins at half a period
+shift   both clocks at 10,000 ps, scan_en, scan_mode and both resets at 1 by
+        case analysis, every port at 4,000 ps
+======  =======================================================================
+
+Both modes set uncertainty (35 ps setup on clk_core, 50 ps on clk_noc, 10 ps
+hold), 5% derates on cells and nets, 10% on the macros' typical-only views, a
+BUFx4 driving cell on every input, 4 fF on every output and a clock-path
+transition limit of 85 ps.
+
+The exceptions below must stay wherever the chip times the block's netlist
+flat. Each has its reason in the SDC.
+
+* set_max_delay of 1,111 ps with -ignore_clock_latency from clk_core to
+  clk_noc and from clk_noc to clk_core, which bounds the Gray pointers and the
+  reset copies that cross in the report FIFO
+* set_false_path -hold between the two clocks in both directions, since the
+  synchronizers sample at any phase
+* set_max_delay of 1,111 ps with -ignore_clock_latency from rst_core_n and
+  from rst_noc_n, with set_false_path -hold from both
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout.
+``make handoff`` builds the views from a clean checkout into
+build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - View
      - Contents
-   * - GDS
-     - The routed block merged with the cell and macro layouts
-   * - LEF
-     - The block abstract with pins, supply pins on M9 and obstructions. The
-       keep-out is left open on M1 to M5.
-   * - Liberty
-     - Timing abstracts at SS, TT and FF. Figures that rest on the macros'
-       typical-only models (with a 10% derate) are estimates.
-   * - Netlist
-     - The routed Verilog netlist with scan
-   * - SPEF
-     - Parasitics extracted from the routed block
-   * - SDC
-     - The block's constraints for the func and shift modes
-   * - Pin order
-     - The order of the pins along each edge
-   * - Technology set-up script
-     - Builds the SLVT-free technology set-up (technology LEF, RVT and LVT cell
-       LEF, GDS and Liberty, and the cell list) from the installed kit
+   * - garret_npd.gds
+     - The routed block merged with the cell layouts. The macros are the
+       kit's abstract SRAMs.
+   * - garret_npd.lef
+     - The block abstract with pins, supply pins on M9 and obstructions on M1
+       to M8 (see Keep-out)
+   * - garret_npd_MODE_CORNER.lib
+     - Timing views for func and shift at SS, TT and FF, six files, each
+       written with that corner's libraries alone
+   * - garret_npd.v
+     - The routed netlist with scan, without taps, fillers and decaps
+   * - garret_npd.spef
+     - Parasitics that the last layout stage extracted from its database
+   * - garret_npd_func.sdc, garret_npd_shift.sdc
+     - The constraints of each mode as the chip reads them
+   * - pin_order.txt
+     - The pins along each edge
+   * - tech/setup.tcl, tech/dont_use.txt, tech/usable.txt, tech/physical.txt
+     - The SLVT-free technology set-up and its cell lists. tech_dir (or
+       TECH_DIR in the environment) points it at the folder that
+       tech/techsetup.py wrote.
+   * - tech/techsetup.py
+     - The script that builds the set-up from the installed kit. make handoff
+       runs it from the hand-off folder and compares its cell lists.
+   * - vt_report.txt
+     - The Vt mix of the hand-off netlist and the routed layout: no SLVT,
+       91.45% RVT
 
 The netlists and databases contain no SLVT instance. The chip's repair and
 ECO steps must not add SLVT cells to the block either.
 
-Power
------
+Each Liberty view was timed in a wrapper against the routed netlist and SPEF
+timed flat under the same constraints, port by port (make check-views). The
+check allows 8 ps, for two differences that come by construction. The
+driving cell on each clock port sees the view's lumped pin capacitance instead
+of the extracted clock root net, which moves the clock's arrival at the pin by
+up to about 5 ps at SS, and the view interpolates its tables and carries one
+insertion per clock and edge, worth up to about 3 ps more. A view from another
+corner is about 50 to 90 ps off. On the hand-off of run 8 the worst
+difference over both modes and three corners was 5.5 ps (the early falling
+edge of clk_noc at SS). The views have not been read in a chip-level flow.
 
-The block's supply pins are on M9, and its grid uses M8 and M9 for power only.
+Estimates
+---------
+
+Some figures of the block rest on models or samples, and the chip must treat
+them as estimates.
+
+* The SRAM macros have typical-only timing views, which the constraints derate
+  by 10%. Every slack, arc and insertion through a macro is an estimate.
+* The macros' power is the specification's figure (1.2 mW per 256x128 macro
+  and 0.6 mW per 256x32 macro), not a characterized one, in power and IR drop.
+* Sign-off's DRC runs the kit's deck on 72 of the die's 360 windows.
+* ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
+  pins without extracting devices. The macros are black boxes with their LEF
+  pins.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply, VDD and VSS. Its supply pins are 11 VDD and 11 VSS
+straps on M9, 1.6 um wide, running the full height of the die (y 1.071 to
+143.649 um). Straps of one net stand 21.6 um apart, and VDD and VSS
+alternate, the first VSS at x 2.28 um. M9 is the kit's top routing layer,
+so the chip's grid joins these straps on M9. Inside the block the grid consists
+of M1 rails and M2 followpins, M5 and M6 straps at 5.4 um pitch, M7 straps at
+10.8 um and M8 and M9 straps at 21.6 um. The macros' M4 supply bars are
+reached from M5 straps over each macro. M8 and M9 carry power only.
+
 For IR analysis the macros draw 1.2 mW per 256x128 macro (eight of them,
 9.6 mW) and 0.6 mW per 256x32 macro (four of them, 2.4 mW), 12.0 mW in all.
 The block's limit of 2% static drop per rail covers the block's grid from the M9
@@ -148,14 +280,16 @@ Keep-out for the process and thermal monitor
 --------------------------------------------
 
 The block leaves a 20 x 20 um keep-out for the chip's process and thermal
-monitor, centred at 60% of the block's width and 45% of its height. In the
-planned core of 243 x 152 um it spans x 135.8 to 155.8 um and y 58.4 to
-78.4 um. The frozen outline in the Garret-NPD specification gives the final
-position.
+monitor at x 129.093 to 149.093 um and y 55.124 to 75.124 um from the die's
+lower-left corner, centred at 60% of the width and 45% of the height. Inside
+it the block places no cells and routes nothing on M1 to M5, and its rails and
+straps below M6 are cut around it. The LEF leaves M1 to M5 open there for the
+monitor and its wiring.
 
-Inside the keep-out the block places no cells and routes nothing on M1 to M5.
-Its standard-cell rails and straps below M6 are cut around it, while the M6
-straps and the M7 to M9 mesh pass over it. If the block is built in the
-fallback floorplan (lane 1's history macros straddling the keep-out), some of
-its signals cross the keep-out on M6 and M7. The monitor and its connections
-are placed and routed by the chip team.
+Over the keep-out the block's own wires cross on M6 and M7, because lane 1's
+history macros straddle it, and its grid passes on M6 to M9. The chip may
+route over the keep-out on M6 and above between these shapes. The LEF closes
+M6 to M8 there only over the block's shapes, grown by one spacing (93 of the
+400 um² on M6, 210 on M7 and 64 on M8 in run 8), and M9 holds the block's
+supply pins. The monitor and its connections are placed and routed by the chip
+team.

@@ -15,8 +15,17 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 4    first full sign-off            sign-off  +100.2        0         +8.8        n.r.      0      5,469.0    first_signoff
 5    macro clock balance            route     +38.9/+174.5  0         +8.9/+10.2  26        0      5,300.5    clock_tree_balance
 6    full sign-off, recorded        sign-off  +53.0         0         +9.1        n.r.      0      5,300.5    first_signoff
+7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3  48        0      5,371.5    closure
+8    closure sign-off, recorded     sign-off  +73.4         0         +9.1        n.r.      0      5,371.5    closure
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
-the command's worst slack over both modes and all corners. Runs 4 and 6 report
-clk_core and clk_noc together. The figures of run 6 are in runs/signoff.csv.
+the command's worst slack over both modes and all corners. Runs 4, 6 and 8
+report clk_core and clk_noc together. Run 7 is the layout that run 8 signed
+off, rebuilt there from a clean clone, and its overflow is that of global
+routing before detailed routing cleared it. The figures of run 8 are in
+runs/signoff.csv.
+
+Other records: runs/mutants.rst (the surviving mutants and the full-load
+runs, from sign-off's function checks alone) and runs/handoff_views.rst (the
+hand-off views of run 8 against the flat block).
