@@ -155,7 +155,7 @@ Bench runs are named by their plusarg (+test=NAME).
      - Three pocket rows with taps at each channel's closed end. Each macro
        clock pin gets a pocket buffer beside it and a BUFx12f at the channel's
        mouth, both placed before the tree is built, with the channel wire on
-       M5 to M7 under a double-width rule.
+       M5 to M7 under a double-spacing rule.
      - make clock-report (insertion and skew over registers and macros),
        make check-clock-slew, runs/closure.rst
    * - CL2

@@ -448,7 +448,7 @@ each macro clock pin gets two buffers before the tree is built:
   drives the channel wire into the pocket buffer's input
 
 The channel wire runs on M5 to M7 (the clock layers of nets that reach no
-register or macro) under a rule of twice the width and spacing. The tree
+register or macro) under a rule of twice the spacing. The tree
 builder reaches each macro at its mouth buffer and balances it through both
 stages. A macro that is still early after the tree is built gets one more
 stage ahead of its mouth buffer.

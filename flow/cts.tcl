@@ -75,8 +75,9 @@ detailed_placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_buffer $cts(leaf_buffer) {*}$cts(tool_options)
 
-# the wire down each pin channel runs on the clock layers under a wide rule
-create_ndr -name clock_pocket -width *2 -spacing *2
+# The wire down each pin channel runs on the clock layers at twice the spacing.
+# The router writes wires of a double-width rule at the least width on this kit.
+create_ndr -name clock_pocket -spacing *2
 dict for {pin entry} $pockets {
   assign_ndr -ndr clock_pocket -net [get_full_name [get_nets -of_objects [lindex $entry 2]]]
 }
