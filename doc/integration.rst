@@ -49,17 +49,17 @@ the block contains the synchronizers for the crossings between them. Each
 clock has its own tree inside the block, from its pin to the registers and
 the macros. The insertion below is the late arrival of the rising edge at the
 clock pins, with the constraints' derates and the extracted parasitics of the
-routed block (run 8 of the run table).
+routed block (run 9 of the run table).
 
 ======  ========  ==============  ===========
 Corner  Clock     Insertion (ps)  Skew (ps)
 ======  ========  ==============  ===========
-SS      clk_core  275.8 to 290.5  14.7
-SS      clk_noc   109.6 to 113.3  3.7
-TT      clk_core  203.7 to 215.6  11.8
-TT      clk_noc   77.6 to 80.5    2.9
-FF      clk_core  162.4 to 173.7  11.3
-FF      clk_noc   60.0 to 62.6    2.6
+SS      clk_core  275.0 to 289.6  14.6
+SS      clk_noc   109.1 to 112.5  3.4
+TT      clk_core  203.0 to 214.2  11.1
+TT      clk_noc   77.3 to 79.7    2.3
+FF      clk_core  162.2 to 172.8  10.6
+FF      clk_noc   59.7 to 61.6    1.9
 ======  ========  ==============  ===========
 
 The Liberty views include the insertion in their arcs. Setup and hold
@@ -95,7 +95,7 @@ The reset pins are bounded by set_max_delay of 1.111 ns with
 -ignore_clock_latency and have no hold check. A Liberty view cannot carry a
 bound without clock latency, so the views let rst_core_n and rst_noc_n arrive
 later than the block allows by the capture clock's insertion to the reset
-synchronizers (up to 75.5 ps at SS, 55.9 ps at TT and 44.8 ps at FF in run 8). A chip that bounds these pins without clock
+synchronizers (up to 75.4 ps at SS, 55.9 ps at TT and 44.7 ps at FF in run 9). A chip that bounds these pins without clock
 latency must take that insertion off the bound.
 
 Enabling carriers
@@ -227,7 +227,7 @@ build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
        runs it from the hand-off folder and compares its cell lists.
    * - vt_report.txt
      - The Vt mix of the hand-off netlist and the routed layout: no SLVT,
-       91.45% RVT
+       86.93% RVT
 
 The netlists and databases contain no SLVT instance. The chip's repair and
 ECO steps must not add SLVT cells to the block either.
@@ -239,8 +239,8 @@ driving cell on each clock port sees the view's lumped pin capacitance instead
 of the extracted clock root net, which moves the clock's arrival at the pin by
 up to about 5 ps at SS, and the view interpolates its tables and carries one
 insertion per clock and edge, worth up to about 3 ps more. A view from another
-corner is about 50 to 90 ps off. On the hand-off of run 8 the worst
-difference over both modes and three corners was 5.5 ps (the early falling
+corner is about 50 to 90 ps off. On the hand-off of run 9 the worst
+difference over both modes and three corners was 5.6 ps (the early falling
 edge of clk_noc at SS). The views have not been read in a chip-level flow.
 
 Estimates
@@ -289,7 +289,7 @@ monitor and its wiring.
 Over the keep-out the block's own wires cross on M6 and M7, because lane 1's
 history macros straddle it, and its grid passes on M6 to M9. The chip may
 route over the keep-out on M6 and above between these shapes. The LEF closes
-M6 to M8 there only over the block's shapes, grown by one spacing (93 of the
-400 um² on M6, 210 on M7 and 64 on M8 in run 8), and M9 holds the block's
+M6 to M8 there only over the block's shapes, grown by one spacing (103 of the
+400 um² on M6, 208 on M7 and 64 on M8 in run 9), and M9 holds the block's
 supply pins. The monitor and its connections are placed and routed by the chip
 team.

@@ -7,13 +7,14 @@ layout, and ``check-views`` times every Liberty view in a wrapper against the
 routed netlist and its SPEF timed flat. Everything in the hand-off folder is
 built by make, so the folder is rebuilt whenever the final layout changes.
 
-The figures below come from the hand-off of run 8 (the closure sign-off, a
-clean clone of commit 6342fa9, ``make signoff``), whose routed layout has the
+The figures below come from the hand-off of run 9 (the closure sign-off, a
+clean clone of commit 6f8bcfa, ``make signoff``), whose routed layout has the
 macro clock pockets of the current clock tree script. The constraints were
 those of that commit. Timing ran in OpenSTA 3.1.0 (``sta``), one corner and
 mode in each session. An earlier hand-off of the run 6 layout, with the
 scripts before the SPEF and keep-out changes below, gave figures within 3 ps
-of these (worst insertion difference -6.85 ps at SS).
+of these (worst insertion difference -6.85 ps at SS). Run 8's hand-off, with
+the channel wires at the least width, gave a worst difference of 5.51 ps.
 
 Views
 -----
@@ -44,8 +45,8 @@ takes the folder of the kit's files from ``tech_dir``, or from ``TECH_DIR`` in
 the environment, and defaults to the folder it was built from. The check
 sources it both ways and finds all 42 files. The flat sessions of the
 comparison load their libraries through it as well. The Vt report gives RVT
-91.45%, LVT 8.55% and no SLVT for both the netlist and the DEF (29,887 and
-2,794 of 32,681 logic cells).
+86.93%, LVT 13.07% and no SLVT for both the netlist and the DEF (28,266 and
+4,251 of 32,517 logic cells).
 
 The first version extracted the SPEF from the DEF read back into a new
 session. That extraction drops most via resistance (a clock net kept a median
@@ -55,9 +56,9 @@ copies the ECO stage's SPEF after checking that the DEF is that stage's.
 The abstract first closed M6 to M8 over the whole die, which left the chip no
 way to reach its monitor from above. Over the keep-out it now closes those
 layers only over the block's own shapes, taken from a detailed abstract grown
-by one spacing: 92.7 of the 400 um² on M6, 210.0 on M7 and 64.0 on M8. The
+by one spacing: 103.3 of the 400 um² on M6, 207.9 on M7 and 64.0 on M8. The
 check holds the obstructions on each of those layers to the whole die outside
-the keep-out and to every wire of the DEF inside it (136 on M6 and 244 on M7),
+the keep-out and to every wire of the DEF inside it (147 on M6 and 258 on M7),
 and its self-test fails on a LEF that leaves the M6 wires bare.
 
 Comparison
@@ -121,19 +122,19 @@ Worst difference, view minus flat, in ps.
 Mode   Corner  Input setup  Input hold  Cl-to-out     Cl-to-out     Insertion
                                         max           min
 =====  ======  ===========  ==========  ============  ============  ==========
-func   SS      -3.16        -2.42       +2.68         +1.90         +5.51
-func   TT      -3.52        -2.85       +2.85         +2.02         +4.65
-func   FF      -2.68        +2.51       +2.85         +2.20         +4.26
-shift  SS      -3.16        -2.42       +2.68         +1.90         +5.51
-shift  TT      -3.52        -2.85       +2.85         +2.02         +4.65
-shift  FF      -2.68        +2.51       +2.85         +2.20         +4.26
+func   SS      -3.21        +2.24       +2.69         +1.86         +5.59
+func   TT      -2.95        -2.39       +2.66         +1.95         +4.88
+func   FF      -2.19        +2.44       +2.75         +2.17         +4.59
+shift  SS      -3.20        +2.24       +2.69         +1.86         +5.59
+shift  TT      -2.95        -2.39       +2.66         +1.95         +4.88
+shift  FF      -2.19        +2.44       +2.75         +2.17         +4.59
 =====  ======  ===========  ==========  ============  ============  ==========
 
 ::
 
   func SS: 732 figures compared, 0 outside the tolerance, 0 timed on one side only
-    input setup            worst   -3.16 ps at rpt_ready fall (flat 1151.07, 202 figures)
-    clock insertion        worst   +5.51 ps at clk_noc early fall (flat 97.87, 8 figures)
+    input setup            worst   -3.21 ps at rpt_ready fall (flat 1153.99, 202 figures)
+    clock insertion        worst   +5.59 ps at clk_noc early fall (flat 96.59, 8 figures)
   shift SS: 736 figures compared, 0 outside the tolerance, 0 timed on one side only
   compare_views: PASS, every figure within 8 ps of the flat timing
 
@@ -150,9 +151,9 @@ self-test uses views from the wrong corner instead.
 ===================  ==========================================  ========  ===========================================
 Case                 Bad input                                   Failures  First
 ===================  ==========================================  ========  ===========================================
-slow_as_fast         func SS view as func FF                     635       clk_core early fall insertion +91.64 ps
-slow_as_typical      shift SS view as shift TT                   593       clk_core early fall insertion +58.84 ps
-late_output          func SS view, rpt_valid arcs +10 ps         4         rpt_valid clock-to-output min +11.32 ps
+slow_as_fast         func SS view as func FF                     635       clk_core early fall insertion +91.67 ps
+slow_as_typical      shift SS view as shift TT                   587       clk_core early fall insertion +58.88 ps
+late_output          func SS view, rpt_valid arcs +10 ps         4         rpt_valid clock-to-output min +11.16 ps
 missing_view         shift SS view removed                       1         no view
 ===================  ==========================================  ========  ===========================================
 
@@ -161,8 +162,8 @@ Findings for the chip
 
 The resets as the SDC reads them, with clock latency ignored, are where the
 view and the flat block part. The view lets rst_core_n and rst_noc_n arrive
-later than the block allows, by 73.5 to 75.5 ps at SS, 54.0 to 55.9 ps at TT
-and 43.0 to 44.8 ps at FF in run 8, which is the capture clock's insertion. A
+later than the block allows, by 73.8 to 75.4 ps at SS, 54.2 to 55.9 ps at TT
+and 43.2 to 44.7 ps at FF in run 9, which is the capture clock's insertion. A
 chip that bounds these pins without clock latency must take the view's clock
 insertion off the bound, or time them with the latency counted, where the
 view agrees within 2 ps.
@@ -184,5 +185,5 @@ Not checked
 
 The views have not been read in a chip-level flow, and the LEF was checked
 against the DEF only. The macros' timing is typical only with a 10% derate,
-so figures through them are estimates on both sides alike. In run 8 ``make
-handoff`` took 129 s with four threads.
+so figures through them are estimates on both sides alike. In run 9 ``make
+handoff`` took 162 s with four threads.

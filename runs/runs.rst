@@ -17,14 +17,17 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 6    full sign-off, recorded        sign-off  +53.0         0         +9.1        n.r.      0      5,300.5    first_signoff
 7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3  48        0      5,371.5    closure
 8    closure sign-off, recorded     sign-off  +73.4         0         +9.1        n.r.      0      5,371.5    closure
+9    channel wire spacing rule      sign-off  +60.4         0         +8.9        60        0      5,315.3    closure
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
-the command's worst slack over both modes and all corners. Runs 4, 6 and 8
+the command's worst slack over both modes and all corners. Runs 4, 6, 8 and 9
 report clk_core and clk_noc together. Run 7 is the layout that run 8 signed
-off, rebuilt there from a clean clone, and its overflow is that of global
-routing before detailed routing cleared it. The figures of run 8 are in
-runs/signoff.csv.
+off, rebuilt there from a clean clone. Run 9 rebuilt and signed off the
+layout with the channel wires' new rule from a clean clone, and its flow
+report gave +38.7 / +238.9 ps of setup and +9.8 / +12.0 ps of hold. Overflow
+is that of global routing, which detailed routing cleared. The figures of
+run 9 are in runs/signoff.csv.
 
 Other records: runs/mutants.rst (the surviving mutants and the full-load
 runs, from sign-off's function checks alone) and runs/handoff_views.rst (the

@@ -1,16 +1,16 @@
 name,figure,value
 garret_npd,bench_cycles,18432
 garret_npd,bench_tones_per_cycle,2
-garret_npd,cell_area_um2,5371.49
+garret_npd,cell_area_um2,5315.31
 garret_npd,core_area_um2,32740.6
 garret_npd,die_area_um2,33549.3
 garret_npd,excepted_endpoints,312
 garret_npd,exceptions,10
-garret_npd,hold_slack_ns,0.009135
+garret_npd,hold_slack_ns,0.00888
 garret_npd,max_delays_ns,1.111
 garret_npd,period_ns,1.111
-garret_npd,power_mw,51.5548
-garret_npd,setup_slack_ns,0.073422
+garret_npd,power_mw,51.5041
+garret_npd,setup_slack_ns,0.060403
 garret_npd,synth_cells,25967
 garret_npd,timed_endpoints,34534
-garret_npd,wire_length_um,354069
+garret_npd,wire_length_um,353644
