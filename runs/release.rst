@@ -32,6 +32,25 @@ channel wires got their spacing rule, also passed with 29 checks.
 Rebuild of the release commit
 -----------------------------
 
-``make signoff`` was run once more in a clean clone of the release commit,
-with an empty build folder and an empty HOME. Its result is in the record of
-run 10 below.
+``make signoff`` was run once more in a clean clone of tag v1.0 (commit
+b4ab13e), with an empty build folder and an empty HOME, as run 10. It rebuilt
+the technology set-up, synthesis, the layout and the hand-off views, and its
+final DEF equals run 9's byte for byte. All 12 steps passed in 11 min 23 s::
+
+  PASS  layout                      64.2 s
+  PASS  handoff                    134.2 s
+  PASS  signoff                    409.9 s
+  PASS  bench-simulator             22.9 s
+  PASS  random-starts               22.0 s
+  PASS  scan-shift                   2.6 s
+  PASS  clock-tree                   5.3 s
+  PASS  clock-slew                   7.7 s
+  PASS  clock-slew-selftest          5.8 s
+  12 passed, 0 failed
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check found every main figure of run 9 again (setup slack
++60.4 ps, hold +8.9 ps, power 51.5 mW, cell area 5,315.3 um²). The clone lies
+outside the project's folder, so the lock check had nothing to compare there.

@@ -18,11 +18,12 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3  48        0      5,371.5    closure
 8    closure sign-off, recorded     sign-off  +73.4         0         +9.1        n.r.      0      5,371.5    closure
 9    channel wire spacing rule      sign-off  +60.4         0         +8.9        60        0      5,315.3    closure
+10   release rebuild of v1.0        sign-off  +60.4         0         +8.9        60        0      5,315.3    release
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
-the command's worst slack over both modes and all corners. Runs 4, 6, 8 and 9
-report clk_core and clk_noc together. Run 7 is the layout that run 8 signed
+the command's worst slack over both modes and all corners. Runs 4, 6, 8, 9 and
+10 report clk_core and clk_noc together. Run 7 is the layout that run 8 signed
 off, rebuilt there from a clean clone. Run 9 rebuilt and signed off the
 layout with the channel wires' new rule from a clean clone, and its flow
 report gave +38.7 / +238.9 ps of setup and +9.8 / +12.0 ps of hold. Overflow
