@@ -247,7 +247,7 @@ module tb_npd_cfar;
     current_carrier = carrier;
   endtask
 
-  // stimulus helpers, all applied at the falling edge
+  // stimulus tasks, all applied at the falling edge
   task automatic step;
     @(negedge clk);
     period_done = 1'b0;
