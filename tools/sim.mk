@@ -86,6 +86,16 @@ scan-shift: $(SCAN_SIM_DIR)/route/scan_chains.svh $(SCAN_SIM_CELLS)
 	$(call sim_judge,scan-shift-route,$(call scan_sim,$(SCAN_SIM_DIR)/route,$(BLOCK)/route/$(TOP).v,$(SCAN_SIM_DIR)/route),$(SCAN_SIM_DIR)/route/shift.log) \
 	exit $$status
 
+# The spare cells join no chain, so the chains traced from the netlist with
+# spares must equal those of the signed-off layout.
+scan-shift-spares: $(SCAN_SIM_DIR)/spares/scan_chains.svh $(SCAN_SIM_DIR)/eco/scan_chains.svh $(SCAN_SIM_CELLS)
+	diff <(grep -v -e '^#' -e '^scan flops' $(SCAN_SIM_DIR)/eco/chains.txt) \
+	  <(grep -v -e '^#' -e '^scan flops' $(SCAN_SIM_DIR)/spares/chains.txt)
+	diff <(grep -v '^//' $(SCAN_SIM_DIR)/eco/scan_chains.svh) <(grep -v '^//' $(SCAN_SIM_DIR)/spares/scan_chains.svh)
+	@status=0; \
+	$(call sim_judge,scan-shift-spares,$(call scan_sim,$(SCAN_SIM_DIR)/spares,$(BLOCK)/spares/$(TOP).v,$(SCAN_SIM_DIR)/spares),$(SCAN_SIM_DIR)/spares/shift.log) \
+	exit $$status
+
 scan-shift-placed: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	@status=0; \
 	$(call sim_judge,scan-shift-placed,$(call scan_sim,$(SCAN_SIM_DIR)/place,$(BLOCK)/place/$(TOP).v,$(SCAN_SIM_DIR)/place),$(SCAN_SIM_DIR)/place/shift.log) \
@@ -128,4 +138,4 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-placed scan-shift-selftest
+.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-placed scan-shift-selftest
