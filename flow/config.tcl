@@ -73,3 +73,11 @@ set route(fill_cells) {DECAPx*_ASAP7_75t_R FILLER*_ASAP7_75t_R DECAPx*_ASAP7_75t
 # engineering change
 set eco(setup_margin) 0
 set eco(hold_margin) 0
+
+# spare cells
+set spare(fraction) 0.010
+set spare(reach) 25.0
+set spare(mix) {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1}
+set spare(tie_cell) TIELOx1_ASAP7_75t_R
+set spare(ties) 2
+set spare(units) {sorter:u_sort_l0,u_sort_l1 history:u_hist_l0,u_hist_l1 norm_acc:u_norm cfar:u_cfar report:u_fifo,u_port ingress:u_ingress,u_hop}

@@ -10,7 +10,7 @@ pd_open := (
 pd_settings = $(shell grep -E '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl)
 PD_PICTURE_WIDTH ?= 800
 
-.PHONY: floorplan pdn place cts route eco final picture check-floorplan check-floorplan-selftest check-scan-chains \
+.PHONY: floorplan pdn place cts route eco final spares final-spares check-spares check-spares-selftest spares-near picture check-floorplan check-floorplan-selftest check-scan-chains \
   clock-report clock-report-selftest
 
 # $(1) stage; the stage script reads the previous database and writes its own
@@ -18,7 +18,7 @@ define pnr_run
 	mkdir -p $(PD_LOGS)
 	env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 	  PD_NETLIST=$(NETLIST) PD_SDC=$(PD_SDC) PD_RESULTS=$(BLOCK) PD_REPORTS=$(PD_REPORTS) \
-	  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) \
+	  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) PD_SPARE_PLAN=$(SPARE_PLAN) \
 	  $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PD_LOGS)/$(1).log 2>&1 \
 	  || { tail -30 $(PD_LOGS)/$(1).log; exit 1; }
 endef
@@ -80,6 +80,62 @@ $(BLOCK)/final/$(TOP).gds: $(BLOCK)/final/$(TOP).def scripts/def_to_gds.py
 	  klayout -zz -r scripts/def_to_gds.py > $(PD_LOGS)/gds.log 2>&1 || { tail -20 $(PD_LOGS)/gds.log; exit 1; }
 	tail -1 $(PD_LOGS)/gds.log
 
+# spare cells, added to the signed-off layout as a base-layer change that
+# leaves every cell of it in place
+SPARE_DIR := $(BLOCK)/spares
+SPARE_PLAN := $(SPARE_DIR)/plan.txt
+SPARE_FINAL := $(BLOCK)/spares_final
+SPARES = $(PYTHON) scripts/spares.py
+$(eval $(call stamp_rule,$(SPARE_DIR)/plan.sha256,$(TECH)/stamp $(BLOCK)/eco.def scripts/spares.py scripts/check_floorplan.py,$(call pd_settings,spare)))
+$(SPARE_PLAN): $(SPARE_DIR)/plan.sha256
+	$(SPARES) plan $(BLOCK)/eco.def --tech-setup $(TECH)/setup.mk --config flow/config.tcl \
+	  --physical $(TECH)/physical.txt -o $@
+
+spares: $(BLOCK)/spares.odb
+$(eval $(call stamp_rule,$(BLOCK)/spares.sha256,$(BLOCK)/eco.odb $(BLOCK)/eco.spef $(SPARE_PLAN) $(PD_COMMON) flow/spares.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp route spare)))
+$(BLOCK)/spares.odb: $(BLOCK)/spares.sha256
+	$(call pnr_run,spares)
+	cat $(PD_REPORTS)/spares_summary.txt
+$(BLOCK)/spares.def $(BLOCK)/spares/$(TOP).v $(BLOCK)/spares.spef: $(BLOCK)/spares.odb
+
+final-spares: $(SPARE_FINAL)/$(TOP).def $(SPARE_FINAL)/$(TOP).gds
+$(SPARE_FINAL)/$(TOP).def: $(BLOCK)/spares.odb
+	mkdir -p $(@D)
+	cp $(BLOCK)/spares.def $@
+$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).def scripts/def_to_gds.py
+	env GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" \
+	  GDS_CELLS="$$(grep -v '^#' $(TECH)/gds.list | xargs)" GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$(TOP) \
+	  klayout -zz -r scripts/def_to_gds.py > $(PD_LOGS)/gds_spares.log 2>&1 || { tail -20 $(PD_LOGS)/gds_spares.log; exit 1; }
+	tail -1 $(PD_LOGS)/gds_spares.log
+
+# the spares against their plan, the keep-out, the pockets and their reach
+SPARE_CHECK = $(SPARES) check --tech-setup $(TECH)/setup.mk --config flow/config.tcl --physical $(TECH)/physical.txt \
+  --plan $(SPARE_PLAN)
+check-spares: $(SPARE_FINAL)/$(TOP).def
+	$(SPARE_CHECK) $< | tee $(PD_REPORTS)/spares_check.txt
+
+# the check must fail on a spare moved into the keep-out and on a spare input
+# taken off its tie
+check-spares-selftest: $(SPARE_FINAL)/$(TOP).def
+	mkdir -p $(BLOCK)/selftest
+	$(PYTHON) scripts/plant_keepout_cell.py --name 'spare_*' $< $(BLOCK)/selftest/spare_keepout.def
+	if $(SPARE_CHECK) $(BLOCK)/selftest/spare_keepout.def > $(BLOCK)/selftest/spare_keepout.log 2>&1; then \
+	  cat $(BLOCK)/selftest/spare_keepout.log; echo "the spare check passed a spare in the keep-out"; exit 1; fi
+	grep "FAIL no spare in the keep-out" $(BLOCK)/selftest/spare_keepout.log
+	sed -E '0,/\( (spare_[0-9]+_nand2x1_0) A \)/s//( \1 B )/' $< > $(BLOCK)/selftest/spare_untied.def
+	if $(SPARE_CHECK) $(BLOCK)/selftest/spare_untied.def > $(BLOCK)/selftest/spare_untied.log 2>&1; then \
+	  cat $(BLOCK)/selftest/spare_untied.log; echo "the spare check passed an untied spare input"; exit 1; fi
+	grep "FAIL every spare input is on its cluster's tie cell" $(BLOCK)/selftest/spare_untied.log
+	@echo "check-spares-selftest: the bad inputs failed as they should"
+
+# spares nearest an instance (INST=name) or a place (AT="x y" in um), with
+# their free pins, for a metal-only fix
+SPARE_COUNT ?= 10
+spares-near: $(SPARE_FINAL)/$(TOP).def
+	$(SPARES) near $< --tech-setup $(TECH)/setup.mk --count $(SPARE_COUNT) \
+	  $(if $(INST),--inst '$(INST)',$(if $(AT),--at $(AT),$(error give INST=name or AT="x y"))) \
+	  $(if $(CELL),--master '$(CELL)')
+
 # layout picture
 picture: $(BLOCK)/place.png
 $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
@@ -89,7 +145,7 @@ $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
 	@test -s $@ && echo "picture: $@ ($$(stat -c %s $@) bytes)"
 
 # clock trees of the hand-off layout, held to the insertion and skew targets at SS
-CLOCK_STAGE ?= eco
+CLOCK_STAGE ?= spares
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_INSERTION_LIMIT_PS ?= 350
 CLOCK_SKEW_LIMIT_PS ?= 30
@@ -147,7 +203,7 @@ SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_MODELS := $(addprefix $(SCAN_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SCAN_TRACE = $(PYTHON) scripts/scan_chains.py --top $(TOP) --cells $(SCAN_KIT_MODELS) \
-  --clock clk_core:0-14 --clock clk_noc:15 --plain 'u_rst_*.sync_stage[12]_reg*' \
+  --clock clk_core:0-14 --clock clk_noc:15 --plain 'u_rst_*.sync_stage[12]_reg*' --plain 'spare_*' \
   --no-end 'u_rst_*.sync_stage1_reg*' --no-end '*u_sync*.stage1_reg*'
 
 $(SCAN_DIR)/%/scan_chains.svh: $(BLOCK)/%/$(TOP).v scripts/scan_chains.py

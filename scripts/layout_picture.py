@@ -2,7 +2,9 @@
 
 Reads PICTURE_LEFS (the technology LEF first), PICTURE_DEF, PICTURE_PNG and
 PICTURE_WIDTH from the environment. Of a routed design only the wires on M6 and
-M7 are drawn, which leaves the cells visible.
+M7 are drawn, which leaves the cells visible. Spare cells are marked in a
+colour of their own, each a micron larger than its outline so that a cluster
+shows at the picture's scale.
 """
 
 import os
@@ -12,6 +14,7 @@ import pya
 
 # layer name, fill, frame, dither pattern (0 solid, 1 hollow, 5 hatched)
 STYLE = [
+    ("SPARE", 0x00ffff, 0x00ffff, 0),
     ("OUTLINE", 0x5a6470, 0x5a6470, 1),
     ("M4.OBS", 0x64b464, 0xa0f0a0, 0),
     ("BLOCKAGE", 0xc87832, 0xc87832, 5),
@@ -21,6 +24,8 @@ STYLE = [
     ("M4.PIN", 0xffff00, 0xffff00, 0),
     ("M5.PIN", 0xffff00, 0xffff00, 0),
 ]
+SPARE_PREFIX = "spare_"
+SPARE_MARGIN_UM = 1.0
 
 
 def main():
@@ -35,6 +40,7 @@ def main():
     config.placement_blockage_layer = "BLOCKAGE"
     config.produce_obstructions = True
     config.macro_resolution_mode = 1
+    config.instance_property_name = "name"
 
     view = pya.LayoutView()
     view.set_config("background-color", "#000000")
@@ -50,6 +56,19 @@ def main():
     for cell in list(layout.each_cell()):
         if cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
             layout.delete_cell(cell.cell_index())
+
+    # spare cells, drawn over everything else
+    top = layout.top_cell()
+    spare_layer = layout.layer(pya.LayerInfo(1000, 0, "SPARE"))
+    margin = int(round(SPARE_MARGIN_UM / layout.dbu))
+    spares = 0
+    for inst in top.each_inst():
+        name = inst.property("name")
+        if name is not None and str(name).startswith(SPARE_PREFIX):
+            top.shapes(spare_layer).insert(inst.bbox().enlarged(margin, margin))
+            spares += 1
+    print(f"layout_picture: {spares} spare cells marked")
+    names = {info.name: info for info in layout.layer_infos() if info.name}
 
     view.clear_layers()
     for name, fill, frame, dither in reversed(STYLE):
