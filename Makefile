@@ -119,9 +119,11 @@ ci:
 	  "model=$(PYTHON) -m unittest tests/test_model.py" \
 	  "cases=$(PYTHON) tests/gen_cases.py --check" \
 	  "unit=$(MAKE) -C tests/unit test JOBS=4" \
+	  "unit-lint=$(MAKE) -C tests/unit lint" \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "vt-selftest=$(MAKE) check-vt-selftest" \
+	  "spare-config=signoff validate $(SPARE_CONFIG)" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -133,20 +135,26 @@ ci:
 
 .PHONY: ci
 
-# full sign-off: the layout rebuilt from committed files, then the sign-off
-# command and the project's own checks on the final layout
+# full sign-off: both layouts rebuilt from committed files, release 1.0's and
+# the spare-cell change on it, each signed off by the sign-off command, then
+# the project's own checks on the layout with spares, which the hand-off takes
 SIGNOFF_ARGS ?=
+SPARE_CONFIG := signoff/$(TOP)_spares.toml
 signoff:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps \
 	  "layout=$(MAKE) final" \
-	  "handoff=$(MAKE) handoff" \
 	  "signoff=signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
+	  "spares=$(MAKE) final-spares" \
+	  "handoff=$(MAKE) handoff" \
+	  "signoff-spares=signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS)" \
 	  "bench-simulator=$(MAKE) sim" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "random-starts=$(MAKE) sim-random" \
-	  "scan-shift=$(MAKE) scan-shift" \
-	  "vt=$(PYTHON) scripts/vt_report.py $(BLOCK)/final/$(TOP).def" \
-	  "floorplan=$(PD_CHECK) $(BLOCK)/final/$(TOP).def" \
+	  "scan-shift=$(MAKE) scan-shift-spares" \
+	  "vt=$(PYTHON) scripts/vt_report.py $(SPARE_FINAL)/$(TOP).def" \
+	  "floorplan=$(PD_CHECK) $(SPARE_FINAL)/$(TOP).def" \
+	  "spare-check=$(MAKE) check-spares" \
+	  "spare-check-selftest=$(MAKE) check-spares-selftest" \
 	  "clock-tree=$(MAKE) clock-report" \
 	  "clock-slew=$(MAKE) check-clock-slew" \
 	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest"

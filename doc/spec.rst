@@ -483,6 +483,75 @@ by location after global placement, one clock per chain: chains 0 to 14 on
 clk_core and chain 15 on clk_noc. No chain ends on the first stage of a
 synchronizer.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a functional fix found after release
+can be made in the metal layers alone. They are added to the signed-off layout
+of release 1.0 as a base-layer change: no cell of that layout moves or changes
+size, fill is taken out and put back around the spares, and only the spares'
+tie nets and the wires next to them are routed again. The RTL and the layout
+scripts of release 1.0 are unchanged, so make still rebuilds its database.
+
+Every cluster holds the same RVT cells:
+
+==========================  =====  ==========================================
+Cell                        Count  Use in a fix
+==========================  =====  ==========================================
+INVx2                       2      inversion, polarity of a control
+BUFx2                       1      a delay or a stronger driver on one branch
+NAND2x1, NOR2x1             2 + 2  gating and decode terms
+AOI21x1, OAI21x1            1 + 1  a term added to an enable or a select
+AOI22x1, OAI22x1            1 + 1  a 2:1 selection, with an inverter
+XOR2x1, XNOR2x1             1 + 1  a compare or parity bit, an inverted sense
+DFFHQNx1                    1      a state bit or a pipeline stage
+TIELOx1                     2      the ties of the cluster's inputs
+==========================  =====  ==========================================
+
+The set-up has no 2:1 multiplexer, so a selection is made from AOI22 or OAI22
+and an inverter. The flip-flop is a plain D flip-flop, not a scan flop, and
+joins no chain. The inputs of each cluster are tied low through its two tie
+cells, and the outputs are left open. The flip-flop's clock pin is tied too,
+because a spare on a clock net would stop the tree builder. A fix that needs
+the flip-flop wires its clock pin to the nearest leaf net of the tree. A fix
+that needs a constant 1 takes it from a spare inverter.
+
+The amount starts at 1% of the logic cells, spread over the units in
+proportion to their cells. A cell belongs to the unit of the nearest named
+register along its nets, which finds the unit of every combinational cell
+that synthesis has named by number. The clusters of a unit are placed at the
+centres of its cells (k-means), each moved onto the nearest cell of the unit.
+Clusters are then added, one at a time, where the most cells lie more than
+23 um from every cluster, until none does. This leaves 2 um for the spares'
+spread when they are legalized, so that every logic cell is within 25 um of
+a cluster. Cells in the pin channels and clock pockets, where no spare can
+stand, and the clock-tree cells are left out of that count. None goes in the
+keep-out, the clock pocket rows or the macro pin channels, and every spare is
+named spare_*, with its cluster's number, and held dont_touch.
+
+On the release 1.0 layout this gives 33 clusters of 16 cells, 528 spares or
+1.68% of the 31,398 logic cells. 19 clusters come from the units' shares and
+14 more from the reach, mostly at the edges of the logic and next to the
+macros:
+
+==========================  ===========  ========
+Unit                        Logic cells  Clusters
+==========================  ===========  ========
+Ingress and hopping         7,914        8
+Normalizer and accumulator  7,214        5
+Sorters                     5,734        4
+History update              5,008        8
+Report path                 3,243        6
+CFAR                        2,031        2
+==========================  ===========  ========
+
+A metal-only fix starts from the list of spares nearest the cell to be
+changed (``make spares-near INST=name``, or ``AT="x y"`` in um, with
+``CELL=pattern`` for one kind), which gives each spare's distance, place and
+free pins. The fix takes the chosen spare's inputs off its tie net, wires them
+and its output to the nets of the change, reroutes only those nets, and leaves
+every other spare as it was.
+
 Technology set-up and threshold voltage
 ---------------------------------------
 
@@ -613,3 +682,10 @@ FIGURE tones_per_cycle.
    * - Scan
      - 16 chains (15 clk_core, 1 clk_noc), shift at 100 MHz, clock gating
      - floorplan check, scan shift simulation
+   * - Spare cells
+     - 1% to 2% of the logic cells in clusters of 16, every logic cell within
+       25 um of a cluster, none in the keep-out, a pocket or a pin channel
+     - spare check
+   * - Base-layer change
+     - no cell of release 1.0 moved, resized or removed, at most 528 added
+     - sign-off (frozen layout and goals)
