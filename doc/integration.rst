@@ -211,7 +211,8 @@ build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
      - Timing views for func and shift at SS, TT and FF, six files, each
        written with that corner's libraries alone
    * - garret_npd.v
-     - The routed netlist with scan, without taps, fillers and decaps
+     - The routed netlist with scan and the spare cells, without taps,
+       fillers and decaps
    * - garret_npd.spef
      - Parasitics that the last layout stage extracted from its database
    * - garret_npd_func.sdc, garret_npd_shift.sdc
@@ -227,7 +228,7 @@ build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
        runs it from the hand-off folder and compares its cell lists.
    * - vt_report.txt
      - The Vt mix of the hand-off netlist and the routed layout: no SLVT,
-       86.93% RVT
+       87.14% RVT with the spares
 
 The netlists and databases contain no SLVT instance. The chip's repair and
 ECO steps must not add SLVT cells to the block either.
@@ -242,6 +243,26 @@ insertion per clock and edge, worth up to about 3 ps more. A view from another
 corner is about 50 to 90 ps off. On the hand-off of run 9 the worst
 difference over both modes and three corners was 5.6 ps (the early falling
 edge of clk_noc at SS). The views have not been read in a chip-level flow.
+
+Spare cells
+-----------
+
+The layout of release 1.1 carries 528 spare cells in 33 clusters of 16, for a
+later fix in the metal layers alone (Garret-NPD specification, section Spare
+cells). They are named spare_NN_KIND_K, where NN is the cluster, and each
+cluster has two tie cells, spare_NN_tielo_0 and spare_NN_tielo_1, that drive
+the tie nets spare_NN_tie_0 and spare_NN_tie_1. Every spare input is on one of
+these nets and every spare output is open. The spare flip-flops
+(spare_NN_dffhqnx1_0) have their clock pins tied low and are on no clock tree
+and no scan chain.
+
+The spares are in the hand-off netlist, the GDS and the abstract. Nothing
+that they hold reaches a port, so they add no arc to the timing views, and
+the chip's checks of open outputs and constant inputs must
+allow spare_*. The chip's ECO and repair steps must leave the spares and their
+tie nets in place (they are held dont_touch in the block's database), because a
+metal-only fix of the block starts from them. ``make spares-near INST=name``
+lists the spares nearest an instance with their free pins.
 
 Estimates
 ---------

@@ -22,7 +22,8 @@ HIST_CHANNEL = 8.5
 ACC_CHANNEL = 7.0
 ACC_EAST_GAP = 30.0
 KEEPOUT_CLEARANCE = 1.0
-PLAIN_FLOPS = re.compile(r"^u_rst_\w+\.sync_stage[12]_reg")
+# reset synchronizers, and spare flip-flops, which join no chain until a fix uses them
+PLAIN_FLOPS = re.compile(r"^(u_rst_\w+\.sync_stage[12]_reg|spare_\d+_)")
 SIDES = [
     (re.compile(r"^(tone_|clk_core$|rst_core_n$)"), "west"),
     (re.compile(r"^(rpt_|clk_noc$|rst_noc_n$)"), "east"),
@@ -648,7 +649,7 @@ def check_scan(report, design, lef, enable_fanout):
     scan_flops = {name for name in flops if design.components[name]["master"].startswith("SDFH")}
     plain = sorted(flops - scan_flops)
     report.check(all(PLAIN_FLOPS.match(name) for name in plain),
-                 f"every flop but the reset synchronizers' is a scan flop ({len(scan_flops)} scan, {len(plain)} plain: "
+                 f"every flop but the reset synchronizers' and the spares' is a scan flop ({len(scan_flops)} scan, {len(plain)} plain: "
                  f"{[name for name in plain if not PLAIN_FLOPS.match(name)][:3]})")
 
     def first_stage(name, clock):
