@@ -28,7 +28,7 @@ SDC_SHIFT := constraints/$(TOP)_shift.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all tech synth sta equiv equiv-placed vt check-vt-selftest clean FORCE
+.PHONY: all tech synth sta equiv equiv-placed equiv-spares vt check-vt-selftest clean FORCE
 all: synth equiv vt
 
 # technology set-up, which redoes itself only when the kit's files change
@@ -77,16 +77,23 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth.sha256
 	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_DIR)/reference,$(NETLIST),$(SYNTH_DIR)/stages,)
 	touch $@
 
-# equivalence of the placed netlist, scan outputs set aside and scan_en held low
-PLACED_NETLIST ?= $(BLOCK)/place/$(TOP).v
-$(eval $(call stamp_rule,$(EQUIV_DIR)/placed.sha256,$(PLACED_NETLIST) $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/stages scripts/strip_netlist.py tools/tools.mk,$(CLOCKS)))
+# equivalence of a layout netlist, scan outputs set aside and scan_en held low:
+# $(1) name, $(2) netlist
+define layout_equiv
+$$(eval $$(call stamp_rule,$$(EQUIV_DIR)/$(1).sha256,$(2) $$(SYNTH_DIR)/inputs.sha256 $$(SYNTH_DIR)/stages scripts/strip_netlist.py tools/tools.mk,$$(CLOCKS)))
+equiv-$(1): $$(EQUIV_DIR)/$(1)/passed
+$$(EQUIV_DIR)/$(1)/passed: $$(EQUIV_DIR)/$(1).sha256
+	$$(call reference_run,$$(EQUIV_DIR)/reference_noscan,$$(RTL_FILES),$$(PARAMETERS),scan_out)
+	$$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(2) $$(EQUIV_DIR)/$(1)_noscan.v
+	$$(call equiv_run,$$(EQUIV_DIR)/$(1),$$(EQUIV_DIR)/reference_noscan,$$(EQUIV_DIR)/$(1)_noscan.v,$$(SYNTH_DIR)/stages,scan_en: 0)
+	touch $$@
+endef
 
-equiv-placed: $(EQUIV_DIR)/placed/passed
-$(EQUIV_DIR)/placed/passed: $(EQUIV_DIR)/placed.sha256
-	$(call reference_run,$(EQUIV_DIR)/reference_noscan,$(RTL_FILES),$(PARAMETERS),scan_out)
-	$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(PLACED_NETLIST) $(EQUIV_DIR)/placed_noscan.v
-	$(call equiv_run,$(EQUIV_DIR)/placed,$(EQUIV_DIR)/reference_noscan,$(EQUIV_DIR)/placed_noscan.v,$(SYNTH_DIR)/stages,scan_en: 0)
-	touch $@
+PLACED_NETLIST ?= $(BLOCK)/place/$(TOP).v
+$(eval $(call layout_equiv,placed,$(PLACED_NETLIST)))
+
+# the netlist with spare cells, which add cells and no function
+$(eval $(call layout_equiv,spares,$(BLOCK)/spares/$(TOP).v))
 
 # threshold-voltage mix of every netlist and layout built so far
 VT_DESIGNS = $(NETLIST) $(wildcard $(BLOCK)/*.def)
@@ -150,6 +157,7 @@ signoff:
 	  "bench-simulator=$(MAKE) sim" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "random-starts=$(MAKE) sim-random" \
+	  "equiv=$(MAKE) equiv-spares" \
 	  "scan-shift=$(MAKE) scan-shift-spares" \
 	  "vt=$(PYTHON) scripts/vt_report.py $(SPARE_FINAL)/$(TOP).def" \
 	  "floorplan=$(PD_CHECK) $(SPARE_FINAL)/$(TOP).def" \

@@ -1,12 +1,25 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Garret-NPD is the layout and scripts of commit 6f8bcfa, signed
-off in run 9, with the documents and records of the commit tagged v1.0. The
-release rests on two runs of the sign-off command.
+A release is named by the commit on main that holds its records. Its layout
+is rebuilt from that commit by ``make signoff``.
+
+=======  =======  ===========  ============  ==================================================
+Version  Commit   Layout of    Runs          Change
+=======  =======  ===========  ============  ==================================================
+1.0      b4ab13e  6f8bcfa      9, 10         first release: signed-off layout and hand-off views
+1.1      see below
+=======  =======  ===========  ============  ==================================================
+
+Release 1.0
+-----------
+
+Release 1.0 of Garret-NPD is commit b4ab13e, whose layout, constraints and
+scripts are those of commit 6f8bcfa, signed off in run 9. The release rests on
+two runs of the sign-off command.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/garret_npd.toml --release`` ran in the project's
 checkout on the layout of run 9, rebuilt there by ``make final`` from commit
@@ -30,10 +43,9 @@ the design's own bench. An earlier release run on run 8's layout, before the
 channel wires got their spacing rule, also passed with 29 checks.
 
 Rebuild of the release commit
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` was run once more in a clean clone of tag v1.0 (commit
-b4ab13e), with an empty build folder and an empty HOME, as run 10. It rebuilt
+``make signoff`` was run once more in a clean clone of commit b4ab13e, with an empty build folder and an empty HOME, as run 10. It rebuilt
 the technology set-up, synthesis, the layout and the hand-off views, and its
 final DEF equals run 9's byte for byte. All 12 steps passed in 11 min 23 s::
 

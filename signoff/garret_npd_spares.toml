@@ -15,8 +15,9 @@ gds = "$build/garret_npd/spares_final/garret_npd.gds"
 [frozen]
 start = "$build/garret_npd/final/garret_npd.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 except = ["spare_*"]
-reason = "the spare cells, their tie cells and tie nets (all named spare_*) are the change; fill is taken out and put back around them"
+reason = "the spare cells, their tie cells and tie nets (all named spare_*) are the change; fill is taken out and put back around them, and the router may move wires on M2 to M6 next to the spares' pins"
 
 # a base-layer change: spares only, every cell of 1.0 in place and unchanged
 [[goal]]
