@@ -54,14 +54,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dr3",
+      "+test=dr3,mixed",
       "+test=dr4",
-      "+test=dr5",
+      "+test=dr5,full",
       "+test=order",
       "+test=seed8",
       "+test=status",
       "+test=config",
-      "+test=reset_core",
+      "+test=reset_core,scan_reset",
       "+test=reset_noc",
       "+test=reset_both",
       "+test=backpressure +seed=3"

@@ -23,13 +23,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
 
-# runs past the twelve of design.json: full load, mixed repetitions and resets in test mode
-[[extra_bench]]
-top = "garret_npd_tb"
-files = ["tb/garret_npd_tb.sv"]
-plusargs = ["+test=full", "+test=mixed", "+test=scan_reset"]
-timescale = "1ns/1ps"
-
 [[allow]]
 what = "unread_input"
 names = ["tone_data[73]"]

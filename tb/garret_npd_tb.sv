@@ -75,6 +75,7 @@ module garret_npd_tb;
   int seg_end [MAX_SEGMENTS];
   int end_line = 0;
   int segments = 1;
+  string tests[$];
   string test;
   string cases;
   bit backpressure = 1'b0;
@@ -86,6 +87,8 @@ module garret_npd_tb;
   // progress
   logic [95:0] line_now = '0;
   int core_cycle = 0;
+  int case_start = 0;
+  bit in_run = 1'b1;
   int noc_edge = 0;
   int segment = 0;
   int next_expect [8] = '{default: 0};
@@ -96,7 +99,33 @@ module garret_npd_tb;
     $fatal(1, "testbench failed");
   endtask
 
-  task automatic load_case();
+  // +test=NAME or +test=NAME,NAME,...: the cases are played one after the other in one run, each
+  // from its own stimulus, which begins with both resets asserted, and each checked against its
+  // own expected reports
+  task automatic read_tests();
+    string list;
+    int start;
+
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
+    if (!$value$plusargs("test=%s", list)) begin
+      $display("BENCH FAIL: no +test=NAME given");
+      die();
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i == start) begin
+          $display("BENCH FAIL: empty case name in +test=%s", list);
+          die();
+        end
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  task automatic load_case(string name);
     string stim_file;
     string expect_file;
     int runs;
@@ -104,12 +133,7 @@ module garret_npd_tb;
     int markers;
     int terminator;
 
-    cases = "tests/cases";
-    void'($value$plusargs("cases=%s", cases));
-    if (!$value$plusargs("test=%s", test)) begin
-      $display("BENCH FAIL: no +test=NAME given");
-      die();
-    end
+    test = name;
     backpressure = (test == "backpressure");
     scan_resets = (test == "scan_reset");
     figure_wanted = (test == "workload");
@@ -197,6 +221,7 @@ module garret_npd_tb;
     segments = markers + 1;
 
     // the reset at line 0 may or may not have a marker
+    segment = 0;
     if (markers == runs) segment = 1;
     else if (markers != runs - 1) begin
       $display("BENCH FAIL: %s has %0d reset markers for %0d reset runs in %s", expect_file,
@@ -228,7 +253,7 @@ module garret_npd_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
-    if (end_line > 0 && core_cycle > end_line + DRAIN_CYCLES + QUIET_CYCLES + 100) begin
+    if (end_line > 0 && core_cycle - case_start > end_line + DRAIN_CYCLES + QUIET_CYCLES + 100) begin
       $display("BENCH FAIL: watchdog expired at cycle %0d", core_cycle);
       die();
     end
@@ -237,34 +262,44 @@ module garret_npd_tb;
   initial begin
     int drain;
 
-    load_case();
-    apply_line(stim[0]);
-    scan_mode = test_mode_at(0);
-    for (int i = 1; i < end_line; i++) begin
-      @(negedge clk_core);
-      apply_line(stim[i]);
-      scan_mode = test_mode_at(i);
-    end
-    @(negedge clk_core);
-    apply_line('0);
-    scan_mode = 1'b0;
-
-    drain = 0;
-    while (!all_received()) begin
-      @(negedge clk_core);
-      drain++;
-      if (drain > DRAIN_CYCLES) begin
-        report_missing();
-        die();
+    read_tests();
+    foreach (tests[k]) begin
+      // a later case starts after the quiet end of the one before it, with every report of
+      // that case received, so no report is held at the port
+      load_case(tests[k]);
+      case_start = core_cycle;
+      received = 0;
+      status_received = 0;
+      in_run = 1'b1;
+      apply_line(stim[0]);
+      scan_mode = test_mode_at(0);
+      for (int i = 1; i < end_line; i++) begin
+        @(negedge clk_core);
+        apply_line(stim[i]);
+        scan_mode = test_mode_at(i);
       end
-    end
-    repeat (QUIET_CYCLES) @(negedge clk_core);
+      @(negedge clk_core);
+      apply_line('0);
+      scan_mode = 1'b0;
 
-    $display("%0d reports received, %0d of them status", received, status_received);
-    if (figure_wanted) begin
-      if (status_received == 0 && burst_cycles > 0)
-        $display("FIGURE tones_per_cycle %0.4f", 2.0 * accepted_beats / burst_cycles);
-      else $display("tones_per_cycle not measured: status reports or no bursts in the case");
+      drain = 0;
+      while (!all_received()) begin
+        @(negedge clk_core);
+        drain++;
+        if (drain > DRAIN_CYCLES) begin
+          report_missing();
+          die();
+        end
+      end
+      repeat (QUIET_CYCLES) @(negedge clk_core);
+
+      $display("case %s passed: %0d reports received, %0d of them status, %0d cycles", test, received,
+               status_received, core_cycle - case_start);
+      if (figure_wanted) begin
+        if (status_received == 0 && burst_cycles > 0)
+          $display("FIGURE tones_per_cycle %0.4f", 2.0 * accepted_beats / burst_cycles);
+        else $display("tones_per_cycle not measured: status reports or no bursts in the case");
+      end
     end
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
@@ -325,7 +360,6 @@ module garret_npd_tb;
 
   // the port is sampled and driven on the falling clk_noc edge, so every value holds across
   // the rising edge that transfers
-  bit in_run = 1'b1;
   int fall_edge = 0;
   int rise_edge = -100;
   bit holding = 1'b0;

@@ -8,8 +8,9 @@ SIM_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_20
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT)
 SIM_PERIOD := 1.111
 
-SIM_RUNS := workload dr3 dr4 dr5 order seed8 status config reset_core reset_noc reset_both backpressure \
-  full mixed scan_reset
+# the twelve runs of design.json; a run of NAME,NAME plays its cases one after the other
+SIM_RUNS := workload dr3,mixed dr4 dr5,full order seed8 status config reset_core,scan_reset \
+  reset_noc reset_both backpressure
 SIM_ARGS_backpressure := +seed=3
 SIM_RANDOM_RUNS := workload reset_both backpressure
 SIM_RANDOM_SEEDS := 1 2 3
