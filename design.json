@@ -58,7 +58,7 @@
       "+test=dr4",
       "+test=dr5,full",
       "+test=order",
-      "+test=seed8",
+      "+test=seed8,lead",
       "+test=status",
       "+test=config",
       "+test=reset_core,scan_reset",

@@ -874,6 +874,85 @@ def case_mixed(seed=24):
     return finish(scenario)
 
 
+def case_lead(seed=26):
+    scenario = Scenario("lead", seed)
+    rng = scenario.rng
+    scenario.start()
+    block = npd.ANTENNAS * npd.PAIRS
+    # sparse masks leave most tones noise-only, so most beats also write their rows back
+    plans = [(41, 1), (152, 2), (233, 1), (318, 2), (397, 1), (466, 2), (12, 1), (505, 2)]
+    for carrier, (n_id, repetitions) in enumerate(plans):
+        air = scenario.air(carrier, n_id=n_id, repetitions=repetitions, mask=random_mask(rng, 48, 0.2))
+        chosen = configured(air.mask, 48)
+        rng.shuffle(chosen)
+        air.add_user(chosen[0], STRONG)
+        air.add_user(rng.choice(unconfigured(air.mask, 48)), STRONG)
+        scenario.configure(air, enable=False)
+    airs = scenario.airs
+
+    def emit(carriers, enable=None):
+        """Blocks of the carriers in order; the enable of a carrier goes into the block two from the
+        end, SEED_CYCLES lines before the first beat of the block that follows them all."""
+        for position, carrier in enumerate(carriers):
+            words = airs[carrier].block()
+            if enable is not None and position == len(carriers) - 2:
+                index = 2 * block + 1 - npd.SEED_CYCLES
+                words = words[:index] + [config_word(enable, npd.REG_CTRL, 1)] + words[index:]
+            scenario.extend(words)
+
+    def bring_in(carrier, active):
+        batch = active * 2 if len(active) == 1 else list(active)
+        emit(batch, enable=carrier)
+        airs[carrier].restart()
+        emit([carrier])
+        active.append(carrier)
+
+    # Carriers 1 to 7 are each enabled SEED_CYCLES lines before their first flagged beat, with tones
+    # of the carriers already active on every line between, so seeding has only the bank cycles
+    # that those tones leave. Carrier 0 has no tones to meet yet.
+    scenario.enable(0)
+    scenario.idle(npd.SEED_CYCLES - 1)
+    active = [0]
+    emit([0])
+    for carrier in range(1, npd.CARRIERS):
+        bring_in(carrier, active)
+    for _ in range(4):
+        emit(active)
+
+    # Each carrier in turn is disabled and enabled again at the bound while the seven others send
+    # their blocks back to back.
+    for carrier in range(npd.CARRIERS):
+        active.remove(carrier)
+        scenario.enable(carrier, False)
+        emit(active)
+        bring_in(carrier, active)
+        emit(active)
+
+    # All eight are disabled, then enabled together: carrier k is the (k + 1)-th in the queue and
+    # its first flagged beat comes (k + 1) x SEED_CYCLES lines after its enable, with blocks of the
+    # carriers already active between and idle lines to pad.
+    scenario.idle(TAIL_LINES * 3)
+    for carrier in range(npd.CARRIERS):
+        scenario.enable(carrier, False)
+    scenario.idle(npd.REENABLE_CYCLES)
+    first = scenario.now
+    for carrier in range(npd.CARRIERS):
+        scenario.enable(carrier)
+    active = []
+    for carrier in range(npd.CARRIERS):
+        deadline = first + carrier + npd.SEED_CYCLES * (carrier + 1)
+        while active and scenario.now + block <= deadline:
+            emit([active[0]])
+            active.append(active.pop(0))
+        scenario.idle(deadline - scenario.now)
+        airs[carrier].restart()
+        emit([carrier])
+        active.append(carrier)
+    for _ in range(4):
+        emit(sorted(active))
+    return finish(scenario)
+
+
 CASES = {
     "workload": (case_workload, "eight carriers, four antennas, full rate, detections and misses"),
     "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
@@ -890,6 +969,7 @@ CASES = {
     "scan_reset": (case_scan_reset, "clk_core resets in test mode while the stalled path holds reports"),
     "full": (case_full, "eight carriers at 128 repetitions, full-scale tones, largest sums"),
     "mixed": (case_mixed, "1 to 16 repetitions, periods ending in one round, enable at the bound"),
+    "lead": (case_lead, "eight carriers enabled at the seeding lead-time bound against full-rate tones"),
 }
 
 

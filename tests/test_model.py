@@ -355,6 +355,29 @@ class FullLoadTest(unittest.TestCase):
         model, words = run(lines)
         self.assertTrue(detections(words, 5))
 
+    def test_lead_enables_meet_the_seeding_bound(self):
+        lines = cases.case_lead()
+        model, words = run(lines)
+        enables = [(time, int(text.split()[1]), int(text.split()[-1]))
+                   for time, kind, text in model.events if kind == "enable"]
+        self.assertEqual(len(enables), 3 * npd.CARRIERS)
+        for number, (time, carrier, deadline) in enumerate(enables):
+            flag = cases.tone_tag(carrier, 0, 0, flag=1)
+            first = next(index for index in range(time, len(lines))
+                         if lines[index] & cases.VALID and lines[index] >> 64 & 0xFFFF == flag)
+            self.assertEqual(first, deadline)
+            if number < 2 * npd.CARRIERS:
+                # one carrier at a time, with tones of active carriers on every line after
+                # carrier 0's first enable
+                self.assertEqual(first - time, npd.SEED_CYCLES)
+                if number:
+                    self.assertTrue(all(line & cases.VALID and not line >> 79 & 1
+                                        for line in lines[time + 1:first]))
+            else:
+                # all eight queued, the k-th at k x SEED_CYCLES
+                self.assertEqual(first - time, npd.SEED_CYCLES * (carrier + 1))
+        self.assertEqual(len(detections(words)), model.stats["periods"])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -9,7 +9,7 @@ SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT)
 SIM_PERIOD := 1.111
 
 # the twelve runs of design.json; a run of NAME,NAME plays its cases one after the other
-SIM_RUNS := workload dr3,mixed dr4 dr5,full order seed8 status config reset_core,scan_reset \
+SIM_RUNS := workload dr3,mixed dr4 dr5,full order seed8,lead status config reset_core,scan_reset \
   reset_noc reset_both backpressure
 SIM_ARGS_backpressure := +seed=3
 SIM_RANDOM_RUNS := workload reset_both backpressure
