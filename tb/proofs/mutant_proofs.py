@@ -102,6 +102,70 @@ def fifo_files(loosen=None):
     }
 
 
+# mutant 17: bit 2 of need_l0 stuck at 1 in the seed engine's branches below ~seed_busy
+SEED_DESIGN = """    end else if (seed_stop | carrier_done) begin
+      seed_busy <= 1'b0;
+      need_l0 <= '0;
+      need_l1 <= '0;
+    end else if (row_done) begin
+      need_l0 <= '1;
+      need_l1 <= '1;
+    end else begin
+      need_l0 <= left_l0;
+      need_l1 <= left_l1;
+    end"""
+
+SEED_MUTANT = """    end else if (seed_stop | carrier_done) begin
+      seed_busy <= 1'b0;
+      need_l0 <= 4'b0100;
+      need_l1 <= '0;
+    end else if (row_done) begin
+      need_l0 <= '1;
+      need_l1 <= '1;
+    end else begin
+      need_l0 <= left_l0 | 4'b0100;
+      need_l1 <= left_l1;
+    end"""
+
+# the history banks are cut out; only their arbitration matters here
+SRAM_STUB = """module npd_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+  assign rdata = '0;
+endmodule
+"""
+
+
+def seed_files(mutant, limit, ordered=True):
+    ingress = open_gates(rtl("npd_ingress.sv"))
+    if mutant:
+        ingress = replace_once(ingress, SEED_DESIGN, SEED_MUTANT)
+    with open(os.path.join(HERE, "seed_bound_check.sv")) as handle:
+        check = handle.read()
+    check = replace_once(check, "parameter int LIMIT = 75", "parameter int LIMIT = %d" % limit)
+    if not ordered:
+        check = replace_once(check, "parameter bit ORDERED = 1", "parameter bit ORDERED = 0")
+    return {
+        "npd_pkg.sv": rtl("npd_pkg.sv"),
+        "npd_ingress.sv": ingress,
+        "npd_history.sv": open_gates(rtl("npd_history.sv")),
+        "sram_stub.sv": SRAM_STUB,
+        "seed_bound_check.sv": check,
+    }
+
+
+SEED_SCRIPT = """read_slang npd_pkg.sv npd_ingress.sv npd_history.sv sram_stub.sv seed_bound_check.sv --top seed_bound_check
+prep -top seed_bound_check
+flatten
+setundef -zero -init
+opt_clean
+"""
+
 CFAR_SCRIPT = """read_slang npd_pkg.sv gold.sv mutant.sv cfar_miter.sv --top cfar_miter
 prep -top cfar_miter
 flatten
@@ -130,20 +194,32 @@ def sby_file(files, script, mode, multiclock):
         "\n".join(options), engine, script, "\n".join(sorted(files)))
 
 
+# Busy cycles of the seed engine for one carrier, at most, against any ordered stream. The
+# specification allows 100 cycles from the enable, which leaves 98 busy cycles (one cycle to
+# take the enable, one to start, one to set carrier_ready).
+SEED_DESIGN_LIMIT = 72
+SEED_MUTANT_LIMIT = 73
+
+
 # name, files, script, mode, multiclock
 def proofs(bad):
     cfar = cfar_files(bad)
     if bad:
-        # resets too short for clk_noc, and test mode with clocks of any ratio
+        # resets too short for clk_noc, test mode with clocks of any ratio, a seeding bound one
+        # cycle short of the mutant's worst case, and a stream that ignores the order rule
         return [("cfar_slot_shift", cfar, CFAR_SCRIPT, "prove", False),
                 ("fifo_reset", fifo_files("reset"), FIFO_SCRIPT.format(scan=0), "prove", True),
-                ("fifo_reset_test_mode", fifo_files("ratio"), FIFO_SCRIPT.format(scan=1), "prove", True)]
+                ("fifo_reset_test_mode", fifo_files("ratio"), FIFO_SCRIPT.format(scan=1), "prove", True),
+                ("seed_bound_mutant", seed_files(True, SEED_MUTANT_LIMIT - 1), SEED_SCRIPT, "prove", False),
+                ("seed_bound_unordered", seed_files(True, 98, ordered=False), SEED_SCRIPT, "prove", False)]
     fifo = fifo_files()
     return [("cfar_slot_shift", cfar, CFAR_SCRIPT, "prove", False),
             ("fifo_reset", fifo, FIFO_SCRIPT.format(scan=0), "prove", True),
             ("fifo_reset_test_mode", fifo, FIFO_SCRIPT.format(scan=1), "prove", True),
             ("fifo_reset_cover", fifo, FIFO_SCRIPT.format(scan=0), "cover", True),
-            ("fifo_reset_test_mode_cover", fifo, FIFO_SCRIPT.format(scan=1), "cover", True)]
+            ("fifo_reset_test_mode_cover", fifo, FIFO_SCRIPT.format(scan=1), "cover", True),
+            ("seed_bound_design", seed_files(False, SEED_DESIGN_LIMIT), SEED_SCRIPT, "prove", False),
+            ("seed_bound_mutant", seed_files(True, SEED_MUTANT_LIMIT), SEED_SCRIPT, "prove", False)]
 
 
 def run(out, name, files, script, mode, multiclock, seconds):
