@@ -6,7 +6,9 @@ work. Each fault below was shown with a concrete case worked through the plan,
 and the plan was then fixed. Rows DR1 to DR9 come from the review of the plan.
 Rows RV1 to RV5 come from a second reading of the fixed plan against the same
 requirements. Rows CL1 to CL7 come from the closure of the signed-off layout
-against the specification's limits and the hand-off.
+against the specification's limits and the hand-off. Rows RL1 to RL6 come
+from a reading of release 1.0 and its hand-off, and from the spare-cell change
+that followed it.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -207,6 +209,61 @@ Bench runs are named by their plusarg (+test=NAME).
        own shapes, which the hand-off check holds against every wire of the
        DEF there.
      - make check-handoff and its self-test
+   * - RL1
+     - Release 1.0 carries no spare cells, so a functional fix found after
+       release needs new base layers.
+     - moderate
+     - 528 spare cells in 33 clusters, added to the release 1.0 layout as a
+       base-layer change with every cell of it locked (specification, section
+       Spare cells).
+     - sign-off of garret_npd-spares (frozen layout and goals), make
+       check-spares and its self-test
+   * - RL2
+     - In the first trial of the spare plan a cluster was centred on hold
+       buffers in a clock pocket row between the history macros, and the
+       placer spread its cells over 59 um, some of them into the pocket rows.
+     - moderate
+     - Cells in the pin channels and clock pockets are left out of the plan,
+       and the spare check fails on any spare in a placement blockage or a
+       pocket row.
+     - make check-spares and its self-test (a spare moved into the keep-out)
+   * - RL3
+     - The hand-off SDCs source the sign-off command's helper file by an
+       absolute path of the build machine and call its procedure, so a chip
+       team's timing tool can't read them.
+     - serious
+     - The hand-off SDCs are written with the reference pins that the helper
+       chose on the final layout, as plain SDC, and read in a plain OpenSTA
+       session with the hand-off netlist, SPEF and libraries.
+     - make handoff (SDC check and its self-test on release 1.0's SDC)
+   * - RL4
+     - Release 1.0 was named by a tag, which does not reach the repository.
+     - minor
+     - Each release is named by its commit on main, in the README's release
+       table and in runs/release.rst.
+     - README, runs/release.rst
+   * - RL5
+     - Only the design's own twelve runs count at a release, and mutant 8 was
+       caught only by the extra bench, so the design's bench caught 27 of 30
+       mutants.
+     - moderate
+     - A run may play several cases one after the other, each from its own
+       reset and checked against its own expected reports, so every case is
+       in the twelve runs and they catch 28 of 30 mutants at a release. A new
+       case enables all eight carriers at the lead-time bound against
+       full-rate tones. Mutant 17 stays a survivor: a proof bounds one
+       carrier's seeding to 72 busy cycles and the mutant's to 73, within the
+       98 that the lead time leaves.
+     - dr3,mixed, dr5,full, reset_core,scan_reset, seed8,lead, the seed_bound
+       proof of tb/proofs/mutant_proofs.py, runs/mutants.rst
+   * - RL6
+     - The unit lint elaborated with an open tool in place of the synthesis
+       tool, and its reset synchronizer lint failed on the kit cells that the
+       unit instantiates, unseen because CI did not run the lint.
+     - moderate
+     - The lint elaborates every unit with the synthesis tool, with the kit's
+       logic cells, and runs in CI with a self-test of five bad units.
+     - make -C tests/unit lint and lint-selftest, in CI
 
 Fully configured 12-tone sets
 -----------------------------

@@ -138,7 +138,7 @@ build, and the mutant runs of all fifteen runs took about 14 s together.
 design.json allows the bench twelve runs, and it has twelve, so full, mixed
 and scan_reset form an extra bench of the same testbench in
 signoff/garret_npd.toml. The sign-off counts an extra bench for coverage and
-mutants only, and not at a release. Since commit 996c982 they are played in
+mutants only, and not at a release. Since commit 2faab11 they are played in
 the design's own runs instead, and the extra bench is gone (section Every case
 in the design's bench, below).
 
@@ -185,7 +185,7 @@ design's own bench caught 27 of 30 mutants. Now a run may name several cases,
 ``+test=NAME,NAME``, and plays them one after the other: each case from its
 own stimulus, which begins with both resets asserted for 20 lines, and each
 checked against its own expected reports, with the same checks as a case alone
-(commit 996c982). A later case starts after the earlier one has delivered
+(commit 2faab11). A later case starts after the earlier one has delivered
 every report and has been quiet for 500 cycles, so no report is held at the
 port when its reset comes. History and accumulator contents carry over, which
 the interface specification allows (a clk_core reset keeps them, and a carrier
@@ -198,7 +198,7 @@ first part of every one of the twelve earlier runs is unchanged, and the
 extra bench table is removed from signoff/garret_npd.toml. scan_reset now
 enters test mode from a running block, after reset_core, where it used to
 start from power-up; it still catches mutant 8. A new case, lead (commit
-bee8393), follows seed8; it is described under Mutant 17 and the seeding
+71a9aca), follows seed8; it is described under Mutant 17 and the seeding
 bound, below.
 
 ======================  ===================  =======  ============  =========
@@ -235,7 +235,7 @@ Figures and the run that made them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/garret_npd.toml --only design,bench,coverage,mutants
---out build/so_bench_1 -j 3`` on commit bee8393. With no extra bench left, the
+--out build/so_bench_1 -j 3`` on commit 71a9aca. With no extra bench left, the
 configured run is also what counts at a release, so one run gives both
 figures. It drew the same 53 mutants as the run after the change above, with
 the same verdicts; mutant 8 is now caught by the run reset_core,scan_reset.
@@ -289,7 +289,7 @@ which carrier_ready rises, which only two things see at the ports:
 Both fall in the carrier's seeding time, which the interface specification
 bounds (100 cycles at full tone rate) but leaves open below the bound.
 
-The proof seed_bound (tb/proofs/seed_bound_check.sv, commit 6547c84) runs
+The proof seed_bound (tb/proofs/seed_bound_check.sv, commit 331fd09) runs
 the ingress and both lanes' history arbitration as the RTL, with the banks cut
 out, tones and configuration free, and the history requests free under the
 bank sequence that every ordered stream gives them: requests in consecutive
@@ -317,7 +317,7 @@ selftest: no order rule, 98       prove      2 s         FAIL as required
 ================================  =========  ==========  ==========================================
 
 Times are from ``python3 tb/proofs/mutant_proofs.py --out DIR`` and
-``--selftest`` on commit 6547c84, where every earlier proof also passed
+``--selftest`` on commit 331fd09, where every earlier proof also passed
 (cfar_slot_shift 11 s, fifo_reset 3 s, fifo_reset_test_mode under 1 s, the two
 cover runs 4 s and 31 s) and every self-test run failed as required.
 
@@ -358,7 +358,7 @@ Still open
 The cases full, mixed, scan_reset and lead now also run in the sign-off's
 gate-level check, which was not part of the run above. ``signoff run
 signoff/garret_npd.toml --only gatesim -D build=/var/cache/garret_npd/build
---out build/so_gatesim_1 -j 2`` on commit bee8393, on the synthesized and
+--out build/so_gatesim_1 -j 2`` on commit 71a9aca, on the synthesized and
 final netlists of the main checkout's build folder (frozen RTL, read only),
 passed 24 of 24 items in 754 s. The run dr5,full takes about 175 s for each
 start on each netlist, so the check now needs about 25 minutes of processor
