@@ -50,9 +50,16 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_WORK)/inputs.sha256
 	cmp $(HANDOFF_DEF) $(HANDOFF_SPEF:.spef=.def) || { echo "$(HANDOFF_SPEF) belongs to another layout than $(HANDOFF_DEF)"; exit 1; }
 	cp $(HANDOFF_SPEF) $@
 
-# constraints as the chip reads them
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha256
-	$(PYTHON) scripts/flatten_sdc.py constraints/$(TOP)_$*.sdc -o $@
+# constraints as the chip reads them, with the reference pin that each
+# at_mean_arrival call chooses on the hand-off netlist and parasitics
+HANDOFF_SDC_CORNER := $(firstword $(HANDOFF_CORNERS))
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+  $(HANDOFF_TECH)/setup.tcl scripts/resolve_sdc.py
+	$(PYTHON) scripts/resolve_sdc.py constraints/$(TOP)_$*.sdc -o $@ --top $(TOP) --corner $(HANDOFF_SDC_CORNER) \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_DIR)/$(TOP).spef --tech-setup $(HANDOFF_TECH)/setup.tcl \
+	  --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)" --work $(HANDOFF_WORK)/resolve_$* \
+	  > $(HANDOFF_WORK)/resolve_$*.log 2>&1 || { cat $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
+	grep '^resolve_sdc:' $(HANDOFF_WORK)/resolve_$*.log
 
 # The timing views are written without the boundary's driving cell, which
 # OpenROAD's model writer can count into every arc through the clock port.

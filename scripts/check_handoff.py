@@ -13,6 +13,7 @@ from pathlib import Path
 
 from flatten_sdc import flatten
 from pin_order import EDGES, edge_of, read_def
+from resolve_sdc import Failed, arrival_calls, options_in, resolve
 
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SUPPLY_USES = {"POWER", "GROUND"}
@@ -560,8 +561,14 @@ def check_copies(report, args):
         path = args.dir / f"{args.top}_{mode}.sdc"
         lines = read(path).splitlines()
         expected, _ = flatten(args.constraints / f"{args.top}_{mode}.sdc")
+        try:
+            expected = resolve(expected, options_in(lines, arrival_calls(expected)))
+        except Failed as error:
+            report.check(False, f"{path.name}: {error}")
+            continue
         report.check(lines[1:] == expected and not any("[info script]" in line for line in lines),
-                     f"{path.name} is {args.top}_{mode}.sdc as committed, with the common file inlined")
+                     f"{path.name} is {args.top}_{mode}.sdc as committed, with the common file inlined"
+                     " and each at_mean_arrival call resolved")
 
 
 def check_pin_order(report, args, layout, macro):

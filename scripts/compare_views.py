@@ -19,6 +19,7 @@ QUANTITIES = (("input", "setup"), ("input", "hold"), ("output", "late"), ("outpu
 LABELS = {("input", "setup"): "input setup", ("input", "hold"): "input hold", ("output", "late"): "clock-to-output max",
           ("output", "early"): "clock-to-output min", ("clock", "insertion"): "clock insertion"}
 BOUND = re.compile(r"^\s*set_(?:max|min)_delay\b(.*)$")
+REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
 
 
 class Failed(Exception):
@@ -74,7 +75,7 @@ def run_session(args, mode, corner, side, work):
     environment = {
         "VIEW_SIDE": side, "VIEW_CORNER": corner, "VIEW_TOP": args.top,
         "VIEW_TECH_SETUP": str(args.tech_setup.resolve()), "VIEW_TECH_DIR": str(args.tech_dir.resolve()),
-        "VIEW_SDC": str((args.dir / f"{args.top}_{mode}.sdc").resolve()),
+        "VIEW_SDC": str((work / f"view_{mode}.sdc" if side == "view" else args.dir / f"{args.top}_{mode}.sdc").resolve()),
         "VIEW_NETLIST": str((args.dir / f"{args.top}.v").resolve()),
         "VIEW_SPEF": str((args.dir / f"{args.top}.spef").resolve()),
         "VIEW_LIBERTY": str((args.dir / f"{args.top}_{mode}_{corner}.lib").resolve()),
@@ -186,6 +187,9 @@ def main():
         if not sdc.is_file():
             print(f"FAIL no constraints {sdc} for mode {mode}")
             sys.exit(1)
+        # The view has no register for a reference pin to name, so its copy of the
+        # SDC counts the port delays from the clock pin.
+        (args.work / f"view_{mode}.sdc").write_text(REFERENCE.sub("", sdc.read_text()))
         lines, ports = latency_bounds(sdc)
         labels[mode] = ["read"]
         if lines:
