@@ -20,9 +20,9 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(HANDOFF_
   --obstruct M1 M2 M3 M4 M5 M6 M7 M8 --open $(HANDOFF_KEEPOUT_LAYERS) --over M6 M7 M8 \
   --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)"
 
-.PHONY: handoff check-handoff check-handoff-selftest check-views check-views-selftest
+.PHONY: handoff check-handoff check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest check-views check-views-selftest
 
-handoff: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/views.txt
+handoff: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc.txt $(HANDOFF_WORK)/views.txt
 
 $(eval $(call stamp_rule,$(HANDOFF_WORK)/inputs.sha256,$(TECH)/stamp $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPEF) $(SDC_COMMON) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff.tcl flow/handoff.mk scripts/flatten_sdc.py scripts/pin_order.py scripts/vt_report.py $(HANDOFF_PLATFORM)/setRC.tcl $(HANDOFF_PLATFORM)/rcx_patterns.rules,$(THREADS) $(HANDOFF_CORNERS) $(HANDOFF_MODES)))
 
@@ -167,6 +167,61 @@ check-handoff-selftest: $(HANDOFF_WORK)/check.txt
 	grep -q "^FAIL technology set-up .*$(abspath $(TECH))" $(HANDOFF_SELFTEST)/tech_path.log
 	grep -q "^FAIL Vt report .*SLVT" $(HANDOFF_SELFTEST)/vt_slvt.log
 	@echo "check-handoff-selftest: every bad case failed as it should"
+
+# each SDC read alone in OpenSTA on the hand-off netlist, parasitics and
+# set-up, with every reference pin held near its clock's mean arrival
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+SDC_TOLERANCE_PS ?= 1
+SDC_CHECK = $(PYTHON) scripts/check_sdc.py --top $(TOP) --clocks $(CLOCKS) --corner $(HANDOFF_SDC_CORNER) \
+  --tolerance $(SDC_TOLERANCE_PS) --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)"
+
+$(HANDOFF_WORK)/sdc.txt: $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_TECH)/setup.tcl \
+  scripts/check_sdc.py scripts/check_handoff.py
+	$(SDC_CHECK) --dir $(HANDOFF_DIR) --modes $(HANDOFF_MODES) --work $(HANDOFF_WORK)/sdc > $@.log 2>&1 || { cat $@.log; exit 1; }
+	mv $@.log $@
+	tail -1 $@
+
+check-handoff-sdc: $(HANDOFF_WORK)/sdc.txt
+	cat $<
+
+# The SDC check must fail on the hand-off SDC of release 1.0, which sources
+# at_mean_arrival from the sign-off installation, on a port name that matches
+# nothing, on a clk_core reference pin that clk_core does not reach, and when
+# OpenSTA gives no report.
+SDC_SELFTEST = $(HANDOFF_WORK)/sdc_selftest
+SDC_CASES := sourced:func port_name:shift reference:func
+check-handoff-sdc-selftest: $(HANDOFF_WORK)/sdc.txt
+	rm -rf $(SDC_SELFTEST)
+	for case in $(foreach case,$(SDC_CASES),$(firstword $(subst :, ,$(case)))); do \
+	  mkdir -p $(SDC_SELFTEST)/$$case; \
+	  for view in $(TOP).v $(TOP).spef tech $(notdir $(HANDOFF_SDCS)); do \
+	    ln -s $(abspath $(HANDOFF_DIR))/$$view $(SDC_SELFTEST)/$$case/$$view; done; \
+	done
+	rm $(SDC_SELFTEST)/sourced/$(TOP)_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py constraints/$(TOP)_func.sdc -o $(SDC_SELFTEST)/sourced/$(TOP)_func.sdc
+	rm $(SDC_SELFTEST)/port_name/$(TOP)_shift.sdc
+	sed 's/ rpt_ready / rpt_ready_n /' $(HANDOFF_DIR)/$(TOP)_shift.sdc > $(SDC_SELFTEST)/port_name/$(TOP)_shift.sdc
+	rm $(SDC_SELFTEST)/reference/$(TOP)_func.sdc
+	noc_pin=$$(grep -o -m1 -- '-clock clk_noc -reference_pin \[get_pins {[^}]*' $(HANDOFF_DIR)/$(TOP)_func.sdc | sed 's/.*{//'); \
+	  test -n "$$noc_pin"; \
+	  sed "s#-clock clk_core -reference_pin \[get_pins {[^}]*}#-clock clk_core -reference_pin [get_pins {$$noc_pin}#" \
+	    $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_SELFTEST)/reference/$(TOP)_func.sdc
+	for case in $(SDC_CASES); do \
+	  IFS=: read name mode <<< "$$case"; \
+	  if $(SDC_CHECK) --dir $(SDC_SELFTEST)/$$name --modes $$mode --work $(SDC_SELFTEST)/$$name.work \
+	       > $(SDC_SELFTEST)/$$name.log 2>&1; then \
+	    cat $(SDC_SELFTEST)/$$name.log; echo "check_sdc passed the bad case $$name"; exit 1; fi; \
+	  echo "$$name: $$(grep -c '^FAIL' $(SDC_SELFTEST)/$$name.log) failures, first $$(grep -m1 '^FAIL' $(SDC_SELFTEST)/$$name.log)"; \
+	done
+	grep -q "^FAIL $(TOP)_func.sdc line [0-9]* sources " $(SDC_SELFTEST)/sourced.log
+	grep -q "^FAIL $(TOP)_func.sdc unknown command: .*invalid command name \"at_mean_arrival\"" $(SDC_SELFTEST)/sourced.log
+	grep -q "^FAIL $(TOP)_shift.sdc matches nothing: .*port 'rpt_ready_n' not found" $(SDC_SELFTEST)/port_name.log
+	grep -q "^FAIL func: reference pin .* of clk_core: no clk_core arrival" $(SDC_SELFTEST)/reference.log
+	if $(SDC_CHECK) --dir $(HANDOFF_DIR) --modes func --sta false --work $(SDC_SELFTEST)/no_session.work \
+	     > $(SDC_SELFTEST)/no_session.log 2>&1; then \
+	  cat $(SDC_SELFTEST)/no_session.log; echo "check_sdc passed without an OpenSTA session"; exit 1; fi
+	grep -q "^FAIL func: report sections .* missing" $(SDC_SELFTEST)/no_session.log
+	@echo "check-handoff-sdc-selftest: every bad case failed as it should"
 
 # Liberty views in a wrapper against the routed netlist flat, port by port.
 # The tolerance covers what differs by construction: the clock port's driving
