@@ -68,13 +68,13 @@ clock pin, so the chip's tree must not add the insertion again. The netlist
 and SPEF carry the block's trees, and a flat chip timing propagates them.
 
 The port budgets of the interface specification count from the mean clock
-arrival at the block's registers. The block's SDC reaches that arrival through
-at_mean_arrival, which needs the block's registers. Read onto the Liberty view
-in a chip, the same SDC finds none and counts the budgets from the clock pin,
-which loses the insertion. On the hand-off of the run 6 layout at SS in func
-mode that showed -185.4 ps of hold and -92.5 ps of setup on ports that have
-+32.0 and +49.1 ps in the block. The chip
-must count the block's port budgets from the view's insertion.
+arrival at the block's registers, which the hand-off SDCs reach through a
+reference pin inside the block (see Constraints). A Liberty view has no such
+pin. Read onto the view without it, the SDC counts the budgets from the clock
+pin, which loses the insertion. On the hand-off of the run 6 layout at SS in
+func mode that showed -185.4 ps of hold and -92.5 ps of setup on ports that
+have +32.0 and +49.1 ps in the block. The chip must count the block's port
+budgets from the view's insertion.
 
 Every clock-tree pin is held to 85 ps of slew at SS and 60 ps at TT and FF.
 The chip's clock must reach clk_core and clk_noc within these limits.
@@ -160,8 +160,9 @@ shift. Capture is timed in the functional mode.
 Constraints
 -----------
 
-The hand-off gives one SDC for each mode, with the common constraints written
-in. Times are in ps and capacitances in fF.
+The hand-off gives one standalone SDC for each mode, with the common
+constraints written in. It sources no file and calls no procedure of the
+sign-off installation. Times are in ps and capacitances in fF.
 
 ======  =======================================================================
 Mode    Contents
@@ -177,6 +178,41 @@ Both modes set uncertainty (35 ps setup on clk_core, 50 ps on clk_noc, 10 ps
 hold), 5% derates on cells and nets, 10% on the macros' typical-only views, a
 BUFx4 driving cell on every input, 4 fF on every output and a clock-path
 transition limit of 85 ps.
+
+The SDCs propagate the clocks only where the Tcl variable clock_tree_built is
+1, as the layout flow sets it after clock tree synthesis. A chip that reads
+them with the netlist and SPEF must set it first, or every clock stays ideal
+and the reference pins below arrive at zero.
+
+In the flow's own constraints each port delay takes its clock from the
+sign-off command's at_mean_arrival procedure. Once the tree is built, it
+returns the clock and a -reference_pin, the clock pin of the register whose
+arrival, midway between early and late, lies nearest the mean over all
+register and macro clock pins of that clock. A port delay then counts from
+the clock's arrival at that pin, which is the clock's mean insertion.
+``make handoff`` runs the procedure on the hand-off netlist and SPEF with the
+SS libraries and writes its result into every port delay as plain -clock and
+-reference_pin options. The pins are chosen again whenever the hand-off is
+built from another layout. On the layout of run 10 (run 9's, byte for byte)
+they are:
+
+=====  ========  ===================================================================  ==========
+Mode   Clock     Reference pin                                                        Mean at SS
+=====  ========  ===================================================================  ==========
+func   clk_core  ``u_sort_l0.g_stage[1].g_code[7].g_register.code_q[1]$_DFF_P_/CLK``  260.4 ps
+func   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.6 ps
+shift  clk_core  ``u_ingress.need_l0[2]$_DFF_P_/CLK``                                 260.4 ps
+shift  clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.6 ps
+=====  ========  ===================================================================  ==========
+
+Each pin arrives within 0.01 ps of its clock's mean at SS, and within 0.4 ps
+of the mean at TT and FF, so one SDC serves every corner. In shift mode the
+clk_core mean covers only the 1,945 clock pins outside the clock gates,
+because OpenSTA passes no rising edge through a gate whose test enable is held
+high, and another pin is chosen. For the chip the budgets count from this
+insertion rather than from the block's clock pin. The block is timed, for
+example, for tone data that arrives up to 450 ps after clk_core reaches the
+reference pin, which at SS is about 710 ps after the edge at the clk_core pin.
 
 The exceptions below must stay wherever the chip times the block's netlist
 flat. Each has its reason in the SDC.
@@ -216,7 +252,8 @@ build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
    * - garret_npd.spef
      - Parasitics that the last layout stage extracted from its database
    * - garret_npd_func.sdc, garret_npd_shift.sdc
-     - The constraints of each mode as the chip reads them
+     - The standalone constraints of each mode, with the reference pins of
+       the routed block (see Constraints)
    * - pin_order.txt
      - The pins along each edge
    * - tech/setup.tcl, tech/dont_use.txt, tech/usable.txt, tech/physical.txt
@@ -232,6 +269,12 @@ build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
 
 The netlists and databases contain no SLVT instance. The chip's repair and
 ECO steps must not add SLVT cells to the block either.
+
+``make handoff`` also reads each SDC in OpenSTA with the hand-off netlist,
+SPEF and technology set-up alone (make check-handoff-sdc). The check fails on
+a sourced file, an unknown command, a name that matches nothing, any other
+error or warning after the netlist is read, a missing report, and a reference
+pin that arrives more than 1 ps from its clock's mean at SS.
 
 Each Liberty view was timed in a wrapper against the routed netlist and SPEF
 timed flat under the same constraints, port by port (make check-views). The
