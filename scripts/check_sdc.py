@@ -167,9 +167,11 @@ def check_mode(report, args, mode):
             clocks[words[1]] = (words[2], words[3], words[4:])
     for name in args.clocks:
         period, propagated, ports = clocks.get(name, ("", "0", []))
-        if report.check(name in clocks, f"{mode}: clock {name}" + ("" if name in clocks else " not defined")):
-            report.check(propagated == "1" and ports, f"{mode}: clock {name} of {float(period):g} ps on"
-                         f" {' '.join(ports) or 'no port'}, " + ("propagated" if propagated == "1" else "ideal"))
+        if name not in clocks:
+            report.check(False, f"{mode}: clock {name} not defined")
+            continue
+        report.check(propagated == "1" and ports, f"{mode}: clock {name} of {float(period):g} ps on"
+                     f" {' '.join(ports) or 'no port'}, " + ("propagated" if propagated == "1" else "ideal"))
 
     means = {}
     for clock, value, count in re.findall(r"^mean (\S+) (\S+) (\d+)$", "\n".join(sections.get("references", [])), re.MULTILINE):
