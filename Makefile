@@ -153,6 +153,7 @@ signoff:
 	  "signoff=signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
 	  "spares=$(MAKE) final-spares" \
 	  "handoff=$(MAKE) handoff" \
+	  "handoff-sdc-selftest=$(MAKE) check-handoff-sdc-selftest" \
 	  "signoff-spares=signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS)" \
 	  "bench-simulator=$(MAKE) sim" \
 	  "xcheck=$(MAKE) sim-xcheck" \
