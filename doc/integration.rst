@@ -193,21 +193,23 @@ the clock's arrival at that pin, which is the clock's mean insertion.
 ``make handoff`` runs the procedure on the hand-off netlist and SPEF with the
 SS libraries and writes its result into every port delay as plain -clock and
 -reference_pin options. The pins are chosen again whenever the hand-off is
-built from another layout. On the layout of run 10 (run 9's, byte for byte)
-they are:
+built from another layout. On the layout of release 1.1 (run 12) they are:
 
 =====  ========  ===================================================================  ==========
 Mode   Clock     Reference pin                                                        Mean at SS
 =====  ========  ===================================================================  ==========
-func   clk_core  ``u_sort_l0.g_stage[1].g_code[7].g_register.code_q[1]$_DFF_P_/CLK``  260.4 ps
-func   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.6 ps
-shift  clk_core  ``u_ingress.need_l0[2]$_DFF_P_/CLK``                                 260.4 ps
-shift  clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.6 ps
+func   clk_core  ``u_norm.beat_pipe[1][9]$_DFF_P_/CLK``                               260.4 ps
+func   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.7 ps
+shift  clk_core  ``u_norm.combine_entry[4]$_DFF_P_/CLK``                              260.4 ps
+shift  clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.7 ps
 =====  ========  ===================================================================  ==========
 
-Each pin arrives within 0.01 ps of its clock's mean at SS, and within 0.4 ps
-of the mean at TT and FF, so one SDC serves every corner. In shift mode the
-clk_core mean covers only the 1,945 clock pins outside the clock gates,
+The hand-off SDC check holds each pin within 1 ps of its clock's mean at SS.
+On release 1.0's layout (run 10) the pins that the procedure chose arrived
+within 0.01 ps of the mean at SS and within 0.4 ps of it at TT and FF, so one
+SDC serves every corner. TT and FF were not measured again on release 1.1,
+where the clock trees are unchanged. In shift mode the clk_core mean covers
+only the 1,945 clock pins outside the clock gates,
 because OpenSTA passes no rising edge through a gate whose test enable is held
 high, and another pin is chosen. For the chip the budgets count from this
 insertion rather than from the block's clock pin. The block is timed, for
