@@ -136,8 +136,8 @@ spares-near: $(SPARE_FINAL)/$(TOP).def
 	  $(if $(INST),--inst '$(INST)',$(if $(AT),--at $(AT),$(error give INST=name or AT="x y"))) \
 	  $(if $(CELL),--master '$(CELL)')
 
-# layout picture
-picture: $(BLOCK)/place.png
+# layout picture, spares marked
+picture: $(BLOCK)/spares.png
 $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
 	env PICTURE_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=$(PD_PICTURE_WIDTH) klayout -zz -r scripts/layout_picture.py > $(PD_LOGS)/picture_$*.log 2>&1 \

@@ -172,4 +172,5 @@ Not checked
 
 The macros' timing views are typical only, so the macro pins' slews and the
 slacks through the macros are estimates. Sign-off's DRC ran on 72 of the
-die's 360 windows. The layout picture of run 9 is runs/garret_npd_layout.png.
+die's 360 windows. The layout picture of run 9 was runs/garret_npd_layout.png,
+which since release 1.1 shows the layout with spares of run 12.

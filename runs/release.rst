@@ -4,12 +4,14 @@ Releases
 A release is named by the commit on main that holds its records. Its layout
 is rebuilt from that commit by ``make signoff``.
 
-=======  =======  ===========  ============  ==================================================
-Version  Commit   Layout of    Runs          Change
-=======  =======  ===========  ============  ==================================================
-1.0      b4ab13e  6f8bcfa      9, 10         first release: signed-off layout and hand-off views
-1.1      see below
-=======  =======  ===========  ============  ==================================================
+=======  ==========  ===========  ==========  =============================================
+Version  Commit      Layout of    Runs        What changed
+=======  ==========  ===========  ==========  =============================================
+1.0      b4ab13e     6f8bcfa      9, 10       first release: signed-off layout, hand-off
+1.1      RELEASE11   2ec7eb5      12, 13      spare cells as a base-layer change on 1.0,
+                                              standalone hand-off SDCs, every bench case in
+                                              the design's twelve runs
+=======  ==========  ===========  ==========  =============================================
 
 Release 1.0
 -----------

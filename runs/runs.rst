@@ -18,7 +18,9 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3  48        0      5,371.5    closure
 8    closure sign-off, recorded     sign-off  +73.4         0         +9.1        n.r.      0      5,371.5    closure
 9    channel wire spacing rule      sign-off  +60.4         0         +8.9        60        0      5,315.3    closure
-10   release rebuild of v1.0        sign-off  +60.4         0         +8.9        60        0      5,315.3    release
+10   release rebuild of b4ab13e     sign-off  +60.4         0         +8.9        60        0      5,315.3    release
+11   spare cells on release 1.0     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
+12   release 1.1, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -30,6 +32,17 @@ report gave +38.7 / +238.9 ps of setup and +9.8 / +12.0 ps of hold. Overflow
 is that of global routing, which detailed routing cleared. The figures of
 run 9 are in runs/signoff.csv.
 
-Other records: runs/mutants.rst (the surviving mutants and the full-load
-runs, from sign-off's function checks alone) and runs/handoff_views.rst (the
+Runs 11 and 12 are the spare-cell stage on the release 1.0 layout and the
+sign-off of both layouts, run 11 in the working checkout and run 12 by ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 2ec7eb5. Their rows
+give the layout with spares. Its incremental global route reports no
+overflow of its own (n.m.), and the release 1.0 layout that both runs rebuilt
+is run 9's byte for byte. Run 12's DEF with spares equals run 11's byte for
+byte. runs/signoff.csv holds run 12's figures of both configurations
+(garret_npd and garret_npd-spares).
+
+Other records: runs/spares.rst (the spare cells, their frozen check and the
+figures against run 9), runs/release.rst (the releases), runs/mutants.rst
+(the surviving mutants and the bench runs, from sign-off's function checks
+alone) and runs/handoff_views.rst (the
 hand-off views of run 8 against the flat block).

@@ -14,3 +14,18 @@ garret_npd,setup_slack_ns,0.060403
 garret_npd,synth_cells,25967
 garret_npd,timed_endpoints,34534
 garret_npd,wire_length_um,353644
+garret_npd-spares,bench_cycles,18432
+garret_npd-spares,bench_tones_per_cycle,2
+garret_npd-spares,cell_area_um2,5374.49
+garret_npd-spares,core_area_um2,32740.6
+garret_npd-spares,die_area_um2,33549.3
+garret_npd-spares,excepted_endpoints,312
+garret_npd-spares,exceptions,10
+garret_npd-spares,hold_slack_ns,0.00888
+garret_npd-spares,max_delays_ns,1.111
+garret_npd-spares,period_ns,1.111
+garret_npd-spares,power_mw,51.5053
+garret_npd-spares,setup_slack_ns,0.060403
+garret_npd-spares,synth_cells,25967
+garret_npd-spares,timed_endpoints,34534
+garret_npd-spares,wire_length_um,354054
