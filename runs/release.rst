@@ -8,7 +8,7 @@ is rebuilt from that commit by ``make signoff``.
 Version  Commit      Layout of    Runs        What changed
 =======  ==========  ===========  ==========  =============================================
 1.0      b4ab13e     6f8bcfa      9, 10       first release: signed-off layout, hand-off
-1.1      RELEASE11   2ec7eb5      12, 13      spare cells as a base-layer change on 1.0,
+1.1      this one    2ec7eb5      12          spare cells as a base-layer change on 1.0,
                                               standalone hand-off SDCs, every bench case in
                                               the design's twelve runs
 =======  ==========  ===========  ==========  =============================================
@@ -68,3 +68,71 @@ final DEF equals run 9's byte for byte. All 12 steps passed in 11 min 23 s::
 The record check found every main figure of run 9 again (setup slack
 +60.4 ps, hold +8.9 ps, power 51.5 mW, cell area 5,315.3 um²). The clone lies
 outside the project's folder, so the lock check had nothing to compare there.
+
+Release 1.1
+-----------
+
+Release 1.1 adds 528 spare cells to the release 1.0 layout as a base-layer
+change, signed off under its own configuration (signoff/garret_npd_spares.toml)
+beside release 1.0's, whose layout make still rebuilds byte for byte. It also
+writes the hand-off SDCs as plain SDC, plays every bench case in the design's
+own twelve runs, and elaborates the unit lint with the synthesis tool. Its
+layout and scripts are those of commit 2ec7eb5, signed off in run 12, and its
+hand-off views are built from the layout with spares.
+
+Recorded sign-off
+~~~~~~~~~~~~~~~~~
+
+Run 12 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+2ec7eb5 beside the project's locked limits, with an empty build folder and an
+empty HOME. All 18 steps passed in 29 min 21 s::
+
+  PASS  layout                      79.6 s
+  PASS  signoff                    598.4 s
+  PASS  spares                      26.3 s
+  PASS  handoff                    239.6 s
+  PASS  handoff-sdc-selftest        65.4 s
+  PASS  signoff-spares             575.8 s
+  PASS  equiv                       12.8 s
+  PASS  scan-shift                   6.9 s
+  PASS  spare-check                  6.8 s
+  PASS  spare-check-selftest        13.3 s
+  PASS  clock-slew                  14.2 s
+  18 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0 DEF of run 12 equals run 9's byte for byte, and its DEF with
+spares equals run 11's. runs/signoff.csv holds run 12's figures of both
+configurations.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd.toml --release`` and ``signoff run
+signoff/garret_npd_spares.toml --release`` ran in the clone of run 12 on its
+layouts, with the runs/signoff.csv that run 12 recorded. Nothing was open::
+
+  PASS  lock         2 of 2 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        3 of 3 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  lock         1 of 1 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  frozen       15 of 15 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the design's own twelve runs catch 28 of 30 mutants and 19 of
+20 in control logic, and cover every line and branch.
