@@ -8,7 +8,7 @@ is rebuilt from that commit by ``make signoff``.
 Version  Commit      Layout of    Runs        What changed
 =======  ==========  ===========  ==========  =============================================
 1.0      b4ab13e     6f8bcfa      9, 10       first release: signed-off layout, hand-off
-1.1      this one    2ec7eb5      12          spare cells as a base-layer change on 1.0,
+1.1      948b2d4     2ec7eb5      12, 13      spare cells as a base-layer change on 1.0,
                                               standalone hand-off SDCs, every bench case in
                                               the design's twelve runs
 =======  ==========  ===========  ==========  =============================================
@@ -72,7 +72,7 @@ outside the project's folder, so the lock check had nothing to compare there.
 Release 1.1
 -----------
 
-Release 1.1 adds 528 spare cells to the release 1.0 layout as a base-layer
+Release 1.1 of Garret-NPD is commit 948b2d4. It adds 528 spare cells to the release 1.0 layout as a base-layer
 change, signed off under its own configuration (signoff/garret_npd_spares.toml)
 beside release 1.0's, whose layout make still rebuilds byte for byte. It also
 writes the hand-off SDCs as plain SDC, plays every bench case in the design's
@@ -136,3 +136,23 @@ layouts, with the runs/signoff.csv that run 12 recorded. Nothing was open::
 
 At the release the design's own twelve runs catch 28 of 30 mutants and 19 of
 20 in control logic, and cover every line and branch.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a clean clone of commit 948b2d4 beside
+the project's locked limits, with an empty build folder and an empty HOME, as
+run 13. Both DEFs equal run 12's byte for byte, and all 18 steps passed in
+28 min 28 s::
+
+  PASS  signoff                    565.8 s
+  PASS  signoff-spares             567.2 s
+  18 passed, 0 failed
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check found every main figure of run 12 again in both
+configurations.

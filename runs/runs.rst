@@ -21,6 +21,7 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 10   release rebuild of b4ab13e     sign-off  +60.4         0         +8.9        60        0      5,315.3    release
 11   spare cells on release 1.0     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
 12   release 1.1, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
+13   release rebuild of 948b2d4     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -39,7 +40,8 @@ give the layout with spares. Its incremental global route reports no
 overflow of its own (n.m.), and the release 1.0 layout that both runs rebuilt
 is run 9's byte for byte. Run 12's DEF with spares equals run 11's byte for
 byte. runs/signoff.csv holds run 12's figures of both configurations
-(garret_npd and garret_npd-spares).
+(garret_npd and garret_npd-spares). Run 13 rebuilt the release 1.1 commit in
+a clean clone, and both of its DEFs equal run 12's.
 
 Other records: runs/spares.rst (the spare cells, their frozen check and the
 figures against run 9), runs/release.rst (the releases), runs/mutants.rst

@@ -64,8 +64,8 @@ with ``--record`` (runs/runs.rst). The spare check of run 12::
   PASS no spare in the keep-out, a pin channel or a clock pocket
   PASS every logic cell is within 22.7 um of a cluster (limit 25.0 um, worst rebuffer7215; 254 cells in pin channels and clock pockets left out)
 
-Every cluster spread over 2 um or less but three on the bottom row beside the
-macros, at 5.6, 8.9 and 14.9 um, where the free sites lie in one row.
+Every spare lies within 2.2 um of its cluster's centre (cluster 02, in the
+history unit, spreads the most).
 
 Sign-off's frozen check compares the layout with release 1.0's final DEF::
 
