@@ -135,9 +135,11 @@ Index  Name      Bits          Reset  Meaning
 6      SEED      [7:0]         0      seed noise floor, a log code
 =====  ========  ============  =====  =================================================
 
-A write to registers 1 to 6 of a carrier that is not disabled is ignored; it
-sets the sticky CONFIG bit and queues a status report with cause CONFIG for
-that carrier. CTRL may be written at any time.
+A write to registers 1 to 4 or 6 of a carrier that is not disabled is
+ignored; it sets the sticky CONFIG bit and queues a status report with cause
+CONFIG for that carrier. CTRL and THRESH may be written in every carrier state,
+and such a write raises no CONFIG status. When a THRESH write takes effect for
+a readout is given under Threshold writes.
 
 Block registers:
 
@@ -158,9 +160,9 @@ Carrier states
 State      Behaviour
 =========  =========================================================================
 disabled   tones ignored (no memory access); registers 1 to 6 writable
-seeding    queued for, or being given, its seed floor; tones ignored
-armed      tones ignored until a beat at antenna 0, pair 0 with the first-of-period flag
-active     tones processed
+seeding    queued for, or being given, its seed floor; tones ignored; THRESH writable
+armed      tones ignored until a beat at antenna 0, pair 0 with the first-of-period flag; THRESH writable
+active     tones processed; THRESH writable
 =========  =========================================================================
 
 Writing CTRL with enable set moves a disabled carrier to seeding. Seeding
@@ -260,6 +262,40 @@ If a carrier's next period completes before the readout of its previous one
 has finished, the rest of that readout is dropped, a status report with cause
 DROP is queued, and the new period's readout begins. Disabling a carrier
 drops its readout (cause DISABLE).
+
+Threshold writes
+~~~~~~~~~~~~~~~~
+
+A readout compares every sum with the THRESH value that stands when the
+readout starts, and keeps that value to its end. A THRESH write sampled at
+clk_core edge W is used by a readout that starts at edge W + 2 or later. A
+readout starts no earlier than 16 cycles after the period's last tone beat
+(antenna 3, pair 23 of its last group), and later when another carrier's
+readout is running or queued ahead of it.
+
+Let L be the edge at which the period's last tone beat is sampled.
+
+====================================================  ===================================================================
+THRESH write to the carrier                            Readout that uses the new value first
+====================================================  ===================================================================
+before the period's last tone beat (W < L)            this period's
+at L + 1 to L + 14                                     this period's
+at L + 15 or later, while this period's readout      this period's if that readout starts at W + 2 or later, else the
+waits (behind other carriers' readouts or a full       next period's; either may occur, and the value is never used later
+report path)                                           than by the carrier's next readout
+during this period's readout                           the next period's; the running readout keeps its value
+during a readout that is dropped, because the next     the new period's readout, when the write comes before that
+period completes first                                 period's last tone beat or within 14 cycles after it, as above
+next to a CTRL write that disables the carrier         the write is accepted before and after the disable; the dropped
+                                                       readout sends nothing further, and the value stands for the
+                                                       readouts after the carrier is enabled again
+====================================================  ===================================================================
+
+A THRESH write is one beat, so it cannot meet a CTRL write in one cycle. A
+write during a clk_noc reset is accepted, since processing continues. While
+the clk_core logic is in reset, THRESH returns to 0 and beats are ignored,
+as under Resets; the first beat accepted after the reset can be a THRESH
+write.
 
 Reports
 -------
@@ -362,6 +398,7 @@ seed write and tone access to one bank               the tone access goes first;
 accumulator access by tones and by the readout       the tone access goes first; the readout waits
 status report and detection report                   the status report goes first
 configuration beat within a block                    allowed; the block continues with the next tone beat
+THRESH write and a readout of its carrier            see Threshold writes
 report path full                                     readout waits, status events stay pending; tones never wait
 two carriers waiting for seeding or readout          lowest carrier number first
 ==================================================  ==================================================================
@@ -371,3 +408,19 @@ Throughput
 
 The block accepts a beat in every clk_core cycle without limit, two tones per
 cycle, whatever the report interface does.
+
+Releases
+--------
+
+This document describes release 1.2. Releases 1.0 and 1.1 differ from it in
+one point: a THRESH write to a carrier that is not disabled is ignored and
+raises a CONFIG status, as for registers 1 to 4 and 6. Release 1.1 adds only
+spare cells to the layout of 1.0, and 1.2 changes only metal layers of 1.1.
+
+=======  ====================================  =======================================
+Release  Layout                                THRESH write to an enabled carrier
+=======  ====================================  =======================================
+1.0      the base layout                       ignored, CONFIG status
+1.1      1.0 with spare cells                  ignored, CONFIG status
+1.2      1.1 with a metal-only change          accepted, no status
+=======  ====================================  =======================================
