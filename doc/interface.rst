@@ -261,35 +261,44 @@ waits while the report path is full.
 If a carrier's next period completes before the readout of its previous one
 has finished, the rest of that readout is dropped, a status report with cause
 DROP is queued, and the new period's readout begins. Disabling a carrier
-drops its readout (cause DISABLE).
+drops its readout (cause DISABLE). Detection reports written in the two
+cycles after the CTRL write is sampled can still leave, at most two of them.
 
 Threshold writes
 ~~~~~~~~~~~~~~~~
 
 A readout compares every sum with the THRESH value that stands when the
 readout starts, and keeps that value to its end. A THRESH write sampled at
-clk_core edge W is used by a readout that starts at edge W + 2 or later. A
-readout starts no earlier than 16 cycles after the period's last tone beat
-(antenna 3, pair 23 of its last group), and later when another carrier's
-readout is running or queued ahead of it.
+clk_core edge W is used first by the carrier's first readout that starts at
+edge W + 2 or later.
 
-Let L be the edge at which the period's last tone beat is sampled.
+A readout starts 16 cycles after its period's last tone beat (antenna 3,
+pair 23 of the last group) is sampled, unless another readout is running or
+queued ahead of it, in which case it starts when that one ends. A readout
+that waits for space in the report path has already started, so a full
+report path delays only the readouts queued behind it. With L the edge at
+which the period's last tone beat is sampled, and no earlier readout of the
+carrier still queued at W + 1, a write is used as follows.
 
 ====================================================  ===================================================================
 THRESH write to the carrier                            Readout that uses the new value first
 ====================================================  ===================================================================
-before the period's last tone beat (W < L)            this period's
-at L + 1 to L + 14                                     this period's
-at L + 15 or later, while this period's readout      this period's if that readout starts at W + 2 or later, else the
-waits (behind other carriers' readouts or a full       next period's; either may occur, and the value is never used later
-report path)                                           than by the carrier's next readout
+before L, or at L + 1 to L + 14                        this period's
+at L + 15 or later, no other readout ahead            the next period's
+at L + 15 or later, while this period's readout       this period's if that readout starts at W + 2 or later, else the
+is queued behind another carrier's                     next period's. Either may occur, and the value is never used later
+                                                       than by the carrier's next readout
 during this period's readout                           the next period's; the running readout keeps its value
 during a readout that is dropped, because the next     the new period's readout, when the write comes before that
 period completes first                                 period's last tone beat or within 14 cycles after it, as above
-next to a CTRL write that disables the carrier         the write is accepted before and after the disable; the dropped
-                                                       readout sends nothing further, and the value stands for the
-                                                       readouts after the carrier is enabled again
+next to a CTRL write that disables the carrier         the write is accepted before and after the disable. The readout is
+                                                       dropped, and the value stands for the readouts after the carrier
+                                                       is enabled again
 ====================================================  ===================================================================
+
+When a readout of the carrier is still queued at W + 1 (it waits behind
+another carrier's), that queued readout is the first to start after the
+write and uses the new value, even where the write falls in the next period.
 
 A THRESH write is one beat, so it cannot meet a CTRL write in one cycle. A
 write during a clk_noc reset is accepted, since processing continues. While

@@ -201,8 +201,9 @@ shift  1        1          scan chains shift, clock gates open, reset
 
 scan_mode selects the reset pin in place of the synchronizer output in each
 domain, so that the resets are controlled directly during test. The test
-enable of the clock gates is driven by scan_en, which holds the gates open
-during shift. Capture uses the functional mode's timing.
+enable of the clock gates is driven by scan_en or scan_mode, which holds the
+gates open during shift and capture. Capture uses the functional mode's
+timing.
 
 Memories
 --------

@@ -36,11 +36,12 @@ registers:
   is index = 5. Its input, is_thresh_n, comes from an OR3x1.
 - Each clock gate's enable is AO21(A1 = is_thresh, A2 = open(c), B = reset),
   where open(c) is AND3(table_write, select(c), ~enabled(c)).
-- Each CONFIG event register's D input is AND3(select(c), ~enabled(c),
+- Each CONFIG event register's D input is AND3(select(c), enabled(c),
   table_write).
 
-The change needs two new terms and eight plus eight pin moves. Both new
-terms come from NOR2 spares fed by one spare inverter:
+The change needs two new terms, eight pin moves on spares (five inputs and
+three outputs) and 24 on existing cells. Both new terms come from NOR2 spares
+fed by one spare inverter:
 
 ==============================  =============================================  ==========================
 New net                         Function                                       Driver
