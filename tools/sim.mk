@@ -97,6 +97,16 @@ scan-shift-spares: $(SCAN_SIM_DIR)/spares/scan_chains.svh $(SCAN_SIM_DIR)/eco/sc
 	$(call sim_judge,scan-shift-spares,$(call scan_sim,$(SCAN_SIM_DIR)/spares,$(BLOCK)/spares/$(TOP).v,$(SCAN_SIM_DIR)/spares),$(SCAN_SIM_DIR)/spares/shift.log) \
 	exit $$status
 
+# The metal-only change of release 1.2 touches no scan connection, so its
+# chains must equal those of release 1.1.
+scan-shift-eco-threshold: $(SCAN_SIM_DIR)/spares/scan_chains.svh $(SCAN_SIM_DIR)/eco_threshold/scan_chains.svh $(SCAN_SIM_CELLS)
+	diff <(grep -v -e '^#' -e '^scan flops' $(SCAN_SIM_DIR)/spares/chains.txt) \
+	  <(grep -v -e '^#' -e '^scan flops' $(SCAN_SIM_DIR)/eco_threshold/chains.txt)
+	diff <(grep -v '^//' $(SCAN_SIM_DIR)/spares/scan_chains.svh) <(grep -v '^//' $(SCAN_SIM_DIR)/eco_threshold/scan_chains.svh)
+	@status=0; \
+	$(call sim_judge,scan-shift-eco-threshold,$(call scan_sim,$(SCAN_SIM_DIR)/eco_threshold,$(BLOCK)/eco_threshold/$(TOP).v,$(SCAN_SIM_DIR)/eco_threshold),$(SCAN_SIM_DIR)/eco_threshold/shift.log) \
+	exit $$status
+
 scan-shift-placed: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	@status=0; \
 	$(call sim_judge,scan-shift-placed,$(call scan_sim,$(SCAN_SIM_DIR)/place,$(BLOCK)/place/$(TOP).v,$(SCAN_SIM_DIR)/place),$(SCAN_SIM_DIR)/place/shift.log) \
@@ -139,4 +149,4 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-placed scan-shift-selftest
+.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest

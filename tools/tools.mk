@@ -64,3 +64,32 @@ define equiv_run
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep -E 'Verdict' $(1)/run.log
 endef
+
+# two netlists of one layout compared register by register, paired by name:
+# $(1) work folder, $(2) golden netlist, $(3) candidate netlist, $(4) macro
+# boxes, $(5) held inputs as "name: value, .."
+define equiv_pair_run
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	cp $(4) $(1)/in/boxes.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/boxes.v']"; \
+	  echo "  - ['in/candidate.v', 'in/boxes.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$$(grep -v -e '^#' $(TECH)/lib_SS.list | xargs realpath | sed "s/.*/'&'/" | paste -sd,)]"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(CLOCKS),'$(clock)'))]"; \
+	  echo "control_rule: off"; \
+	  $(if $(5),echo "constants: {$(5)}";) \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	grep -E 'Verdict' $(1)/run.log
+endef
+EQUIV_POINTS = $(PYTHON) tools/equiv_points.py
