@@ -28,7 +28,7 @@ SDC_SHIFT := constraints/$(TOP)_shift.sdc
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all tech synth sta equiv equiv-placed equiv-spares vt check-vt-selftest clean FORCE
+.PHONY: all tech synth sta equiv equiv-placed equiv-spares equiv-eco-threshold equiv-eco-threshold-unpatched eco-threshold-synth vt check-vt-selftest clean FORCE
 all: synth equiv vt
 
 # technology set-up, which redoes itself only when the kit's files change
@@ -95,6 +95,65 @@ $(eval $(call layout_equiv,placed,$(PLACED_NETLIST)))
 # the netlist with spare cells, which add cells and no function
 $(eval $(call layout_equiv,spares,$(BLOCK)/spares/$(TOP).v))
 
+# release 1.2: the netlist of the metal-only change against the patched RTL,
+# which eco/eco.mk copies into the build folder
+ECO_SOURCE := $(BUILD)/eco_threshold/source
+ECO_SOURCE_STAMP := $(BUILD)/eco_threshold/source.sha256
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+$(ECO_RTL_FILES): $(ECO_SOURCE)/ready
+ECO_NETLIST := $(BLOCK)/eco_threshold/$(TOP).v
+
+# the patched RTL synthesized afresh, which sign-off's equivalence compares
+# with the netlist of the change
+ECO_SYNTH_DIR := $(BUILD)/eco_threshold/synth
+$(eval $(call stamp_rule,$(ECO_SYNTH_DIR)/inputs.sha256,$(TECH)/stamp $(ECO_SOURCE_STAMP) $(ECO_RTL_FILES) $(SDC_COMMON) $(SDC_FUNC) $(SDC_SHIFT) tools/synth.tcl,$(PARAMETERS) $(KEEP_INSTANCES) $(SYNTH_SETTINGS)))
+eco-threshold-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SDC_FUNC),$(PARAMETERS))
+	@test -s $@
+
+# The hints come from the patched RTL's own synthesis: those of release 1.1
+# lead the proof astray at the edited points, and it had not ended after 12
+# minutes.
+$(eval $(call stamp_rule,$(EQUIV_DIR)/eco_threshold.sha256,$(ECO_NETLIST) $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_SYNTH_DIR)/$(TOP).v scripts/strip_netlist.py tools/tools.mk,$(CLOCKS)))
+equiv-eco-threshold: $(EQUIV_DIR)/eco_threshold/passed
+$(EQUIV_DIR)/eco_threshold/passed: $(EQUIV_DIR)/eco_threshold.sha256
+	$(call reference_run,$(EQUIV_DIR)/reference_eco_noscan,$(ECO_RTL_FILES),$(PARAMETERS),scan_out)
+	$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(ECO_NETLIST) $(EQUIV_DIR)/eco_threshold_noscan.v
+	$(call equiv_run,$(EQUIV_DIR)/eco_threshold,$(EQUIV_DIR)/reference_eco_noscan,$(EQUIV_DIR)/eco_threshold_noscan.v,$(ECO_SYNTH_DIR)/stages,scan_en: 0)
+	touch $@
+
+# The same netlist against the RTL of release 1.1 must fail, and only at the
+# points that the edit names. The run against the RTL gives the verdict;
+# against the netlist of release 1.1, which equals that RTL, registers pair
+# by name, so every differing point is listed.
+ECO_EDITED_POINTS := 'u_ingress\.g_table\[[0-7]\]\.u_gate_thresh\.u_icg' 'u_ingress\.config_carriers\[[0-7]\]\$$_DFF_P_'
+$(eval $(call stamp_rule,$(EQUIV_DIR)/eco_threshold_unpatched.sha256,$(ECO_NETLIST) $(BLOCK)/spares/$(TOP).v $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/stages scripts/strip_netlist.py tools/equiv_points.py tools/tools.mk,$(CLOCKS)))
+equiv-eco-threshold-unpatched: $(EQUIV_DIR)/eco_threshold_unpatched/failed_as_planned
+$(EQUIV_DIR)/eco_threshold_unpatched/failed_as_planned: $(EQUIV_DIR)/eco_threshold_unpatched.sha256
+	if $(MAKE) --no-print-directory eco-threshold-unpatched-run > $(EQUIV_DIR)/eco_threshold_unpatched.log 2>&1; then \
+	  cat $(EQUIV_DIR)/eco_threshold_unpatched.log; echo "the netlist of release 1.2 passed against the RTL of release 1.1"; exit 1; fi
+	$(EQUIV_POINTS) $(EQUIV_DIR)/eco_threshold_unpatched/report.json --verdict-only --expect '.*'
+	if $(MAKE) --no-print-directory eco-threshold-points-run > $(EQUIV_DIR)/eco_threshold_points.log 2>&1; then \
+	  cat $(EQUIV_DIR)/eco_threshold_points.log; echo "the netlists of releases 1.1 and 1.2 are equal"; exit 1; fi
+	$(EQUIV_POINTS) $(EQUIV_DIR)/eco_threshold_points/report.json --expect $(ECO_EDITED_POINTS) \
+	  | tee $(EQUIV_DIR)/eco_threshold_unpatched/points.txt
+	if $(EQUIV_POINTS) $(EQUIV_DIR)/eco_threshold_points/report.json --expect $(firstword $(ECO_EDITED_POINTS)) \
+	  > $(EQUIV_DIR)/eco_threshold_points_selftest.log; then \
+	  echo "the point check passed with the CONFIG event registers left unnamed"; exit 1; fi
+	touch $@
+
+.PHONY: eco-threshold-unpatched-run eco-threshold-points-run
+eco-threshold-unpatched-run:
+	$(call reference_run,$(EQUIV_DIR)/reference_noscan,$(RTL_FILES),$(PARAMETERS),scan_out)
+	$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(ECO_NETLIST) $(EQUIV_DIR)/eco_threshold_noscan.v
+	$(call equiv_run,$(EQUIV_DIR)/eco_threshold_unpatched,$(EQUIV_DIR)/reference_noscan,$(EQUIV_DIR)/eco_threshold_noscan.v,$(SYNTH_DIR)/stages,scan_en: 0)
+
+eco-threshold-points-run:
+	$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(BLOCK)/spares/$(TOP).v $(EQUIV_DIR)/spares_noscan.v
+	$(PYTHON) scripts/strip_netlist.py --drop-port scan_out $(ECO_NETLIST) $(EQUIV_DIR)/eco_threshold_noscan.v
+	$(call equiv_pair_run,$(EQUIV_DIR)/eco_threshold_points,$(EQUIV_DIR)/spares_noscan.v,$(EQUIV_DIR)/eco_threshold_noscan.v,$(EQUIV_DIR)/reference_noscan/$(TOP).ref.v.boxes,scan_en: 0)
+
 # threshold-voltage mix of every netlist and layout built so far
 VT_DESIGNS = $(NETLIST) $(wildcard $(BLOCK)/*.def)
 vt: $(NETLIST)
@@ -131,6 +190,8 @@ ci:
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "vt-selftest=$(MAKE) check-vt-selftest" \
 	  "spare-config=signoff validate $(SPARE_CONFIG)" \
+	  "eco-source=$(MAKE) eco-source" \
+	  "function-threshold=signoff run $(THRESHOLD_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_threshold" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -142,28 +203,41 @@ ci:
 
 .PHONY: ci
 
-# full sign-off: both layouts rebuilt from committed files, release 1.0's and
-# the spare-cell change on it, each signed off by the sign-off command, then
-# the project's own checks on the layout with spares, which the hand-off takes
+# full sign-off: the three layouts rebuilt from committed files, release
+# 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
+# that (1.2), each signed off by the sign-off command under its own
+# configuration, then the project's own checks on the layout of 1.2, which the
+# hand-off takes
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
+THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
 signoff:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps \
 	  "layout=$(MAKE) final" \
 	  "signoff=signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
 	  "spares=$(MAKE) final-spares" \
+	  "signoff-spares=signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS)" \
+	  "eco-source=$(MAKE) eco-source" \
+	  "eco-synthesis=$(MAKE) eco-threshold-synth" \
+	  "eco-layout=$(MAKE) final-eco-threshold" \
+	  "signoff-threshold=signoff run $(THRESHOLD_CONFIG) $(SIGNOFF_ARGS)" \
 	  "handoff=$(MAKE) handoff" \
 	  "handoff-sdc-selftest=$(MAKE) check-handoff-sdc-selftest" \
-	  "signoff-spares=signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS)" \
+	  "gds-layers=$(MAKE) gds-layers" \
 	  "bench-simulator=$(MAKE) sim" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "random-starts=$(MAKE) sim-random" \
-	  "equiv=$(MAKE) equiv-spares" \
-	  "scan-shift=$(MAKE) scan-shift-spares" \
-	  "vt=$(PYTHON) scripts/vt_report.py $(SPARE_FINAL)/$(TOP).def" \
-	  "floorplan=$(PD_CHECK) $(SPARE_FINAL)/$(TOP).def" \
-	  "spare-check=$(MAKE) check-spares" \
-	  "spare-check-selftest=$(MAKE) check-spares-selftest" \
+	  "equiv-spares=$(MAKE) equiv-spares" \
+	  "equiv-eco=$(MAKE) equiv-eco-threshold" \
+	  "equiv-eco-unpatched=$(MAKE) equiv-eco-threshold-unpatched" \
+	  "scan-shift-spares=$(MAKE) scan-shift-spares" \
+	  "scan-shift-eco=$(MAKE) scan-shift-eco-threshold" \
+	  "vt=$(PYTHON) scripts/vt_report.py $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
+	  "floorplan=$(PD_CHECK) $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
+	  "spare-check-spares=$(MAKE) check-spares" \
+	  "spare-check-spares-selftest=$(MAKE) check-spares-selftest" \
+	  "spare-check-eco=$(MAKE) check-spares-eco-threshold" \
+	  "spare-check-eco-selftest=$(MAKE) check-spares-eco-threshold-selftest" \
 	  "clock-tree=$(MAKE) clock-report" \
 	  "clock-slew=$(MAKE) check-clock-slew" \
 	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest"

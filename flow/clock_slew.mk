@@ -1,6 +1,6 @@
 # clock-path slew of the hand-off layout at every corner and mode
 CLOCK_SLEW_DIR ?= $(BLOCK)/clock_slew
-CLOCK_SLEW_DEF ?= $(BLOCK)/spares_final/$(TOP).def
+CLOCK_SLEW_DEF ?= $(BLOCK)/eco_threshold_final/$(TOP).def
 CLOCK_SLEW_CORNERS := SS TT FF
 CLOCK_SLEW_MODES := func shift
 CLOCK_SLEW_LIMIT_SS ?= 85

@@ -10,7 +10,7 @@ pd_open := (
 pd_settings = $(shell grep -E '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl)
 PD_PICTURE_WIDTH ?= 800
 
-.PHONY: floorplan pdn place cts route eco final spares final-spares check-spares check-spares-selftest spares-near picture check-floorplan check-floorplan-selftest check-scan-chains \
+.PHONY: floorplan pdn place cts route eco final spares final-spares eco-threshold final-eco-threshold check-spares-eco-threshold check-spares-eco-threshold-selftest check-spares check-spares-selftest spares-near picture check-floorplan check-floorplan-selftest check-scan-chains \
   clock-report clock-report-selftest
 
 # $(1) stage; the stage script reads the previous database and writes its own
@@ -108,6 +108,26 @@ $(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).def scripts/def_to_gds.py
 	  klayout -zz -r scripts/def_to_gds.py > $(PD_LOGS)/gds_spares.log 2>&1 || { tail -20 $(PD_LOGS)/gds_spares.log; exit 1; }
 	tail -1 $(PD_LOGS)/gds_spares.log
 
+# release 1.2: threshold writes to enabled carriers, a metal-only change on
+# the layout with spares that rewires spare cells and moves no cell
+ECO_THRESHOLD_FINAL := $(BLOCK)/eco_threshold_final
+eco-threshold: $(BLOCK)/eco_threshold.odb
+$(eval $(call stamp_rule,$(BLOCK)/eco_threshold.sha256,$(BLOCK)/spares.odb $(BLOCK)/spares.spef $(PD_COMMON) flow/eco_threshold.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp route)))
+$(BLOCK)/eco_threshold.odb: $(BLOCK)/eco_threshold.sha256
+	$(call pnr_run,eco_threshold)
+	cat $(PD_REPORTS)/eco_threshold_summary.txt
+$(BLOCK)/eco_threshold.def $(BLOCK)/eco_threshold/$(TOP).v $(BLOCK)/eco_threshold.spef: $(BLOCK)/eco_threshold.odb
+
+final-eco-threshold: $(ECO_THRESHOLD_FINAL)/$(TOP).def $(ECO_THRESHOLD_FINAL)/$(TOP).gds
+$(ECO_THRESHOLD_FINAL)/$(TOP).def: $(BLOCK)/eco_threshold.odb
+	mkdir -p $(@D)
+	cp $(BLOCK)/eco_threshold.def $@
+$(ECO_THRESHOLD_FINAL)/$(TOP).gds: $(ECO_THRESHOLD_FINAL)/$(TOP).def scripts/def_to_gds.py
+	env GDS_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt GDS_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" \
+	  GDS_CELLS="$$(grep -v '^#' $(TECH)/gds.list | xargs)" GDS_DEF=$< GDS_OUT=$@ GDS_TOP=$(TOP) \
+	  klayout -zz -r scripts/def_to_gds.py > $(PD_LOGS)/gds_eco_threshold.log 2>&1 || { tail -20 $(PD_LOGS)/gds_eco_threshold.log; exit 1; }
+	tail -1 $(PD_LOGS)/gds_eco_threshold.log
+
 # the spares against their plan, the keep-out, the pockets and their reach
 SPARE_CHECK = $(SPARES) check --tech-setup $(TECH)/setup.mk --config flow/config.tcl --physical $(TECH)/physical.txt \
   --plan $(SPARE_PLAN)
@@ -128,6 +148,25 @@ check-spares-selftest: $(SPARE_FINAL)/$(TOP).def
 	grep "FAIL every spare input is on its cluster's tie cell" $(BLOCK)/selftest/spare_untied.log
 	@echo "check-spares-selftest: the bad inputs failed as they should"
 
+# the spares on the layout of release 1.2, with those that its change took
+ECO_THRESHOLD_EDITS := $(PD_REPORTS)/eco_threshold_edits.txt
+check-spares-eco-threshold: $(ECO_THRESHOLD_FINAL)/$(TOP).def
+	$(SPARE_CHECK) --used $(ECO_THRESHOLD_EDITS) $< | tee $(PD_REPORTS)/spares_check_eco_threshold.txt
+
+# the check must fail on the change's spares when they are not declared used,
+# and on a used spare that is tied again
+check-spares-eco-threshold-selftest: $(ECO_THRESHOLD_FINAL)/$(TOP).def
+	mkdir -p $(BLOCK)/selftest
+	if $(SPARE_CHECK) $< > $(BLOCK)/selftest/spare_undeclared.log 2>&1; then \
+	  cat $(BLOCK)/selftest/spare_undeclared.log; echo "the spare check passed used spares that were not declared"; exit 1; fi
+	grep "FAIL every spare input is on its cluster's tie cell" $(BLOCK)/selftest/spare_undeclared.log
+	spare=$$(awk '$$1 ~ /^spare_.*\/Y$$/ { sub("/Y", "", $$1); print $$1; exit }' $(ECO_THRESHOLD_EDITS)); \
+	  sed -E "s/\( $$spare Y \)//" $< > $(BLOCK)/selftest/spare_unwired.def; \
+	  if $(SPARE_CHECK) --used $(ECO_THRESHOLD_EDITS) $(BLOCK)/selftest/spare_unwired.def > $(BLOCK)/selftest/spare_unwired.log 2>&1; then \
+	    cat $(BLOCK)/selftest/spare_unwired.log; echo "the spare check passed a used spare whose output drives nothing"; exit 1; fi
+	grep "FAIL every pin of a used spare is on a net of the change" $(BLOCK)/selftest/spare_unwired.log
+	@echo "check-spares-eco-threshold-selftest: the bad inputs failed as they should"
+
 # spares nearest an instance (INST=name) or a place (AT="x y" in um), with
 # their free pins, for a metal-only fix
 SPARE_COUNT ?= 10
@@ -145,7 +184,7 @@ $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
 	@test -s $@ && echo "picture: $@ ($$(stat -c %s $@) bytes)"
 
 # clock trees of the hand-off layout, held to the insertion and skew targets at SS
-CLOCK_STAGE ?= spares
+CLOCK_STAGE ?= eco_threshold
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_INSERTION_LIMIT_PS ?= 350
 CLOCK_SKEW_LIMIT_PS ?= 30

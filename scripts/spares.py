@@ -309,9 +309,39 @@ def check(args):
     stray = sorted(set(spares[name]["cluster"] for name in spares) - set(clusters))
     report(not stray, f"every spare belongs to a planned cluster{': not ' + ' '.join(stray) if stray else ''}")
 
+    # spares that a metal-only change has taken, from its edit table
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                instance = line.split()[0].split("/")[0] if line.split() else ""
+                if SPARE.match(instance) and "/" in line.split()[0]:
+                    used.add(instance)
+        unknown = sorted(used - set(spares))
+        report(bool(used) and not unknown, f"{len(used)} spares used by the change, all of them planned spares"
+               + (f": not {' '.join(unknown)}" if unknown else ""))
+        wired = []
+        for name in sorted(used & set(spares)):
+            for pin, info in spares[name]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = layout.pin_net.get((name, pin))
+                loads = [inst for inst, _ in layout.nets.get(net, []) if inst != name] if net else []
+                if net is None or SPARE.match(net) or not loads:
+                    wired.append(f"{name}/{pin}")
+        report(not wired, "every pin of a used spare is on a net of the change"
+               + (f": not {' '.join(wired)}" if wired else ""))
+        left = defaultdict(int)
+        for name, spare in spares.items():
+            if name not in used:
+                left[spare["master"]] += 1
+        print("NOTE spares left: " + ", ".join(f"{master} {count}" for master, count in sorted(left.items())))
+
     # ties and open outputs
     loose = []
     for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
         for pin, info in spare["pins"].items():
             if info["use"] in ("POWER", "GROUND"):
                 continue
@@ -327,7 +357,7 @@ def check(args):
                 tied = net is None
             if not tied:
                 loose.append(f"{name}/{pin}")
-    report(not loose, "every spare input is on its cluster's tie cell and every output is open"
+    report(not loose, f"every {'unused ' if used else ''}spare input is on its cluster's tie cell and every output is open"
            + (f": not {' '.join(loose[:10])}" if loose else ""))
 
     # nothing in the keep-out, the pin channels or the clock pockets
@@ -405,6 +435,7 @@ def main():
     commands.choices["plan"].add_argument("-o", "--output", required=True)
     commands.choices["plan"].add_argument("--legalize-margin", type=float, default=2.0)
     commands.choices["check"].add_argument("--plan", required=True)
+    commands.choices["check"].add_argument("--used", help="edit table of a metal-only change, whose spares are in use")
     place = commands.choices["near"].add_mutually_exclusive_group(required=True)
     place.add_argument("--inst")
     place.add_argument("--at", type=float, nargs=2, metavar=("X_UM", "Y_UM"))
