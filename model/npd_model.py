@@ -560,11 +560,17 @@ class NpdModel:
 
         # A corner beat right after a break reads bank 0 in the cycle of the
         # write-back of the beat two cycles before it, whose write is dropped.
-        ready = self.carriers[number].state in (ARMED, ACTIVE)
-        if antenna == 0 and pair == 0 and ready and self.last_break == self.time - 1:
+        # A carrier that may or may not have finished seeding leaves that open.
+        beat_carrier = self.carriers[number]
+        ready = beat_carrier.state in (ARMED, ACTIVE)
+        unsure = beat_carrier.state == SEEDING and self.time - beat_carrier.enable_time >= SEED_MIN_CYCLES
+        if antenna == 0 and pair == 0 and (ready or unsure) and self.last_break == self.time - 1:
             if self.last_writes is not None and self.last_writes[0] == self.time - 2:
                 written_pair, undo = self.last_writes[1], self.last_writes[2]
-                if written_pair % 4 == 0:
+                if written_pair % 4 == 0 and undo and unsure:
+                    self.fail("first beat of carrier %d right after an order break while it may still be seeding"
+                              % number)
+                if written_pair % 4 == 0 and ready:
                     for row, old in undo:
                         row[:] = old
                     self.stats["clashes"] = self.stats.get("clashes", 0) + 1

@@ -314,6 +314,31 @@ class StreamRuleTest(unittest.TestCase):
         with self.assertRaisesRegex(npd.StimulusError, "may still be seeding"):
             run(build(npd.SEED_CYCLES // 2))
 
+    def test_corner_beat_after_break_while_seeding(self):
+        def build(gap):
+            scenario = cases.Scenario("clash", 7)
+            scenario.start()
+            first = scenario.air(0, n_id=5, group=0, mask=0x3, threshold=0)
+            second = scenario.air(1, n_id=6, group=1, mask=0x3, threshold=0)
+            scenario.configure(first)
+            scenario.configure(second, enable=False)
+            scenario.idle(300)
+            scenario.play(1, (0,))
+            words = first.block()
+            scenario.enable(1)
+            scenario.idle(gap - 7)
+            scenario.extend(words[:5] + [words[9]])
+            scenario.extend(second.block())
+            return cases.finish(scenario)
+
+        # pair 4 of carrier 0 writes back, pair 9 breaks the order, then carrier 1's first beat
+        model, words = run(build(7))
+        self.assertNotIn("clashes", model.stats)
+        model, words = run(build(npd.SEED_CYCLES + 10))
+        self.assertEqual(model.stats["clashes"], 1)
+        with self.assertRaisesRegex(npd.StimulusError, "right after an order break while it may still be seeding"):
+            run(build(npd.SEED_MIN_CYCLES + 16))
+
     def test_order_break_arms_carrier(self):
         scenario = cases.Scenario("order", 8)
         scenario.start()
