@@ -175,6 +175,7 @@ FORCE:
 -include flow/flow.mk
 -include flow/handoff.mk
 -include flow/clock_slew.mk
+-include eco/eco.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps
