@@ -169,6 +169,18 @@
  }
  
  
+@@ -1000,6 +1146,11 @@
+             "that reset, and the reports received before it must be a prefix of them for each",
+             "carrier.",
+             "",
++            "A readout that a THRESH write may reach or miss is listed as a choice, with the",
++            "carrier in bits 61:59 of each marker: ``C000000000000001`` before its reports under",
++            "the new value, ``C000000000000002`` before those under the old value and",
++            "``C000000000000003`` after them. The bench takes either list and reports which.",
++            "",
+             "The model refuses a case whose reports would depend on timing that the stream level",
+             "leaves open, so the generator then writes nothing. Its windows are the constants",
+             "under the timing comment in ``model/npd_model.py``.",
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -218,7 +218,7 @@

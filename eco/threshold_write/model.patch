@@ -57,7 +57,7 @@
 +        self.time = time
 +        self.sums = list(sums)
 +        self.preambles = [p for p in range(min(count, PREAMBLES)) if mask >> p & 1]
-+        # writes up to this many lines after the last beat reach the readout
++        # a write on this line or later may come after the readout starts
 +        self.eligible = time + READOUT_START_CYCLES - THRESH_SETUP_CYCLES + 1
 +        self.started = None
 +        self.finished = None
@@ -163,12 +163,13 @@
          elif index <= REG_SEED:
              if carrier.state != DISABLED:
                  self.check_carrier_event(number, "write to an enabled carrier")
-@@ -528,6 +607,43 @@
+@@ -528,6 +607,44 @@
              else:
                  carrier.write(index, value)
  
 +    def threshold_write(self, number, value):
-+        """THRESH is written in every state; the readout that takes the value must be certain."""
++        """THRESH is accepted in every state. A write that the pending readout may or may not take is
++        listed as a choice of two readouts where it can be, and refused otherwise."""
 +        carrier = self.carriers[number]
 +        carrier.write(REG_THRESH, value)
 +        record = self.records.get(number)
@@ -207,7 +208,7 @@
      def enable(self, carrier):
          t = self.time
          if carrier.disable_time is not None and t - carrier.disable_time < REENABLE_CYCLES:
-@@ -690,26 +806,24 @@
+@@ -690,26 +807,24 @@
          self.check_carrier_event(number, "period completion")
          self.stats["periods"] += 1
          if number in self.readouts:
