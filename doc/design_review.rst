@@ -8,7 +8,10 @@ Rows RV1 to RV5 come from a second reading of the fixed plan against the same
 requirements. Rows CL1 to CL7 come from the closure of the signed-off layout
 against the specification's limits and the hand-off. Rows RL1 to RL6 come
 from a reading of release 1.0 and its hand-off, and from the spare-cell change
-that followed it.
+that followed it. Rows TW1 to TW8 come from a review of the release 1.2 change
+request (THRESH writable in every carrier state), its specification and its
+metal-only change plan, worked through the timing windows, the resets, scan
+mode, each carrier state and the THRESH clock gates.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -264,6 +267,72 @@ Bench runs are named by their plusarg (+test=NAME).
      - The lint elaborates every unit with the synthesis tool, with the kit's
        logic cells, and runs in CI with a self-test of five bad units.
      - make -C tests/unit lint and lint-selftest, in CI
+   * - TW1
+     - A THRESH write to carrier 1 in mid-period k+1, while its period k
+       readout is still queued behind carrier 0's stalled readout, is used by
+       that queued readout (it starts later and reports nothing), but the
+       specification's table gave period k+1's readout as the first to use it.
+     - serious
+     - The specification states one rule: the new value is used first by the
+       carrier's first readout that starts two or more cycles after the
+       write, which is the queued one when a readout is still queued.
+     - thresh (queued readout entry)
+   * - TW2
+     - A full report path was given as a cause that delays a readout's start.
+       It never does: the readout starts 16 cycles after the last beat and
+       then waits with its reports, so a write at L + 15 goes to the next
+       period's readout.
+     - moderate
+     - The specification names only a readout running or queued ahead as a
+       cause of a later start, and gives L + 15 with none ahead one outcome.
+     - thresh (L + 14 and L + 15 entries)
+   * - TW3
+     - The disable row said the dropped readout sends nothing further, but
+       detection reports written in the two cycles after the CTRL write is
+       sampled still leave (two reports after a disable at edge D).
+     - moderate
+     - The specification says that at most two such reports can leave. The
+       behaviour is that of releases 1.0 and 1.1.
+     - thresh (disable during a readout entry)
+   * - TW4
+     - The plan named no model or bench for 1.2. The model and the config case
+       still expected CONFIG for a THRESH write to an enabled carrier, so no
+       functional check of 1.2 against the interface existed.
+     - moderate
+     - The model, generator, bench and design description of 1.2 are patches
+       applied to a copy, with a thresh case for every write window, the
+       refused registers and the resets, and the config case's expectation
+       changed to the 1.2 outcome.
+     - signoff run of garret_npd-threshold (bench, coverage, mutants, gatesim),
+       make eco-sim
+   * - TW5
+     - The plan gave the CONFIG event term as AND3(select, not enabled,
+       table_write). The netlist has enabled, through an inverter of the
+       carrier_enabled flop's QN.
+     - minor
+     - The plan's text is corrected. The edit itself used the right net.
+     - make equiv-eco-threshold-unpatched (16 differing points, all named)
+   * - TW6
+     - The plan counted eight plus eight pin moves. The edit moves 24 pins of
+       existing cells and eight pins of spares.
+     - minor
+     - The plan's count is corrected.
+     - the edit table in runs/eco_threshold.rst
+   * - TW7
+     - The specification said the clock gates' test enable is scan_en. The
+       RTL drives it from scan_en or scan_mode, so the gates are open during
+       capture too.
+     - minor
+     - The sentence is corrected (a fault of the text since release 1.0).
+     - reading of the top's RTL; scan-shift runs in shift mode
+   * - TW8
+     - The specification had no section on release 1.2 and its limits of a
+       metal-only change (no cell added, removed, moved or resized, supply
+       layers unchanged).
+     - minor
+     - The specification has a section on the threshold change and its
+       targets.
+     - signoff run of garret_npd-threshold (frozen, goals)
 
 Fully configured 12-tone sets
 -----------------------------

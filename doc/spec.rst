@@ -553,6 +553,43 @@ free pins. The fix takes the chosen spare's inputs off its tie net, wires them
 and its output to the nets of the change, reroutes only those nets, and leaves
 every other spare as it was.
 
+Threshold change of release 1.2
+-------------------------------
+
+Release 1.2 accepts a THRESH write in every carrier state, so that a
+carrier's threshold can be tuned in service without disabling the carrier
+(Garret-NPD interface, Threshold writes). It is made as a metal-only change
+on the layout of release 1.1, as a block would take it after its base masks
+are cut. The RTL, testbench and layout scripts of releases 1.0 and 1.1 stay
+as they are, so make still rebuilds both databases. The RTL, model and bench
+changes of 1.2 are patches in eco/threshold_write/, which make applies to a
+copy in the build folder.
+
+In the ingress unit, each THRESH clock gate was enabled by a table write to a
+disabled carrier at index 5, and the CONFIG event was any table write to an
+enabled carrier. In 1.2 the gate is enabled by any write at index 5 to its
+carrier, and the CONFIG event leaves index 5 out. The netlist edit builds both
+new terms from one spare inverter and two spare NOR2 cells of the cluster
+nearest the edited gates, and moves the inputs of the eight clock-gate AO21
+cells and the eight CONFIG event AND3 cells onto them. The stage
+(flow/eco_threshold.tcl) finds these cells and the spares by query, routes
+only the nets whose pins changed, and leaves every cell, the fill and the
+supply straps as they were.
+
+The change has its own sign-off configuration, with the specification's
+limits and these targets of its own:
+
+=============================  =========================================
+Target                         Bound
+=============================  =========================================
+Cells added, removed, moved    0 each
+or resized
+Frozen from release 1.1        ports, base layers with fill, clock tree,
+                               pins, pin order, outline, M8, M9, V7, V8
+Nets rerouted                  30 (24 nets whose pins change, and up to
+                               six neighbours)
+=============================  =========================================
+
 Technology set-up and threshold voltage
 ---------------------------------------
 

@@ -4,7 +4,9 @@ Reads PICTURE_LEFS (the technology LEF first), PICTURE_DEF, PICTURE_PNG and
 PICTURE_WIDTH from the environment. Of a routed design only the wires on M6 and
 M7 are drawn, which leaves the cells visible. Spare cells are marked in a
 colour of their own, each a micron larger than its outline so that a cluster
-shows at the picture's scale.
+shows at the picture's scale. Spares that a metal-only change has taken, named
+in the edit table that PICTURE_USED gives, are marked in a third colour and
+larger still.
 """
 
 import os
@@ -14,6 +16,7 @@ import pya
 
 # layer name, fill, frame, dither pattern (0 solid, 1 hollow, 5 hatched)
 STYLE = [
+    ("SPARE_USED", 0xffffff, 0xffffff, 0),
     ("SPARE", 0x00ffff, 0x00ffff, 0),
     ("OUTLINE", 0x5a6470, 0x5a6470, 1),
     ("M4.OBS", 0x64b464, 0xa0f0a0, 0),
@@ -26,6 +29,22 @@ STYLE = [
 ]
 SPARE_PREFIX = "spare_"
 SPARE_MARGIN_UM = 1.0
+USED_MARGIN_UM = 3.0
+
+
+def used_spares():
+    path = os.environ.get("PICTURE_USED", "")
+    if not path:
+        return set()
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and "/" in fields[0] and fields[0].startswith(SPARE_PREFIX):
+                used.add(fields[0].split("/")[0])
+    if not used:
+        sys.exit(f"layout_picture: {path} names no spare")
+    return used
 
 
 def main():
@@ -60,14 +79,24 @@ def main():
     # spare cells, drawn over everything else
     top = layout.top_cell()
     spare_layer = layout.layer(pya.LayerInfo(1000, 0, "SPARE"))
+    used_layer = layout.layer(pya.LayerInfo(1001, 0, "SPARE_USED"))
     margin = int(round(SPARE_MARGIN_UM / layout.dbu))
+    used_margin = int(round(USED_MARGIN_UM / layout.dbu))
+    used = used_spares()
     spares = 0
+    marked = set()
     for inst in top.each_inst():
         name = inst.property("name")
         if name is not None and str(name).startswith(SPARE_PREFIX):
-            top.shapes(spare_layer).insert(inst.bbox().enlarged(margin, margin))
+            if str(name) in used:
+                top.shapes(used_layer).insert(inst.bbox().enlarged(used_margin, used_margin))
+                marked.add(str(name))
+            else:
+                top.shapes(spare_layer).insert(inst.bbox().enlarged(margin, margin))
             spares += 1
-    print(f"layout_picture: {spares} spare cells marked")
+    if marked != used:
+        sys.exit(f"layout_picture: used spares not in the DEF: {' '.join(sorted(used - marked))}")
+    print(f"layout_picture: {spares} spare cells marked, {len(marked)} of them used")
     names = {info.name: info for info in layout.layer_infos() if info.name}
 
     view.clear_layers()
