@@ -201,7 +201,7 @@
              s.idle(150)
              s.block_config(npd.REG_STATUS_CLEAR, 0)
  
-@@ -268,6 +268,50 @@
+@@ -268,6 +268,113 @@
          self.assertEqual(len(detections(words[marker + 1:])), 44 - 17 + 44)
  
  
@@ -247,6 +247,69 @@
 +    def test_undecided_write_on_a_blocked_path_refused(self):
 +        with self.assertRaisesRegex(npd.StimulusError, "may or may not take"):
 +            run(self.build(15, stall=True))
++
++    def queued_into_next_period(self):
++        scenario = cases.Scenario("queued", 11)
++        scenario.start()
++        busy = scenario.air(0, n_id=40, mask=cases.full_mask(48), threshold=0)
++        queued = scenario.air(1, n_id=41, mask=0x0F0F0F0F0F0F, threshold=0)
++        for air in (busy, queued):
++            scenario.configure(air)
++        scenario.idle(2 * npd.SEED_CYCLES)
++        stall = scenario.now
++        for carrier, middle in ((0, None), (1, None), (1, 0xFFFFFFFF)):
++            air = scenario.airs[carrier]
++            for index in range(air.groups):
++                if index == 2 and middle is not None:
++                    scenario.config(1, npd.REG_THRESH, middle)
++                    scenario.idle(200)
++                    scenario.stall(stall, scenario.now)
++                scenario.extend(air.block())
++                scenario.idle(200)
++            scenario.idle(npd.SETTLE_CYCLES)
++        return cases.finish(scenario)
++
++    def test_write_in_next_period_reaches_queued_readout(self):
++        model, words = run(self.queued_into_next_period())
++        self.assertEqual(len(detections(words, 0)), 44)
++        self.assertEqual(detections(words, 1), [])
++        self.assertIn("waits behind carrier 0, takes 4294967295", " ".join(text for _, _, text in model.events))
++
++
++class LateReportTest(unittest.TestCase):
++    def build(self, offset):
++        scenario = cases.Scenario("late", 12)
++        scenario.start()
++        air = scenario.air(0, n_id=42, mask=cases.full_mask(48), threshold=0)
++        scenario.configure(air)
++        scenario.idle(npd.SEED_CYCLES)
++        stall = scenario.now
++        for _ in range(air.groups):
++            scenario.extend(air.block())
++            scenario.idle(200)
++        scenario.idle(npd.SETTLE_CYCLES)
++        scenario.stall(stall, scenario.now)
++        scenario.idle(offset)
++        scenario.config(0, npd.REG_CTRL, 0)
++        return cases.finish(scenario)
++
++    def test_disable_before_space_returns_leaves_two_late_reports(self):
++        model, words = run(self.build(npd.SPACE_RETURN_CYCLES - 1))
++        begin = words.index(npd.choice_word(0, npd.LATE_BEGIN))
++        self.assertEqual(begin, 1 + 17)
++        self.assertEqual(words[begin + 3], npd.choice_word(0, npd.LATE_END))
++        reported = [preamble for _, preamble, _ in detections(words)]
++        self.assertEqual(reported[17:], [reported[16] + 1, reported[16] + 2])
++        self.assertEqual(statuses(words[begin + 4:]), [(0, 1 << npd.DISABLE, 1 << npd.DISABLE)])
++
++    def test_disable_on_the_release_line_also_listed(self):
++        model, words = run(self.build(0))
++        self.assertEqual(len(detections(words)), 17 + 2)
++        self.assertEqual(sum(1 for word in words if npd.late_code(word)), 2)
++
++    def test_disable_after_space_may_return_refused(self):
++        with self.assertRaisesRegex(npd.StimulusError, "disable of carrier 0"):
++            run(self.build(npd.SPACE_RETURN_CYCLES))
 +
 +
  class StreamRuleTest(unittest.TestCase):

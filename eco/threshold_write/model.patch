@@ -1,6 +1,6 @@
 --- a/model/npd_model.py
 +++ b/model/npd_model.py
-@@ -32,6 +32,10 @@
+@@ -32,6 +32,13 @@
  RESET_MARKER = 0xC000000000000000
  END_MARKER = 0xFFFFFFFFFFFFFFFF
  
@@ -8,19 +8,27 @@
 +# EITHER, its reports under the new value, OR, those under the old, END
 +CHOICE_EITHER, CHOICE_OR, CHOICE_END = 1, 2, 3
 +
++# detection reports written after their carrier's disable, of which any leading part may arrive
++LATE_BEGIN, LATE_END = 4, 5
++
  VALID_BIT = 80
  STALL_BIT = 81
  CORE_RESET_BIT = 82
-@@ -47,6 +51,8 @@
+@@ -47,6 +54,13 @@
  SETTLE_CYCLES = 300
  STICKY_CYCLES = 100
  DELIVERY_MARGIN = 100
 +READOUT_START_CYCLES = 16
 +THRESH_SETUP_CYCLES = 2
++LATE_REPORTS = 2
++
++# A slot freed at the port reaches the report writer no sooner than this many lines after the line
++# that raises rpt_ready: a clk_noc edge, the pointer synchronizer and the full flag.
++SPACE_RETURN_CYCLES = 4
  
  # A status event, period end, stall or reset must come SETTLE_CYCLES after the last report
  # activity it could race with, and DELIVERY_MARGIN after the time that activity may take to
-@@ -160,11 +166,24 @@
+@@ -160,11 +174,33 @@
      return (KIND_STATUS << 62) | (carrier << 59) | (causes << 54) | (sticky << 49)
  
  
@@ -34,18 +42,27 @@
 +    return 0
 +
 +
++def late_code(word):
++    if word >> 62 == 3 and word != END_MARKER and word & ((1 << 59) - 1) in (LATE_BEGIN, LATE_END):
++        return word & 7
++    return 0
++
++
  def describe(word):
      if word == RESET_MARKER:
          return "reset"
      if word == END_MARKER:
          return "end"
++    if late_code(word):
++        names = {LATE_BEGIN: "late reports", LATE_END: "end of late reports"}
++        return "carrier %d %s" % ((word >> 59) & 7, names[late_code(word)])
 +    if choice_code(word):
 +        names = {CHOICE_EITHER: "either (new THRESH)", CHOICE_OR: "or (old THRESH)", CHOICE_END: "end of choice"}
 +        return "carrier %d %s" % ((word >> 59) & 7, names[choice_code(word)])
      kind = word >> 62
      carrier = (word >> 59) & 7
      if kind == KIND_DETECT:
-@@ -176,6 +195,28 @@
+@@ -176,6 +212,28 @@
      return "carrier %d status %s sticky %s" % (carrier, "|".join(names), "|".join(stuck) or "-")
  
  
@@ -74,7 +91,7 @@
  class Carrier:
      def __init__(self, index):
          self.index = index
-@@ -247,6 +288,7 @@
+@@ -247,6 +305,7 @@
                        "order_breaks": 0, "periods": 0, "detections": 0, "status": 0,
                        "resets": 0, "lost": 0}
          self.events = []
@@ -82,7 +99,7 @@
          self.reset_core_state()
  
      def reset_core_state(self):
-@@ -257,6 +299,7 @@
+@@ -257,9 +316,11 @@
          self.sticky = 0
          self.pending = [0] * CARRIERS
          self.readouts = {}
@@ -90,7 +107,11 @@
          self.scan_counts = {}
          self.waiting = set()
          self.current = None
-@@ -359,20 +402,32 @@
++        self.release = None
+         self.block = None
+         self.combine = {}
+         self.last_break = None
+@@ -359,20 +420,32 @@
                  self.enter(carrier, word, True)
                  continue
              if self.current is None:
@@ -125,7 +146,25 @@
          if carrier in self.readouts:
              del self.readouts[carrier]
              self.waiting.discard(carrier)
-@@ -479,6 +534,28 @@
+@@ -440,6 +513,7 @@
+             self.fail("stall edge inside a reset run")
+ 
+         was_blocked = self.blocked()
++        held = self.current if self.full_settled() and self.current is not None else None
+         self.stalled = stall
+         self.noc_reset = noc
+         if self.blocked() and not was_blocked and not noc:
+@@ -450,6 +524,9 @@
+                 self.delivered({(word >> 59) & 7 for word in self.path}, len(self.path))
+             self.output.extend(self.path)
+             self.path = []
++            self.release = None
++            if held is not None and self.readouts[held] and not any(self.pending) and not self.waiting:
++                self.release = (t, held, len(self.output), list(self.readouts[held]))
+         self.service()
+ 
+         for carrier in self.carriers:
+@@ -479,6 +556,28 @@
          self.path = []
          self.output.append(END_MARKER)
          self.finished = True
@@ -154,7 +193,14 @@
  
      def run(self, lines):
          for line in lines:
-@@ -521,6 +598,8 @@
+@@ -516,11 +615,14 @@
+                 if carrier.state == DISABLED:
+                     self.enable(carrier)
+             elif carrier.state != DISABLED:
+-                self.check_carrier_event(number, "disable")
++                if not self.disable_on_release(number):
++                    self.check_carrier_event(number, "disable")
+                 carrier.state = DISABLED
                  carrier.disable_time = self.time
                  self.drop_readout(number)
                  self.queue_status(number, DISABLE)
@@ -163,10 +209,28 @@
          elif index <= REG_SEED:
              if carrier.state != DISABLED:
                  self.check_carrier_event(number, "write to an enabled carrier")
-@@ -528,6 +607,44 @@
+@@ -528,6 +630,62 @@
              else:
                  carrier.write(index, value)
  
++    def disable_on_release(self, number):
++        """A disable sampled before freed space can reach the writer, while the carrier's readout
++        waited in the full path when rpt_ready rose, lets up to two of its next reports leave."""
++        if self.release is None:
++            return False
++        time, held, start, words = self.release
++        if held != number or self.time - time >= SPACE_RETURN_CYCLES:
++            return False
++        assert self.output[start:start + len(words)] == words
++        late = words[:LATE_REPORTS]
++        self.output[start:start + len(words)] = ([choice_word(number, LATE_BEGIN)] + late
++                                                 + [choice_word(number, LATE_END)])
++        self.stats["detections"] -= len(words) - len(late)
++        self.release = None
++        self.events.append((self.time, "late", "carrier %d disabled %d lines after rpt_ready rose, %d of %d "
++                            "reports may leave" % (number, self.time - time, len(late), len(words))))
++        return True
++
 +    def threshold_write(self, number, value):
 +        """THRESH is accepted in every state. A write that the pending readout may or may not take is
 +        listed as a choice of two readouts where it can be, and refused otherwise."""
@@ -208,7 +272,7 @@
      def enable(self, carrier):
          t = self.time
          if carrier.disable_time is not None and t - carrier.disable_time < REENABLE_CYCLES:
-@@ -690,26 +807,24 @@
+@@ -690,26 +848,24 @@
          self.check_carrier_event(number, "period completion")
          self.stats["periods"] += 1
          if number in self.readouts:
