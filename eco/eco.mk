@@ -69,7 +69,7 @@ eco-sim: $(ECO_SIM_BIN)
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    printf '%-32s pass %7d ms  %s\n' "$$name" $$ms "$$(grep -h 'THRESH value' $$log | tr '\n' ' ')"; \
+	    printf '%-32s pass %7d ms  %s\n' "$$name" $$ms "$$(grep -h -e 'THRESH value' -e 'late report' $$log | tr '\n' ' ')"; \
 	  else \
 	    printf '%-32s FAIL %7d ms  %s\n' "$$name" $$ms "$$(grep -h -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
 	    status=1; \
@@ -78,8 +78,9 @@ eco-sim: $(ECO_SIM_BIN)
 	echo "eco-sim: $$total ms in all"; \
 	exit $$status
 
-# bad inputs: a patch whose context has moved, a stale case, and two expectations of the
-# thresh case that the bench must refuse, a wrong report in a choice and a choice left open
+# bad inputs: a patch whose context has moved, a stale case, and three expectations of the
+# thresh case that the bench must refuse, a wrong report in a choice, a choice left open and
+# late reports after a disable taken out
 ECO_SELFTEST := $(ECO_DIR)/selftest
 eco-selftest: $(ECO_SIM_BIN)
 	rm -rf $(ECO_SELFTEST)
@@ -96,11 +97,12 @@ eco-selftest: $(ECO_SIM_BIN)
 	if (cd $(ECO_SELFTEST)/stale && $(PYTHON) tests/gen_cases.py --check) > $(ECO_SELFTEST)/stale.log 2>&1; then \
 	  echo "eco-cases-check passed a stale case"; exit 1; fi
 	grep -m 1 'out of date: thresh.exp' $(ECO_SELFTEST)/stale.log
-	for fault in report open; do mkdir -p $(ECO_SELFTEST)/$$fault; cp $(ECO_SOURCE)/tests/cases/thresh.stim $(ECO_SELFTEST)/$$fault/; done
+	for fault in report open late; do mkdir -p $(ECO_SELFTEST)/$$fault; cp $(ECO_SOURCE)/tests/cases/thresh.stim $(ECO_SELFTEST)/$$fault/; done
 	awk '/^C80000000000000[12]$$/ { print; getline; sub(/.$$/, "0"); } { print }' $(ECO_SOURCE)/tests/cases/thresh.exp \
 	  > $(ECO_SELFTEST)/report/thresh.exp
 	grep -v '^C800000000000003$$' $(ECO_SOURCE)/tests/cases/thresh.exp > $(ECO_SELFTEST)/open/thresh.exp
-	for fault in report open; do \
+	sed '/^C000000000000004$$/,/^C000000000000005$$/d' $(ECO_SOURCE)/tests/cases/thresh.exp > $(ECO_SELFTEST)/late/thresh.exp
+	for fault in report open late; do \
 	  ! cmp -s $(ECO_SOURCE)/tests/cases/thresh.exp $(ECO_SELFTEST)/$$fault/thresh.exp || exit 1; \
 	  if $(ECO_SIM_BIN) +verilator+quiet +test=thresh +cases=$(ECO_SELFTEST)/$$fault +period_ns=$(SIM_PERIOD) \
 	    > $(ECO_SELFTEST)/$$fault.log 2>&1 && grep -q '^BENCH PASS' $(ECO_SELFTEST)/$$fault.log; then \

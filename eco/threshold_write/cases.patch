@@ -9,7 +9,7 @@
          (8, 1): mark("stall"),
          # pending while the path is full
          (10, 2): chain(lambda s: s.config(1, npd.REG_MASK, 1), lambda s: s.config(2, npd.REG_THRESH, 1)),
-@@ -953,6 +953,151 @@
+@@ -953,6 +953,182 @@
      return finish(scenario)
  
  
@@ -155,13 +155,44 @@
 +    last = period(1)
 +    scenario.idle(gap)
 +    last = period(4)
++
++    # Carrier 1's readout waits behind carrier 0's in the stalled path into its next period, where a
++    # write still reaches it: after the stall it starts with the new value and reports nothing.
++    scenario.idle(quiet)
++    scenario.configure(busy)
++    scenario.add(thresh(1, 0))
++    scenario.idle(npd.SEED_CYCLES + gap)
++    stall = scenario.now
++    last = period(0)
++    scenario.idle(quiet)
++    last = period(1)
++    scenario.idle(quiet)
++
++    def release():
++        scenario.add(thresh(1, 0xFFFFFFFF))
++        scenario.idle(gap)
++        scenario.stall(stall, scenario.now)
++    last = period(1, middle=release)
++    scenario.idle(quiet)
++
++    # Carrier 0's readout waits in the stalled path again, and its disable is sampled three lines
++    # after rpt_ready rises, so the reports written in the two cycles after it may still leave.
++    # The longer wait places the first clk_noc edge with rpt_ready high early in a clk_core cycle,
++    # so at the bench's clock periods two reports are written after the disable, not one.
++    stall = scenario.now
++    last = period(0)
++    scenario.idle(2 * quiet)
++    scenario.stall(stall, scenario.now)
++    scenario.idle(npd.SPACE_RETURN_CYCLES - 1)
++    scenario.config(0, npd.REG_CTRL, 0)
++    scenario.idle(quiet)
 +    return finish(scenario, quiet)
 +
 +
  CASES = {
      "workload": (case_workload, "eight carriers, four antennas, full rate, detections and misses"),
      "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
-@@ -970,6 +1115,7 @@
+@@ -970,6 +1146,7 @@
      "full": (case_full, "eight carriers at 128 repetitions, full-scale tones, largest sums"),
      "mixed": (case_mixed, "1 to 16 repetitions, periods ending in one round, enable at the bound"),
      "lead": (case_lead, "eight carriers enabled at the seeding lead-time bound against full-rate tones"),
@@ -169,7 +200,7 @@
  }
  
  
-@@ -1000,6 +1146,11 @@
+@@ -1000,6 +1177,14 @@
              "that reset, and the reports received before it must be a prefix of them for each",
              "carrier.",
              "",
@@ -177,6 +208,9 @@
 +            "carrier in bits 61:59 of each marker: ``C000000000000001`` before its reports under",
 +            "the new value, ``C000000000000002`` before those under the old value and",
 +            "``C000000000000003`` after them. The bench takes either list and reports which.",
++            "Detection reports that may be written after their carrier's disable lie between",
++            "``C000000000000004`` and ``C000000000000005``, carrier in the same bits, and any",
++            "leading part of them may arrive.",
 +            "",
              "The model refuses a case whose reports would depend on timing that the stream level",
              "leaves open, so the generator then writes nothing. Its windows are the constants",
