@@ -45,6 +45,21 @@ sim: $(SIM_CELLS)
 	$(foreach run,$(SIM_RUNS),$(call sim_judge,$(run),$(SIM_POPPY) $(SIM_SOURCES) tb/garret_npd_tb.sv --top garret_npd_tb $(call sim_plusargs,$(run)),$(SIM_DIR)/poppy/$(run).log)) \
 	exit $$status
 
+# the release 1.2 bench on the patched copy, its runs as its design.json lists them
+SIM_ECO_SOURCE := build/eco_threshold/source
+SIM_ECO_SOURCES = $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_RTL) $(SIM_MODELS)) $(SIM_CELLS) $(SIM_KIT)
+
+sim-eco-threshold: $(SIM_CELLS) $(SIM_ECO_SOURCE)/ready
+	@mkdir -p $(SIM_DIR)/poppy_eco
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(SIM_ECO_SOURCE)/design.json > $(SIM_DIR)/poppy_eco/runs.txt
+	@status=0; \
+	while IFS= read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed -e 's/ *+cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g' -e 's/=/_/g'); \
+	  $(call sim_judge,'"$$name"',$(SIM_POPPY) $(SIM_ECO_SOURCES) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv --top garret_npd_tb $$arguments +period_ns=$(SIM_PERIOD),$(SIM_DIR)/poppy_eco/$$name.log) \
+	done < $(SIM_DIR)/poppy_eco/runs.txt; \
+	exit $$status
+
 # the same runs as the sign-off builds them
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/garret_npd_tb
 
@@ -149,4 +164,4 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest
