@@ -226,6 +226,7 @@ signoff:
 	  "handoff-sdc-selftest=$(MAKE) check-handoff-sdc-selftest" \
 	  "gds-layers=$(MAKE) gds-layers" \
 	  "bench-simulator=$(MAKE) sim" \
+	  "bench-simulator-eco=$(MAKE) sim-eco-threshold" \
 	  "xcheck=$(MAKE) sim-xcheck" \
 	  "random-starts=$(MAKE) sim-random" \
 	  "equiv-spares=$(MAKE) equiv-spares" \
