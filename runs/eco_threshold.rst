@@ -73,3 +73,123 @@ DEF, netlist and parasitics of release 1.2. Sign-off judges the result under
 its own configuration, whose frozen table starts from the final DEF of
 release 1.1 and keeps ports, base layers, clock tree, pins, pin order,
 outline and the supply layers M8, M9, V7 and V8.
+
+Edit
+----
+
+The stage (flow/eco_threshold.tcl) found the eight THRESH clock gates and
+the eight CONFIG event registers by name, walked back to the AO21 and AND3
+cells that drive them, took table_write as the input that the eight AND3
+cells share and select(c) as the input that each AND3 shares with the open
+term of its carrier's gate. It chose cluster 08, whose NOR2 cells lie 12.1 um
+from the centre of the sixteen edited cells, and wrote its edits to
+reports/eco_threshold_edits.txt. Grouped by net, the change is:
+
+===============================  =====================================  ==========================================
+Net                              Old driver or load                     New
+===============================  =====================================  ==========================================
+eco_table_write_n                (new)                                  driven by spare_08_invx2_0; loads B of
+                                                                        spare_08_nor2x1_0 and spare_08_nor2x1_1
+eco_thresh_write                 (new)                                  driven by spare_08_nor2x1_0; loads A1 of
+                                                                        the gate AO21 cells _29749_ to _29756_
+eco_config_write                 (new)                                  driven by spare_08_nor2x1_1; loads C of
+                                                                        the event AND3 cells _43628_ to _43635_
+_11264_ (table_write)            loads C of _43628_ to _43635_          those 8 loads replaced by
+                                                                        spare_08_invx2_0/A
+_11518_ (is_thresh)              loads A1 of _29749_ to _29756_         those 8 loads replaced by
+                                                                        spare_08_nor2x1_1/A
+_11517_ (is_thresh_n)            load _29748_/A                         adds spare_08_nor2x1_0/A
+open(c), 8 nets (_11265_ ...     load A2 of carrier c's AO21            that load removed
+_11292_)
+select(c), 8 nets (_11252_ ...   decode of the carrier field            adds A2 of carrier c's AO21
+_11291_)
+spare_08_tie_0, spare_08_tie_1   inputs of the three spares             those five inputs removed
+===============================  =====================================  ==========================================
+
+That is 32 pin moves on 24 nets. The wires of those nets were destroyed and
+routed again by incremental global routing and detailed routing, with the
+fill in place. The router moved one more net (net4015) beside them, so 25
+nets were rerouted, on M1 to M7. No cell was added, removed, moved or
+resized. The stage takes about 90 s on 4 threads, and a second run gave the
+same DEF byte for byte.
+
+Sign-off
+--------
+
+Run 14 is the stage and ``signoff run signoff/garret_npd_threshold.toml`` in
+the working checkout, with the patched RTL, model and bench (including the
+thresh case) as the design. Every check passed but record, which had no row
+yet. The frozen check against the final DEF of release 1.1::
+
+  PASS  frozen       10 of 10 items passed
+        ports, base_layers, clock_tree, pins, pin_order, outline: 0 changes
+        layer/M8, layer/M9, layer/V7, layer/V8: 0 changes
+  goals  cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
+         nets_rerouted 25 (at most 30)
+
+Equivalence
+-----------
+
+The netlist of the change is proved equal to the patched RTL by sign-off's
+equiv and rtl, and by ``make equiv-eco-threshold``, which compares it with
+the patched RTL under the hints of the patched RTL's own synthesis. With the
+hints of release 1.1's synthesis that proof had not ended after 12 minutes,
+since they lead it astray at the edited points. With its own it ends in
+10 s::
+
+  Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free
+
+``make equiv-eco-threshold-unpatched`` runs the same netlist against the RTL
+of release 1.1, which must fail::
+
+  Verdict: NOT-EQUIVALENT (exit 1)
+  the designs differ at rpt_valid in frame 1720
+
+A run against the RTL names the first output that differs, not every point.
+The target therefore also compares the netlist with release 1.1's netlist,
+which is proved equal to the RTL of 1.1 (``make equiv-spares``), with the
+registers paired by name. That run lists every differing point, and the
+check holds them to those that the edit names::
+
+  16 points differ, all of them named by the edit
+  u_ingress.config_carriers[0..7]$_DFF_P_ (data)
+  u_ingress.g_table[0..7].u_gate_thresh.u_icg (enable)
+
+The point check fails when the CONFIG event registers are left out of its
+list, which the target also runs.
+
+Scan chains traced from the netlist of the change equal those of release 1.1,
+and the scan shift simulation passes on it (``make scan-shift-eco-threshold``).
+
+Figures against run 12
+----------------------
+
+==========================  ===========  ===========  =============================================
+Figure                      Run 12       Run 14       Cause
+==========================  ===========  ===========  =============================================
+Setup, worst                +60.4 ps     +60.4 ps     no cell moved; the worst paths are elsewhere
+Hold, worst                 +8.9 ps      +8.9 ps      the same
+Power, workload             51.505 mW    51.505 mW    the edited nets switch only on config beats
+Leakage                     1.6710 mW    1.6710 mW    no cell added; the spares leaked before
+Cell area                   5,374.5 um²  5,374.5 um²  no cell added
+Nets rerouted               129          25           24 edited nets and one neighbour
+Spares used                 0            3            INVx2 1, NOR2x1 2
+Spares left                 528          525          65 INVx2, 64 NOR2x1, the rest unchanged
+==========================  ===========  ===========  =============================================
+
+Run 12's 129 rerouted nets are those of the spare-cell change on release 1.0.
+The worst paths of the block are run 12's. The worst paths through the
+edited nets, from the stage's own timing after extraction
+(reports/eco_threshold_paths.txt)::
+
+  setup, ss: u_ingress.tone_data_q[64] -> ... _29494_ (table_write) ->
+    spare_08_invx2_0 -> spare_08_nor2x1_0 -> _29755_ ->
+    u_ingress.g_table[6].u_gate_thresh.u_icg/ENA       slack +267.8 ps
+  setup, ss: to u_ingress.config_carriers[7]/D         slack +368.3 ps
+  hold, ff:  u_ingress.tone_data_q[72] -> u_ingress.config_carriers[5]/D
+                                                       slack +121.5 ps
+  hold, ff:  to u_ingress.g_table[7].u_gate_thresh.u_icg/ENA
+                                                       slack +162.3 ps
+
+The spare NOR2x1 that drives the eight gate enables has 111 ps of slew at SS
+in the stage's timing, and sign-off's electrical check passed.
