@@ -277,3 +277,38 @@ check-views-selftest: $(HANDOFF_WORK)/views.txt
 	grep -q "^FAIL func SS clock-to-output max rpt_valid" $(VIEWS_SELFTEST)/late_output.log
 	grep -q "^FAIL no view .*$(TOP)_shift_SS.lib" $(VIEWS_SELFTEST)/missing_view.log
 	@echo "check-views-selftest: every bad case failed as it should"
+
+# layer-by-layer comparison of two layouts' GDS, 1.1 against 1.2 unless given
+GDS_A ?= $(BLOCK)/spares_final/$(TOP).gds
+GDS_B ?= $(BLOCK)/eco_threshold_final/$(TOP).gds
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_LAYERS = $(GDS_PYTHON) scripts/compare_gds_layers.py --threads $(THREADS)
+GDS_REPORT := $(BLOCK)/reports/gds_layers.txt
+
+.PHONY: gds-layers gds-layers-selftest
+gds-layers: $(GDS_A) $(GDS_B) scripts/compare_gds_layers.py
+	$(GDS_LAYERS) $(GDS_A) $(GDS_B) -o $(GDS_REPORT)
+
+# The comparison must find no layer of a GDS against itself, exactly the layer
+# of a box added beside the block, of a moved M3 shape and of a moved M4 label,
+# and must fail on a truncated file.
+GDS_SELFTEST = $(BLOCK)/gds_layers_selftest
+GDS_CASES := add_box:add:40/0 move_shape:move:30/0 move_label:move:40/2
+gds-layers-selftest: $(GDS_A) scripts/compare_gds_layers.py scripts/plant_gds_change.py
+	rm -rf $(GDS_SELFTEST)
+	mkdir -p $(GDS_SELFTEST)
+	$(GDS_LAYERS) $(GDS_A) $(GDS_A) -o $(GDS_SELFTEST)/same.txt
+	grep -qx "differ: none" $(GDS_SELFTEST)/same.txt
+	for case in $(GDS_CASES); do \
+	  IFS=: read name action layer <<< "$$case"; \
+	  $(GDS_PYTHON) scripts/plant_gds_change.py $(GDS_A) $(GDS_SELFTEST)/$$name.gds --$$action $$layer; \
+	  $(GDS_LAYERS) $(GDS_A) $(GDS_SELFTEST)/$$name.gds -o $(GDS_SELFTEST)/$$name.txt; \
+	  grep -qx "differ: $$layer" $(GDS_SELFTEST)/$$name.txt || { cat $(GDS_SELFTEST)/$$name.txt; \
+	    echo "compare_gds_layers did not find $$layer alone in $$name"; exit 1; }; \
+	done
+	head -c 100000 $(GDS_A) > $(GDS_SELFTEST)/truncated.gds
+	if $(GDS_LAYERS) $(GDS_A) $(GDS_SELFTEST)/truncated.gds -o $(GDS_SELFTEST)/truncated.txt \
+	     > $(GDS_SELFTEST)/truncated.log 2>&1; then \
+	  cat $(GDS_SELFTEST)/truncated.log; echo "compare_gds_layers read a truncated GDS"; exit 1; fi
+	grep -q "^compare_gds_layers: can't read $(GDS_SELFTEST)/truncated.gds" $(GDS_SELFTEST)/truncated.log
+	@echo "gds-layers-selftest: no layer against itself, the planted layer alone in every case, a truncated file refused"
