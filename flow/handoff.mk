@@ -169,27 +169,36 @@ check-handoff-selftest: $(HANDOFF_WORK)/check.txt
 	@echo "check-handoff-selftest: every bad case failed as it should"
 
 # each SDC read alone in OpenSTA on the hand-off netlist, parasitics and
-# set-up, with every reference pin held near its clock's mean arrival
+# set-up at every corner, with every reference pin held near its clock's mean
+# arrival there, since one SDC serves all three
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 SDC_TOLERANCE_PS ?= 1
-SDC_CHECK = $(PYTHON) scripts/check_sdc.py --top $(TOP) --clocks $(CLOCKS) --corner $(HANDOFF_SDC_CORNER) \
+SDC_CHECK = $(PYTHON) scripts/check_sdc.py --top $(TOP) --clocks $(CLOCKS) \
   --tolerance $(SDC_TOLERANCE_PS) --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)"
+REFERENCE_PINS := $(HANDOFF_WORK)/reference_pins.txt
 
 $(HANDOFF_WORK)/sdc.txt: $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_TECH)/setup.tcl \
   scripts/check_sdc.py scripts/check_handoff.py
-	$(SDC_CHECK) --dir $(HANDOFF_DIR) --modes $(HANDOFF_MODES) --work $(HANDOFF_WORK)/sdc > $@.log 2>&1 || { cat $@.log; exit 1; }
+	$(SDC_CHECK) --dir $(HANDOFF_DIR) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --work $(HANDOFF_WORK)/sdc \
+	  --table $(REFERENCE_PINS) > $@.log 2>&1 || { cat $@.log; cat $(REFERENCE_PINS); exit 1; }
 	mv $@.log $@
+	cat $(REFERENCE_PINS)
 	tail -1 $@
 
 check-handoff-sdc: $(HANDOFF_WORK)/sdc.txt
 	cat $<
+	cat $(REFERENCE_PINS)
 
 # The SDC check must fail on the hand-off SDC of release 1.0, which sources
 # at_mean_arrival from the sign-off installation, on a port name that matches
 # nothing, on a clk_core reference pin that clk_core does not reach, and when
-# OpenSTA gives no report.
+# OpenSTA gives no report. It must also fail at TT and FF on the clock pin of
+# the first clk_core reset synchronizer, which on release 1.1 lies 0.5 ps from
+# the mean at SS but 1.6 ps from it at TT and 2.0 ps at FF. Only that case is
+# run at every corner.
 SDC_SELFTEST = $(HANDOFF_WORK)/sdc_selftest
-SDC_CASES := sourced:func port_name:shift reference:func
+SDC_CASES := sourced:func:SS port_name:shift:SS reference:func:SS corner_pin:func:$(subst $(space),$(comma),$(HANDOFF_CORNERS))
+SDC_CORNER_PIN := u_rst_core.sync_stage1_reg$$_DFF_P_/CLK
 check-handoff-sdc-selftest: $(HANDOFF_WORK)/sdc.txt
 	rm -rf $(SDC_SELFTEST)
 	for case in $(foreach case,$(SDC_CASES),$(firstword $(subst :, ,$(case)))); do \
@@ -206,21 +215,31 @@ check-handoff-sdc-selftest: $(HANDOFF_WORK)/sdc.txt
 	  test -n "$$noc_pin"; \
 	  sed "s#-clock clk_core -reference_pin \[get_pins {[^}]*}#-clock clk_core -reference_pin [get_pins {$$noc_pin}#" \
 	    $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_SELFTEST)/reference/$(TOP)_func.sdc
+	rm $(SDC_SELFTEST)/corner_pin/$(TOP)_func.sdc
+	corner_pin='$(SDC_CORNER_PIN)'; \
+	  sed "s#-clock clk_core -reference_pin \[get_pins {[^}]*}#-clock clk_core -reference_pin [get_pins {$$corner_pin}#" \
+	    $(HANDOFF_DIR)/$(TOP)_func.sdc > $(SDC_SELFTEST)/corner_pin/$(TOP)_func.sdc
 	for case in $(SDC_CASES); do \
-	  IFS=: read name mode <<< "$$case"; \
-	  if $(SDC_CHECK) --dir $(SDC_SELFTEST)/$$name --modes $$mode --work $(SDC_SELFTEST)/$$name.work \
-	       > $(SDC_SELFTEST)/$$name.log 2>&1; then \
+	  IFS=: read name mode corners <<< "$$case"; \
+	  if $(SDC_CHECK) --dir $(SDC_SELFTEST)/$$name --modes $$mode --corners $${corners//,/ } --work $(SDC_SELFTEST)/$$name.work \
+	       --table $(SDC_SELFTEST)/$$name.pins.txt > $(SDC_SELFTEST)/$$name.log 2>&1; then \
 	    cat $(SDC_SELFTEST)/$$name.log; echo "check_sdc passed the bad case $$name"; exit 1; fi; \
 	  echo "$$name: $$(grep -c '^FAIL' $(SDC_SELFTEST)/$$name.log) failures, first $$(grep -m1 '^FAIL' $(SDC_SELFTEST)/$$name.log)"; \
 	done
 	grep -q "^FAIL $(TOP)_func.sdc line [0-9]* sources " $(SDC_SELFTEST)/sourced.log
-	grep -q "^FAIL $(TOP)_func.sdc unknown command: .*invalid command name \"at_mean_arrival\"" $(SDC_SELFTEST)/sourced.log
-	grep -q "^FAIL $(TOP)_shift.sdc matches nothing: .*port 'rpt_ready_n' not found" $(SDC_SELFTEST)/port_name.log
-	grep -q "^FAIL func: reference pin .* of clk_core: no clk_core arrival" $(SDC_SELFTEST)/reference.log
-	if $(SDC_CHECK) --dir $(HANDOFF_DIR) --modes func --sta false --work $(SDC_SELFTEST)/no_session.work \
+	grep -q "^FAIL $(TOP)_func.sdc at SS unknown command: .*invalid command name \"at_mean_arrival\"" $(SDC_SELFTEST)/sourced.log
+	grep -q "^FAIL $(TOP)_shift.sdc at SS matches nothing: .*port 'rpt_ready_n' not found" $(SDC_SELFTEST)/port_name.log
+	grep -q "^FAIL func SS: reference pin .* of clk_core: no clk_core arrival" $(SDC_SELFTEST)/reference.log
+	corner_pin='$(SDC_CORNER_PIN)'; \
+	for corner in $(filter-out $(HANDOFF_SDC_CORNER),$(HANDOFF_CORNERS)); do \
+	  grep -qF "FAIL func $$corner: clk_core counts from $$corner_pin," $(SDC_SELFTEST)/corner_pin.log || exit 1; \
+	  grep -qE "^func +clk_core +$$corner .* over the bound$$" $(SDC_SELFTEST)/corner_pin.pins.txt || exit 1; \
+	done
+	grep -qE "^PASS func ($(subst $(space),|,$(HANDOFF_CORNERS))): clk_noc counts from " $(SDC_SELFTEST)/corner_pin.log
+	if $(SDC_CHECK) --dir $(HANDOFF_DIR) --modes func --corners SS --sta false --work $(SDC_SELFTEST)/no_session.work \
 	     > $(SDC_SELFTEST)/no_session.log 2>&1; then \
 	  cat $(SDC_SELFTEST)/no_session.log; echo "check_sdc passed without an OpenSTA session"; exit 1; fi
-	grep -q "^FAIL func: report sections .* missing" $(SDC_SELFTEST)/no_session.log
+	grep -q "^FAIL func SS: report sections .* missing" $(SDC_SELFTEST)/no_session.log
 	@echo "check-handoff-sdc-selftest: every bad case failed as it should"
 
 # Liberty views in a wrapper against the routed netlist flat, port by port.
