@@ -1,12 +1,12 @@
 HANDOFF_DIR ?= $(BLOCK)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_TECH = $(HANDOFF_DIR)/tech
-HANDOFF_DEF ?= $(BLOCK)/spares_final/$(TOP).def
-HANDOFF_GDS ?= $(BLOCK)/spares_final/$(TOP).gds
+HANDOFF_DEF ?= $(BLOCK)/eco_threshold_final/$(TOP).def
+HANDOFF_GDS ?= $(BLOCK)/eco_threshold_final/$(TOP).gds
 # The parasitics are those that the last layout stage extracted from its own
 # database. Extraction of the DEF read back drops most via resistance (a clock
 # net kept a median 46% of its resistance), so it is not redone here.
-HANDOFF_SPEF ?= $(BLOCK)/spares.spef
+HANDOFF_SPEF ?= $(BLOCK)/eco_threshold.spef
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
