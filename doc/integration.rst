@@ -193,28 +193,39 @@ the clock's arrival at that pin, which is the clock's mean insertion.
 ``make handoff`` runs the procedure on the hand-off netlist and SPEF with the
 SS libraries and writes its result into every port delay as plain -clock and
 -reference_pin options. The pins are chosen again whenever the hand-off is
-built from another layout. On the layout of release 1.1 (run 12) they are:
+built from another layout.
 
-=====  ========  ===================================================================  ==========
-Mode   Clock     Reference pin                                                        Mean at SS
-=====  ========  ===================================================================  ==========
-func   clk_core  ``u_norm.beat_pipe[1][9]$_DFF_P_/CLK``                               260.4 ps
-func   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.7 ps
-shift  clk_core  ``u_norm.combine_entry[4]$_DFF_P_/CLK``                              260.4 ps
-shift  clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``                                102.7 ps
-=====  ========  ===================================================================  ==========
+One SDC serves every corner, so the hand-off SDC check reads each SDC with the
+SS, TT and FF libraries in turn, with the same SPEF, and fails if a reference
+pin arrives more than 1 ps from its clock's mean at any of the three. Both
+arrivals are taken midway between early and late. The bound is small against
+the port budgets of 450 ps and more and the clock uncertainty of 35 ps, and a
+pin near the mean at SS can lie further from it at another corner (on
+release 1.1 the first clk_core reset synchronizer is 0.5 ps from the mean at
+SS and 2.0 ps from it at FF).
+``make handoff`` writes the arrivals to
+build/garret_npd/handoff/work/reference_pins.txt.
 
-The hand-off SDC check holds each pin within 1 ps of its clock's mean at SS.
-On release 1.0's layout (run 10) the pins that the procedure chose arrived
-within 0.01 ps of the mean at SS and within 0.4 ps of it at TT and FF, so one
-SDC serves every corner. TT and FF were not measured again on release 1.1,
-where the clock trees are unchanged. In shift mode the clk_core mean covers
-only the 1,945 clock pins outside the clock gates,
-because OpenSTA passes no rising edge through a gate whose test enable is held
-high, and another pin is chosen. For the chip the budgets count from this
-insertion rather than from the block's clock pin. The block is timed, for
-example, for tone data that arrives up to 450 ps after clk_core reaches the
-reference pin, which at SS is about 710 ps after the edge at the clk_core pin.
+Figures of release 1.1, measured by ``make handoff`` on the layout with spares
+as make rebuilds it (build/garret_npd/spares_final, with spares.spef):
+
+======  ========  ===============================================  ========================  ===================
+Mode    Clock     Reference pin                                    Mean at SS, TT, FF (ps)   Pin minus mean (ps)
+======  ========  ===============================================  ========================  ===================
+func    clk_core  ``u_norm.beat_pipe[1][9]$_DFF_P_/CLK``           260.41, 193.33, 155.37    0.00, +0.23, +0.19
+func    clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``            102.65, 73.02, 56.57      0.00, +0.22, +0.33
+shift   clk_core  ``u_norm.combine_entry[4]$_DFF_P_/CLK``          260.37, 193.85, 156.15    0.00, -0.62, -0.85
+shift   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``            102.65, 73.02, 56.57      0.00, +0.22, +0.33
+======  ========  ===============================================  ========================  ===================
+
+The means cover 7,973 clock pins of clk_core in func and 90 of clk_noc. In
+shift mode the clk_core mean covers only the 1,945 clock pins outside the
+clock gates, because OpenSTA passes no rising edge through a gate whose test
+enable is held high, and another pin is chosen. For the chip the budgets
+count from this insertion rather than from the block's clock pin. The block is
+timed, for example, for tone data that arrives up to 450 ps after clk_core
+reaches the reference pin, which at SS is about 710 ps after the edge at the
+clk_core pin.
 
 The exceptions below must stay wherever the chip times the block's netlist
 flat. Each has its reason in the SDC.
@@ -232,6 +243,11 @@ Hand-off views
 
 ``make handoff`` builds the views from a clean checkout into
 build/garret_npd/handoff/ and checks them. Nothing in the folder is committed.
+The views are built from the layout of release 1.2
+(build/garret_npd/eco_threshold_final, with eco_threshold.spef). Another
+layout is handed off by setting HANDOFF_DEF, HANDOFF_GDS and HANDOFF_SPEF on
+make's command line, for release 1.1 to spares_final/garret_npd.def,
+spares_final/garret_npd.gds and spares.spef.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +292,7 @@ ECO steps must not add SLVT cells to the block either.
 SPEF and technology set-up alone (make check-handoff-sdc). The check fails on
 a sourced file, an unknown command, a name that matches nothing, any other
 error or warning after the netlist is read, a missing report, and a reference
-pin that arrives more than 1 ps from its clock's mean at SS.
+pin that arrives more than 1 ps from its clock's mean at SS, TT or FF.
 
 Each Liberty view was timed in a wrapper against the routed netlist and SPEF
 timed flat under the same constraints, port by port (make check-views). The
@@ -308,6 +324,29 @@ allow spare_*. The chip's ECO and repair steps must leave the spares and their
 tie nets in place (they are held dont_touch in the block's database), because a
 metal-only fix of the block starts from them. ``make spares-near INST=name``
 lists the spares nearest an instance with their free pins.
+
+Release 1.2
+-----------
+
+Release 1.2 is a change of release 1.1 in the metal and via layers alone. The
+block accepts a THRESH write to a carrier in every state, where releases 1.0
+and 1.1 ignore it while the carrier is not disabled and raise a CONFIG status
+(Garret-NPD interface, sections Threshold writes and Releases). Eight
+clock-gate enables and eight inputs of the CONFIG event logic are rewired
+through three of the spare cells. No cell is added, moved or resized.
+
+For release 1.2 the chip team must:
+
+* take new masks for the layers that differ from release 1.1, and only for
+  these. ``make gds-layers`` compares the two GDS files layer by layer into
+  build/garret_npd/reports/gds_layers.txt. Every layer that it reports as the
+  same keeps the masks of release 1.1.
+* take the reissued netlist, SPEF, Liberty views and SDCs, whose reference
+  pins are chosen again on the new layout
+* keep the abstract LEF and the pin order of release 1.1, since no pin moves
+* run chip-level timing, LVS and DRC again with the new GDS
+* let the configuration software write THRESH while a carrier is enabled,
+  which release 1.2 accepts without a CONFIG status
 
 Estimates
 ---------
