@@ -202,8 +202,7 @@ arrivals are taken midway between early and late. The bound is small against
 the port budgets of 450 ps and more and the clock uncertainty of 35 ps, and a
 pin near the mean at SS can lie further from it at another corner (on
 release 1.1 the first clk_core reset synchronizer is 0.5 ps from the mean at
-SS and 2.0 ps from it at FF).
-``make handoff`` writes the arrivals to
+SS and 2.0 ps from it at FF). ``make handoff`` writes the arrivals to
 build/garret_npd/handoff/work/reference_pins.txt.
 
 Figures of release 1.1, measured by ``make handoff`` on the layout with spares

@@ -166,6 +166,9 @@ def compare(args):
     dbu = layout_a.dbu
     names = kit_names(args.layer_properties, args.technology)
     in_a, in_b = layers(layout_a), layers(layout_b)
+    for path, found in ((args.a, in_a), (args.b, in_b)):
+        if not found:
+            raise Failed(f"{path} has no layer")
     counts_a, counts_b = flat_counts(layout_a, top_a), flat_counts(layout_b, top_b)
 
     cells_a, cells_b = reachable(layout_a, top_a), reachable(layout_b, top_b)
