@@ -205,17 +205,24 @@ release 1.1 the first clk_core reset synchronizer is 0.5 ps from the mean at
 SS and 2.0 ps from it at FF). ``make handoff`` writes the arrivals to
 build/garret_npd/handoff/work/reference_pins.txt.
 
-Figures of release 1.1, measured by ``make handoff`` on the layout with spares
-as make rebuilds it (build/garret_npd/spares_final, with spares.spef):
+On the layout of release 1.2 (run 14, build/garret_npd/eco_threshold_final
+with eco_threshold.spef) ``make handoff`` chose and measured:
 
 ======  ========  ===============================================  ========================  ===================
 Mode    Clock     Reference pin                                    Mean at SS, TT, FF (ps)   Pin minus mean (ps)
 ======  ========  ===============================================  ========================  ===================
-func    clk_core  ``u_norm.beat_pipe[1][9]$_DFF_P_/CLK``           260.41, 193.33, 155.37    0.00, +0.23, +0.19
+func    clk_core  ``u_norm.g_entry[1].value[40]$_DFF_P_/CLK``      260.41, 193.33, 155.38    0.00, -0.13, -0.40
 func    clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``            102.65, 73.02, 56.57      0.00, +0.22, +0.33
-shift   clk_core  ``u_norm.combine_entry[4]$_DFF_P_/CLK``          260.37, 193.85, 156.15    0.00, -0.62, -0.85
+shift   clk_core  ``u_ingress.need_l0[2]$_DFF_P_/CLK``             260.37, 193.85, 156.16    0.00, -0.16, -0.21
 shift   clk_noc   ``u_port.rpt_data[48]$_DFFE_PP_/CLK``            102.65, 73.02, 56.57      0.00, +0.22, +0.33
 ======  ========  ===============================================  ========================  ===================
+
+On the layout of release 1.1 the same check gave the clk_core pins
+``u_norm.beat_pipe[1][9]$_DFF_P_/CLK`` in func (+0.23 ps at TT, +0.19 ps at
+FF) and ``u_norm.combine_entry[4]$_DFF_P_/CLK`` in shift (-0.62 and
+-0.85 ps), with the clk_noc pin as above. Many pins lie within 0.01 ps of the
+mean at SS, so the choice among them can change between layouts whose clock
+trees are the same.
 
 The means cover 7,973 clock pins of clk_core in func and 90 of clk_noc. In
 shift mode the clk_core mean covers only the 1,945 clock pins outside the
@@ -338,11 +345,14 @@ For release 1.2 the chip team must:
 
 * take new masks for the layers that differ from release 1.1, and only for
   these. ``make gds-layers`` compares the two GDS files layer by layer into
-  build/garret_npd/reports/gds_layers.txt. Every layer that it reports as the
-  same keeps the masks of release 1.1.
+  build/garret_npd/reports/gds_layers.txt. On run 14 twelve layers differ,
+  M2 to M7 and V1 to V6. Every other layer (the base layers, M1, V7, M8, V8
+  and M9) is the same and keeps the masks of release 1.1.
 * take the reissued netlist, SPEF, Liberty views and SDCs, whose reference
   pins are chosen again on the new layout
-* keep the abstract LEF and the pin order of release 1.1, since no pin moves
+* keep the abstract LEF and the pin order of release 1.1, which run 14 built
+  again and found equal to those of 1.1 (the pin order file differs only in
+  its header line, which names the DEF)
 * run chip-level timing, LVS and DRC again with the new GDS
 * let the configuration software write THRESH while a carrier is enabled,
   which release 1.2 accepts without a CONFIG status
