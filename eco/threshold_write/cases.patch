@@ -9,7 +9,7 @@
          (8, 1): mark("stall"),
          # pending while the path is full
          (10, 2): chain(lambda s: s.config(1, npd.REG_MASK, 1), lambda s: s.config(2, npd.REG_THRESH, 1)),
-@@ -953,6 +953,182 @@
+@@ -953,6 +953,195 @@
      return finish(scenario)
  
  
@@ -63,9 +63,9 @@
 +        if word is not None:
 +            scenario.add(word)
 +
-+    # raised mid-period, lowered just before the last beat, then raised and lowered at 1 and 14
-+    # lines after it, all taken by that period's readout; a write 15 lines after it may come
-+    # before or after the readout starts
++    # Raised mid-period, lowered just before the last beat, then raised and lowered at 1 and 14
++    # lines after it, all taken by that period's readout. A write 15 lines after it is left for
++    # the next readout, since no other readout is ahead.
 +    last = period(1)
 +    scenario.idle(quiet)
 +    last = period(1, middle=lambda: scenario.add(thresh(1, high)))
@@ -186,13 +186,26 @@
 +    scenario.idle(npd.SPACE_RETURN_CYCLES - 1)
 +    scenario.config(0, npd.REG_CTRL, 0)
 +    scenario.idle(quiet)
++
++    # Carrier 0's readout of 44 reports may still run when carrier 1's is due one block later, so
++    # a write 15 lines after carrier 1's last beat is listed as a choice of two readouts.
++    scenario.configure(busy)
++    scenario.add(thresh(1, low))
++    scenario.idle(npd.SEED_CYCLES + gap)
++    for index in range(probe.groups):
++        scenario.extend(busy.block())
++        scenario.extend(probe.block())
++        if index < probe.groups - 1:
++            scenario.idle(gap)
++    at(scenario.now - 1, 15, thresh(1, high))
++    scenario.idle(quiet)
 +    return finish(scenario, quiet)
 +
 +
  CASES = {
      "workload": (case_workload, "eight carriers, four antennas, full rate, detections and misses"),
      "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
-@@ -970,6 +1146,7 @@
+@@ -970,6 +1159,7 @@
      "full": (case_full, "eight carriers at 128 repetitions, full-scale tones, largest sums"),
      "mixed": (case_mixed, "1 to 16 repetitions, periods ending in one round, enable at the bound"),
      "lead": (case_lead, "eight carriers enabled at the seeding lead-time bound against full-rate tones"),
@@ -200,7 +213,7 @@
  }
  
  
-@@ -1000,6 +1177,14 @@
+@@ -1000,6 +1190,14 @@
              "that reset, and the reports received before it must be a prefix of them for each",
              "carrier.",
              "",
@@ -235,20 +248,18 @@
              s.idle(150)
              s.block_config(npd.REG_STATUS_CLEAR, 0)
  
-@@ -268,6 +268,113 @@
+@@ -268,6 +268,167 @@
          self.assertEqual(len(detections(words[marker + 1:])), 44 - 17 + 44)
  
  
 +class ThresholdWriteTest(unittest.TestCase):
-+    def build(self, offset, stall=False):
++    def build(self, offset):
 +        scenario = cases.Scenario("thresh", 10)
 +        scenario.start()
 +        air = scenario.air(0, n_id=21, mask=0x0F0F0F0F0F0F, threshold=0)
 +        air.add_user(1, cases.STRONG)
 +        scenario.configure(air)
 +        scenario.idle(npd.SEED_CYCLES)
-+        if stall:
-+            scenario.stall(scenario.now, scenario.now + 2000)
 +        for _ in range(2 * air.groups):
 +            scenario.extend(air.block())
 +            if air.group == 0 and air.period == 1:
@@ -264,8 +275,69 @@
 +        self.assertEqual([preamble for _, preamble, _ in detections(words)], [1, 1])
 +        self.assertFalse(any(npd.choice_code(word) for word in words))
 +
-+    def test_write_at_fifteen_lines_lists_both_readouts(self):
++    def test_write_at_fifteen_lines_left_for_the_next_readout(self):
 +        model, words = run(self.build(15))
++        reported = [preamble for _, preamble, _ in detections(words)]
++        self.assertEqual(reported, [p for p in range(48) if 0x0F0F0F0F0F0F >> p & 1] + [1])
++        self.assertFalse(any(npd.choice_code(word) for word in words))
++        self.assertIn("started alone", " ".join(text for _, _, text in model.events))
++
++    def test_write_after_the_readout_settles_takes_the_next(self):
++        model, words = run(self.build(npd.SETTLE_CYCLES + 50))
++        self.assertEqual(len(detections(words)), 25)
++        self.assertFalse(any(npd.choice_code(word) for word in words))
++
++    def full_path(self, offset, neighbour=False, stalled=True):
++        # Carrier 2's 17 reports fill the stalled path long before carrier 0's period ends. Carrier
++        # 1's readout, with nothing to report, may come one block before carrier 0's.
++        scenario = cases.Scenario("full", 13)
++        scenario.start()
++        filler = scenario.air(2, n_id=23, mask=(1 << npd.PATH_DEPTH) - 1, threshold=0)
++        silent = scenario.air(1, n_id=22, mask=(1 << npd.PATH_DEPTH) - 1, threshold=0xFFFFFFFF)
++        probed = scenario.air(0, n_id=21, mask=0x0F0F0F0F0F0F, threshold=0)
++        probed.add_user(1, cases.STRONG)
++        for air in (filler, silent, probed):
++            scenario.configure(air)
++        scenario.idle(3 * npd.SEED_CYCLES)
++        stall = scenario.now
++        for _ in range(filler.groups):
++            scenario.extend(filler.block())
++            scenario.idle(200)
++        scenario.idle(npd.SETTLE_CYCLES)
++        for index in range(probed.groups):
++            if neighbour:
++                scenario.extend(silent.block())
++            scenario.extend(probed.block())
++            scenario.idle(200 if index < probed.groups - 1 else offset - 1)
++        scenario.config(0, npd.REG_THRESH, 20000)
++        scenario.idle(200)
++        if stalled:
++            scenario.stall(stall, scenario.now)
++        scenario.idle(npd.SETTLE_CYCLES)
++        for _ in range(probed.groups):
++            scenario.extend(probed.block())
++            scenario.idle(200)
++        return cases.finish(scenario, 2000)
++
++    def test_full_path_delays_no_start(self):
++        lines = self.full_path(20)
++        model = npd.NpdModel()
++        for line in lines:
++            if not model.step(line):
++                break
++            if model.events[-1][1] == "thresh":
++                self.assertEqual(len(model.path), npd.PATH_DEPTH)
++                self.assertIn("started alone", model.events[-1][2])
++                break
++        model, words = run(lines)
++        self.assertEqual(len(detections(words, 2)), npd.PATH_DEPTH)
++        reported = [preamble for _, preamble, _ in detections(words, 0)]
++        self.assertEqual(reported, [p for p in range(48) if 0x0F0F0F0F0F0F >> p & 1] + [1])
++        self.assertFalse(any(npd.choice_code(word) for word in words))
++
++    def test_write_soon_after_another_readout_lists_both_readouts(self):
++        model, words = run(self.full_path(15, neighbour=True, stalled=False))
++        self.assertEqual(detections(words, 1), [])
 +        either = words.index(npd.choice_word(0, npd.CHOICE_EITHER))
 +        self.assertEqual(words[either + 2], npd.choice_word(0, npd.CHOICE_OR))
 +        self.assertEqual(words[either + 27], npd.choice_word(0, npd.CHOICE_END))
@@ -273,14 +345,9 @@
 +        self.assertEqual(len(detections(words[either + 3:either + 27])), 24)
 +        self.assertEqual([preamble for _, preamble, _ in detections(words[either + 28:])], [1])
 +
-+    def test_write_after_the_readout_settles_takes_the_next(self):
-+        model, words = run(self.build(npd.SETTLE_CYCLES + 50))
-+        self.assertEqual(len(detections(words)), 25)
-+        self.assertFalse(any(npd.choice_code(word) for word in words))
-+
 +    def test_undecided_write_on_a_blocked_path_refused(self):
 +        with self.assertRaisesRegex(npd.StimulusError, "may or may not take"):
-+            run(self.build(15, stall=True))
++            run(self.full_path(15, neighbour=True))
 +
 +    def queued_into_next_period(self):
 +        scenario = cases.Scenario("queued", 11)

@@ -62,7 +62,7 @@
      kind = word >> 62
      carrier = (word >> 59) & 7
      if kind == KIND_DETECT:
-@@ -176,6 +212,28 @@
+@@ -176,6 +212,29 @@
      return "carrier %d status %s sticky %s" % (carrier, "|".join(names), "|".join(stuck) or "-")
  
  
@@ -77,6 +77,7 @@
 +        # a write on this line or later may come after the readout starts
 +        self.eligible = time + READOUT_START_CYCLES - THRESH_SETUP_CYCLES + 1
 +        self.started = None
++        self.alone = False
 +        self.finished = None
 +        self.done_estimate = None
 +        self.words = None
@@ -91,7 +92,7 @@
  class Carrier:
      def __init__(self, index):
          self.index = index
-@@ -247,6 +305,7 @@
+@@ -247,6 +306,7 @@
                        "order_breaks": 0, "periods": 0, "detections": 0, "status": 0,
                        "resets": 0, "lost": 0}
          self.events = []
@@ -99,7 +100,7 @@
          self.reset_core_state()
  
      def reset_core_state(self):
-@@ -257,9 +316,11 @@
+@@ -257,9 +317,12 @@
          self.sticky = 0
          self.pending = [0] * CARRIERS
          self.readouts = {}
@@ -107,25 +108,43 @@
          self.scan_counts = {}
          self.waiting = set()
          self.current = None
++        self.stopping = None
 +        self.release = None
          self.block = None
          self.combine = {}
          self.last_break = None
-@@ -359,20 +420,32 @@
+@@ -350,29 +413,63 @@
+             self.output.append(word)
+ 
+     def service(self):
+-        while self.space() > 0:
++        while True:
+             carrier = next((c for c in range(CARRIERS) if self.pending[c]), None)
+-            if carrier is not None:
++            if carrier is not None and self.space() > 0:
+                 # a STATUS_CLEAR between the event and this entry must not hide the report's own causes
+                 word = status_word(carrier, self.pending[carrier], self.sticky | self.pending[carrier])
+                 self.pending[carrier] = 0
                  self.enter(carrier, word, True)
                  continue
++
++            # A readout starts and takes its THRESH value on a full path too, because only its
++            # report writer waits for space.
              if self.current is None:
 -                if not self.waiting:
++                if self.stopping is not None and self.time < self.stopping:
++                    return
 +                ready = [c for c in self.waiting if self.time >= self.records[c].eligible]
 +                if not ready:
                      return
 -                self.current = min(self.waiting)
 +                self.current = min(ready)
                  self.waiting.discard(self.current)
-                 scanned = self.scan_counts[self.current]
-                 self.busy_until = max(self.busy_until, self.time) + READOUT_LATENCY + SCAN_CYCLES * scanned
 +                record = self.records[self.current]
 +                record.started = self.time
++                record.alone = self.time == record.eligible and self.no_readout_ahead(self.current)
+                 scanned = self.scan_counts[self.current]
+                 self.busy_until = max(self.busy_until, self.time) + READOUT_LATENCY + SCAN_CYCLES * scanned
 +                record.words = record.compare(self.carriers[self.current].threshold)
 +                if not self.blocked():
 +                    record.span = len(self.output)
@@ -133,6 +152,8 @@
 +            record = self.records[self.current]
              queue = self.readouts[self.current]
              if queue:
++                if self.space() == 0:
++                    return
 +                record.entered += 1
                  self.enter(self.current, queue.popleft(), False)
                  continue
@@ -141,12 +162,26 @@
              del self.readouts[self.current]
              self.current = None
  
++    def no_readout_ahead(self, number):
++        """No readout of another carrier can still run in the block, by the margins of the timing
++        contract: every one ended SETTLE_CYCLES ago and the estimate of its drain is
++        DELIVERY_MARGIN past."""
++        t = self.time
++        if t - self.busy_until < DELIVERY_MARGIN or (self.stopping is not None and t <= self.stopping):
++            return False
++        for carrier, record in self.records.items():
++            if carrier == number or record.started is None:
++                continue
++            if record.finished is None or t - record.finished < SETTLE_CYCLES:
++                return False
++        return True
++
      def drop_readout(self, carrier):
 +        self.records.pop(carrier, None)
          if carrier in self.readouts:
              del self.readouts[carrier]
              self.waiting.discard(carrier)
-@@ -440,6 +513,7 @@
+@@ -440,6 +537,7 @@
              self.fail("stall edge inside a reset run")
  
          was_blocked = self.blocked()
@@ -154,7 +189,7 @@
          self.stalled = stall
          self.noc_reset = noc
          if self.blocked() and not was_blocked and not noc:
-@@ -450,6 +524,9 @@
+@@ -450,6 +548,9 @@
                  self.delivered({(word >> 59) & 7 for word in self.path}, len(self.path))
              self.output.extend(self.path)
              self.path = []
@@ -164,7 +199,7 @@
          self.service()
  
          for carrier in self.carriers:
-@@ -479,6 +556,28 @@
+@@ -479,6 +580,28 @@
          self.path = []
          self.output.append(END_MARKER)
          self.finished = True
@@ -193,7 +228,7 @@
  
      def run(self, lines):
          for line in lines:
-@@ -516,11 +615,14 @@
+@@ -516,11 +639,14 @@
                  if carrier.state == DISABLED:
                      self.enable(carrier)
              elif carrier.state != DISABLED:
@@ -209,7 +244,7 @@
          elif index <= REG_SEED:
              if carrier.state != DISABLED:
                  self.check_carrier_event(number, "write to an enabled carrier")
-@@ -528,6 +630,62 @@
+@@ -528,6 +654,67 @@
              else:
                  carrier.write(index, value)
  
@@ -233,7 +268,8 @@
 +
 +    def threshold_write(self, number, value):
 +        """THRESH is accepted in every state. A write that the pending readout may or may not take is
-+        listed as a choice of two readouts where it can be, and refused otherwise."""
++        listed as a choice of two readouts where it can be, and refused otherwise. A readout that
++        started on time with no other readout ahead keeps its value against every later write."""
 +        carrier = self.carriers[number]
 +        carrier.write(REG_THRESH, value)
 +        record = self.records.get(number)
@@ -244,7 +280,11 @@
 +            if t - record.finished >= SETTLE_CYCLES and t - record.done_estimate >= DELIVERY_MARGIN:
 +                del self.records[number]
 +                return
-+        elif record.started is None:
++        if record.alone:
++            self.events.append((t, "thresh", "carrier %d readout of line %d started alone on line %d, keeps its value"
++                                % (number, record.time, record.started)))
++            return
++        if record.started is None:
 +            if t < record.eligible:
 +                self.events.append((t, "thresh", "carrier %d readout of line %d takes %d"
 +                                    % (number, record.time, carrier.threshold)))
@@ -272,9 +312,11 @@
      def enable(self, carrier):
          t = self.time
          if carrier.disable_time is not None and t - carrier.disable_time < REENABLE_CYCLES:
-@@ -690,26 +848,24 @@
+@@ -689,27 +876,30 @@
+         number = carrier.index
          self.check_carrier_event(number, "period completion")
          self.stats["periods"] += 1
++        running = self.current == number
          if number in self.readouts:
 -            if not self.readouts[number]:
 +            if self.readouts[number] is not None and not self.readouts[number]:
@@ -296,6 +338,10 @@
 +        record = Readout(number, self.time, sums, carrier.mask, carrier.count)
 +        self.records[number] = record
 +        self.readouts[number] = None
++
++        # The running readout stops only when this one is queued, and the lowest carrier then starts.
++        if running:
++            self.stopping = record.eligible
          self.scan_counts[number] = bin(carrier.mask & ((1 << carrier.count) - 1)).count("1")
          self.waiting.add(number)
          self.carrier_activity[number] = self.time
