@@ -9,7 +9,7 @@
          (8, 1): mark("stall"),
          # pending while the path is full
          (10, 2): chain(lambda s: s.config(1, npd.REG_MASK, 1), lambda s: s.config(2, npd.REG_THRESH, 1)),
-@@ -953,6 +953,195 @@
+@@ -953,6 +953,210 @@
      return finish(scenario)
  
  
@@ -187,6 +187,21 @@
 +    scenario.config(0, npd.REG_CTRL, 0)
 +    scenario.idle(quiet)
 +
++    # Carrier 5's readout fills the stalled path exactly and ends. Carrier 1's readout still starts
++    # on time, so it keeps its value against a write 20 lines after its last beat.
++    filler = scenario.air(5, n_id=85, mask=(1 << npd.PATH_DEPTH) - 1, threshold=0)
++    scenario.configure(filler)
++    scenario.add(thresh(1, low))
++    scenario.idle(npd.SEED_CYCLES + gap)
++    stall = scenario.now
++    last = period(5)
++    scenario.idle(quiet)
++    last = period(1)
++    at(last, 20, thresh(1, high))
++    at(last, quiet)
++    scenario.stall(stall, scenario.now)
++    scenario.idle(quiet)
++
 +    # Carrier 0's readout of 44 reports may still run when carrier 1's is due one block later, so
 +    # a write 15 lines after carrier 1's last beat is listed as a choice of two readouts.
 +    scenario.configure(busy)
@@ -205,7 +220,7 @@
  CASES = {
      "workload": (case_workload, "eight carriers, four antennas, full rate, detections and misses"),
      "backpressure": (case_backpressure, "workload-like stream for random rpt_ready, no status"),
-@@ -970,6 +1159,7 @@
+@@ -970,6 +1174,7 @@
      "full": (case_full, "eight carriers at 128 repetitions, full-scale tones, largest sums"),
      "mixed": (case_mixed, "1 to 16 repetitions, periods ending in one round, enable at the bound"),
      "lead": (case_lead, "eight carriers enabled at the seeding lead-time bound against full-rate tones"),
@@ -213,7 +228,7 @@
  }
  
  
-@@ -1000,6 +1190,14 @@
+@@ -1000,6 +1205,14 @@
              "that reset, and the reports received before it must be a prefix of them for each",
              "carrier.",
              "",
