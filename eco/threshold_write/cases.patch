@@ -263,7 +263,7 @@
              s.idle(150)
              s.block_config(npd.REG_STATUS_CLEAR, 0)
  
-@@ -268,6 +268,167 @@
+@@ -268,6 +268,193 @@
          self.assertEqual(len(detections(words[marker + 1:])), 44 - 17 + 44)
  
  
@@ -390,6 +390,32 @@
 +        self.assertEqual(len(detections(words, 0)), 44)
 +        self.assertEqual(detections(words, 1), [])
 +        self.assertIn("waits behind carrier 0, takes 4294967295", " ".join(text for _, _, text in model.events))
++
++
++    def test_dropped_readout_hands_over_to_the_next_period(self):
++        scenario = cases.Scenario("handover", 14)
++        scenario.start()
++        busy = scenario.air(0, n_id=40, mask=cases.full_mask(48), threshold=0)
++        queued = scenario.air(1, n_id=41, mask=0x0F0F0F0F0F0F, threshold=0)
++        queued.add_user(1, cases.STRONG)
++        for air in (busy, queued):
++            scenario.configure(air)
++        scenario.idle(2 * npd.SEED_CYCLES)
++        stall = scenario.now
++        for air in (busy, queued, busy):
++            for _ in range(air.groups):
++                scenario.extend(air.block())
++                scenario.idle(200)
++            scenario.idle(npd.SETTLE_CYCLES)
++        scenario.config(1, npd.REG_THRESH, 20000)
++        scenario.idle(200)
++        scenario.stall(stall, scenario.now)
++        model, words = run(cases.finish(scenario))
++        self.assertIn("waits behind carrier 0, takes 20000", " ".join(text for _, _, text in model.events))
++        self.assertEqual([preamble for _, preamble, _ in detections(words, 1)], [1])
++        order = [carrier for carrier, _, _ in detections(words)]
++        self.assertEqual(order, [0] * (npd.PATH_DEPTH + 44) + [1])
++        self.assertEqual(statuses(words), [(0, 1 << npd.DROP, 1 << npd.DROP)])
 +
 +
 +class LateReportTest(unittest.TestCase):

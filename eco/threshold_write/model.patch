@@ -113,7 +113,7 @@
          self.block = None
          self.combine = {}
          self.last_break = None
-@@ -350,29 +413,63 @@
+@@ -350,29 +413,62 @@
              self.output.append(word)
  
      def service(self):
@@ -163,9 +163,8 @@
              self.current = None
  
 +    def no_readout_ahead(self, number):
-+        """No readout of another carrier can still run in the block, by the margins of the timing
-+        contract: every one ended SETTLE_CYCLES ago and the estimate of its drain is
-+        DELIVERY_MARGIN past."""
++        """No other readout can still run in the block. Every one that started ended SETTLE_CYCLES
++        ago, the estimate of the drain is DELIVERY_MARGIN past, and none is stopping on a drop."""
 +        t = self.time
 +        if t - self.busy_until < DELIVERY_MARGIN or (self.stopping is not None and t <= self.stopping):
 +            return False
@@ -181,7 +180,7 @@
          if carrier in self.readouts:
              del self.readouts[carrier]
              self.waiting.discard(carrier)
-@@ -440,6 +537,7 @@
+@@ -440,6 +536,7 @@
              self.fail("stall edge inside a reset run")
  
          was_blocked = self.blocked()
@@ -189,7 +188,7 @@
          self.stalled = stall
          self.noc_reset = noc
          if self.blocked() and not was_blocked and not noc:
-@@ -450,6 +548,9 @@
+@@ -450,6 +547,9 @@
                  self.delivered({(word >> 59) & 7 for word in self.path}, len(self.path))
              self.output.extend(self.path)
              self.path = []
@@ -199,7 +198,7 @@
          self.service()
  
          for carrier in self.carriers:
-@@ -479,6 +580,28 @@
+@@ -479,6 +579,28 @@
          self.path = []
          self.output.append(END_MARKER)
          self.finished = True
@@ -228,7 +227,7 @@
  
      def run(self, lines):
          for line in lines:
-@@ -516,11 +639,14 @@
+@@ -516,11 +638,14 @@
                  if carrier.state == DISABLED:
                      self.enable(carrier)
              elif carrier.state != DISABLED:
@@ -244,7 +243,7 @@
          elif index <= REG_SEED:
              if carrier.state != DISABLED:
                  self.check_carrier_event(number, "write to an enabled carrier")
-@@ -528,6 +654,67 @@
+@@ -528,6 +653,67 @@
              else:
                  carrier.write(index, value)
  
@@ -312,7 +311,7 @@
      def enable(self, carrier):
          t = self.time
          if carrier.disable_time is not None and t - carrier.disable_time < REENABLE_CYCLES:
-@@ -689,27 +876,30 @@
+@@ -689,27 +875,30 @@
          number = carrier.index
          self.check_carrier_event(number, "period completion")
          self.stats["periods"] += 1
