@@ -285,7 +285,7 @@ Bench runs are named by their plusarg (+test=NAME).
      - moderate
      - The specification names only a readout running or queued ahead as a
        cause of a later start, and gives L + 15 with none ahead one outcome.
-     - thresh (L + 14 and L + 15 entries)
+     - thresh (L + 14, L + 15, and L + 20 with the report path full)
    * - TW3
      - The disable row said the dropped readout sends nothing further, but
        detection reports written in the two cycles after the CTRL write is
