@@ -110,8 +110,8 @@ That is 32 pin moves on 24 nets. The wires of those nets were destroyed and
 routed again by incremental global routing and detailed routing, with the
 fill in place. The router moved one more net (net4015) beside them, so 25
 nets were rerouted, on M1 to M7. No cell was added, removed, moved or
-resized. The stage takes about 90 s on 4 threads, and a second run gave the
-same DEF byte for byte.
+resized. The stage and the GDS merge take 19 s on 4 threads (run 15), and
+every run gave the same DEF byte for byte.
 
 Sign-off
 --------

@@ -11,6 +11,8 @@ Version  Commit      Layout of    Runs        What changed
 1.1      948b2d4     2ec7eb5      12, 13      spare cells as a base-layer change on 1.0,
                                               standalone hand-off SDCs, every bench case in
                                               the design's twelve runs
+1.2      this one    0546670      15          THRESH writable in every carrier state, as a
+                                              metal-only change on 1.1 with three spares
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -156,3 +158,70 @@ run 13. Both DEFs equal run 12's byte for byte, and all 18 steps passed in
 
 The record check found every main figure of run 12 again in both
 configurations.
+
+Release 1.2
+-----------
+
+Release 1.2 of Garret-NPD is the commit that adds this section. It accepts a THRESH write in
+every carrier state, made in the metal layers of the release 1.1 layout with
+three of its spare cells, and signed off under its own configuration
+(signoff/garret_npd_threshold.toml) beside those of releases 1.0 and 1.1,
+whose layouts make still rebuilds byte for byte. Its RTL, model and bench
+are patches of the frozen sources in eco/threshold_write/. It also measures
+the hand-off reference pins at SS, TT and FF, compares the GDS of 1.1 and
+1.2 layer by layer, and makes the reference model refuse a first beat whose
+outcome depends on the seeding time. Its layout and scripts are those of
+commit 0546670, signed off in run 15.
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit 0546670
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 15. All 29 steps passed in 47 min 58 s::
+
+  PASS  signoff                    613.4 s
+  PASS  signoff-spares             613.1 s
+  PASS  eco-layout                  18.7 s
+  PASS  signoff-threshold          630.3 s
+  PASS  handoff                    378.6 s
+  PASS  gds-layers                  46.3 s
+  PASS  equiv-eco                   13.3 s
+  PASS  equiv-eco-unpatched         73.9 s
+  PASS  scan-shift-eco               6.2 s
+  PASS  spare-check-eco              7.0 s
+  29 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0 and 1.1 DEFs of run 15 equal run 12's byte for byte, and its
+release 1.2 DEF equals run 14's. runs/signoff.csv holds run 15's figures of
+all three configurations.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_threshold.toml --release`` ran in the clone
+of run 15 on its layout, with the runs/signoff.csv that run 15 recorded.
+Nothing was open::
+
+  PASS  lock         1 of 1 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  frozen       10 of 10 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        8 of 8 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the design's own twelve runs, on the patched RTL, catch 28 of
+30 mutants and 19 of 20 in control logic, and cover every line and branch.
+The release bars of garret_npd and garret_npd-spares were run for release
+1.1 and are not repeated, since their RTL, bench and layouts are unchanged.

@@ -22,6 +22,8 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 11   spare cells on release 1.0     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
 12   release 1.1, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
 13   release rebuild of 948b2d4     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
+14   threshold change on 1.1        sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
+15   release 1.2, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -43,7 +45,17 @@ byte. runs/signoff.csv holds run 12's figures of both configurations
 (garret_npd and garret_npd-spares). Run 13 rebuilt the release 1.1 commit in
 a clean clone, and both of its DEFs equal run 12's.
 
-Other records: runs/spares.rst (the spare cells, their frozen check and the
+Runs 14 and 15 are the metal-only threshold change of release 1.2 on the
+release 1.1 database and its sign-off, run 14 in the working checkout and
+run 15 by ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+0546670, which signed off all three layouts. Their rows give the layout of
+release 1.2. The change routes only 25 nets incrementally, so it has no
+overflow of its own (n.m.). Run 15 rebuilt the release 1.0 and 1.1 DEFs
+byte for byte equal to run 12's, and its release 1.2 DEF equals run 14's.
+runs/signoff.csv holds run 15's figures of all three configurations.
+
+Other records: runs/eco_threshold.rst (the threshold change, its edit table,
+equivalence runs and figures against run 12), runs/spares.rst (the spare cells, their frozen check and the
 figures against run 9), runs/release.rst (the releases), runs/mutants.rst
 (the surviving mutants and the bench runs, from sign-off's function checks
 alone) and runs/handoff_views.rst (the

@@ -29,3 +29,18 @@ garret_npd-spares,setup_slack_ns,0.060403
 garret_npd-spares,synth_cells,25967
 garret_npd-spares,timed_endpoints,34534
 garret_npd-spares,wire_length_um,354054
+garret_npd-threshold,bench_cycles,18432
+garret_npd-threshold,bench_tones_per_cycle,2
+garret_npd-threshold,cell_area_um2,5374.49
+garret_npd-threshold,core_area_um2,32740.6
+garret_npd-threshold,die_area_um2,33549.3
+garret_npd-threshold,excepted_endpoints,312
+garret_npd-threshold,exceptions,10
+garret_npd-threshold,hold_slack_ns,0.00888
+garret_npd-threshold,max_delays_ns,1.111
+garret_npd-threshold,period_ns,1.111
+garret_npd-threshold,power_mw,51.5054
+garret_npd-threshold,setup_slack_ns,0.060407
+garret_npd-threshold,synth_cells,25928
+garret_npd-threshold,timed_endpoints,34534
+garret_npd-threshold,wire_length_um,354186
