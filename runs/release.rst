@@ -11,7 +11,7 @@ Version  Commit      Layout of    Runs        What changed
 1.1      948b2d4     2ec7eb5      12, 13      spare cells as a base-layer change on 1.0,
                                               standalone hand-off SDCs, every bench case in
                                               the design's twelve runs
-1.2      this one    0546670      15          THRESH writable in every carrier state, as a
+1.2      8420b69     0546670      15, 16      THRESH writable in every carrier state, as a
                                               metal-only change on 1.1 with three spares
 =======  ==========  ===========  ==========  =============================================
 
@@ -162,7 +162,7 @@ configurations.
 Release 1.2
 -----------
 
-Release 1.2 of Garret-NPD is the commit that adds this section. It accepts a THRESH write in
+Release 1.2 of Garret-NPD is commit 8420b69. It accepts a THRESH write in
 every carrier state, made in the metal layers of the release 1.1 layout with
 three of its spare cells, and signed off under its own configuration
 (signoff/garret_npd_threshold.toml) beside those of releases 1.0 and 1.1,
@@ -225,3 +225,28 @@ At the release the design's own twelve runs, on the patched RTL, catch 28 of
 30 mutants and 19 of 20 in control logic, and cover every line and branch.
 The release bars of garret_npd and garret_npd-spares were run for release
 1.1 and are not repeated, since their RTL, bench and layouts are unchanged.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a clean clone of commit 8420b69 beside
+the project's locked limits, with an empty build folder and an empty HOME, as
+run 16. All three DEFs equal run 15's byte for byte, and all 29 steps passed
+in 49 min 38 s::
+
+  PASS  signoff                    680.2 s
+  PASS  signoff-spares             650.7 s
+  PASS  signoff-threshold          671.0 s
+  PASS  handoff                    362.7 s
+  PASS  equiv-eco-unpatched         70.7 s
+  29 passed, 0 failed
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check found every main figure of run 15 again in all three
+configurations.

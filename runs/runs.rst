@@ -24,6 +24,7 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 13   release rebuild of 948b2d4     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
 14   threshold change on 1.1        sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
 15   release 1.2, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
+16   release rebuild of 8420b69     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -52,7 +53,9 @@ run 15 by ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
 release 1.2. The change routes only 25 nets incrementally, so it has no
 overflow of its own (n.m.). Run 15 rebuilt the release 1.0 and 1.1 DEFs
 byte for byte equal to run 12's, and its release 1.2 DEF equals run 14's.
-runs/signoff.csv holds run 15's figures of all three configurations.
+runs/signoff.csv holds run 15's figures of all three configurations. Run 16
+rebuilt the release 1.2 commit in a clean clone, and all three of its DEFs
+equal run 15's.
 
 Other records: runs/eco_threshold.rst (the threshold change, its edit table,
 equivalence runs and figures against run 12), runs/spares.rst (the spare cells, their frozen check and the
