@@ -33,9 +33,9 @@ set_load 4 [all_outputs]
 # pointers and reset copies pass two-flop synchronizers and whose words are read
 # under the synchronized pointer, so the bound keeps the bits of a pointer within
 # one clk_core period of each other
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
 # the same bound for the read pointer and the clk_noc reset copy
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
 # a synchronizer samples at any phase, so no hold check applies
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 # likewise in the other direction

@@ -1,4 +1,8 @@
-set core_period 1111
+# the speed grade sets its own functional clk_core period before sourcing this file
+if {![info exists func_core_period]} {
+  set func_core_period 1111
+}
+set core_period $func_core_period
 set noc_period 1666
 source [file join [file dirname [info script]] garret_npd_common.sdc]
 
@@ -38,8 +42,8 @@ set_output_delay {*}$noc_clock -min 0 [get_ports {scan_out[15]}]
 # resets
 # each reset is sampled by a plain two-flop synchronizer and may change at any
 # time, so it is bounded like a crossing and has no hold check
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # same bound for the clk_noc reset
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_noc_n]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports rst_noc_n]
 # asynchronous inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_noc_n}]

@@ -1,3 +1,7 @@
+# the crossing bounds keep the functional clk_core period, which the speed grade sets before sourcing this file
+if {![info exists func_core_period]} {
+  set func_core_period 1111
+}
 set core_period 10000
 set noc_period 10000
 source [file join [file dirname [info script]] garret_npd_common.sdc]

@@ -81,6 +81,15 @@ foreach layer $fp(keepout_layers) {
     [um $keepout_llx] [um $keepout_lly] [um $keepout_urx] [um $keepout_ury]
 }
 
+# The speed grade also keeps its signal wires off the keep-out on the layers
+# above it, so that its abstract stays within release 1.2's obstructions there.
+if {[info exists fp(keepout_upper_layers)]} {
+  foreach layer $fp(keepout_upper_layers) {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [um $keepout_llx] [um $keepout_lly] [um $keepout_urx] [um $keepout_ury]
+  }
+}
+
 # history macros in the south band
 set hist_width 0.0
 set hist_height 0.0
@@ -231,30 +240,72 @@ proc bus_bits {name high low} {
   return $bits
 }
 
-# west: tone stream (tag, lane 0, lane 1) with the core clock and reset at mid height
-set tone [concat tone_valid [bus_bits tone_data 79 64] [bus_bits tone_data 31 0] [bus_bits tone_data 63 32]]
-set middle [expr {[llength $tone] / 2}]
-set west [concat [lrange $tone 0 [expr {$middle - 1}]] clk_core rst_core_n [lrange $tone $middle end]]
-place_pin_column $west 0 $fp(pin_margin) [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
-
-# east: report port above the band, with the NoC clock and reset at mid height
-set report [concat rpt_valid rpt_ready [bus_bits rpt_data 63 0]]
-set middle [expr {[llength $report] / 2}]
-set east [concat [lrange $report 0 [expr {$middle - 1}]] clk_noc rst_noc_n [lrange $report $middle end]]
-place_pin_column $east $die_width [expr {$band_top + $fp(pin_margin)}] \
-  [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
-
-# south: scan pins under the keep-out, between the macro pairs
-set south [list scan_en scan_mode]
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+# The speed grade takes every pin's shape and place from release 1.2's DEF.
+proc copy_pins {block def_file} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  if {![regexp {\nPINS \d+ ;(\n.*?)\nEND PINS} $text -> pins_text]} {
+    error "floorplan: no PINS section in $def_file"
+  }
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDefUnits]} {
+    error "floorplan: $def_file has other database units than the design"
+  }
+  set copied 0
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $pins_text] {
+    if {[regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]
+        || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ FIXED \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+      error "floorplan: unread pin in $def_file: $entry"
+    }
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "floorplan: $def_file has a pin $name that the design has not"
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus FIXED
+    incr copied
+  }
+  set signals [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
+  if {$copied != $signals} {
+    error "floorplan: $def_file places $copied pins of the design's $signals"
+  }
+  puts "floorplan: $copied pins placed as in $def_file"
 }
-set step [expr {$fp(keepout_size) / double([llength $south])}]
-set index 0
-foreach name $south {
-  set x [expr {$keepout_llx + ($index + 0.5) * $step}]
-  place_pin -pin_name $name -layer $fp(pin_layer_v) -location [list $x 0] -force_to_die_boundary
-  incr index
+
+if {[info exists ::env(PD_PIN_DEF)] && $::env(PD_PIN_DEF) ne ""} {
+  copy_pins $block $::env(PD_PIN_DEF)
+} else {
+  # west: tone stream (tag, lane 0, lane 1) with the core clock and reset at mid height
+  set tone [concat tone_valid [bus_bits tone_data 79 64] [bus_bits tone_data 31 0] [bus_bits tone_data 63 32]]
+  set middle [expr {[llength $tone] / 2}]
+  set west [concat [lrange $tone 0 [expr {$middle - 1}]] clk_core rst_core_n [lrange $tone $middle end]]
+  place_pin_column $west 0 $fp(pin_margin) [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
+
+  # east: report port above the band, with the NoC clock and reset at mid height
+  set report [concat rpt_valid rpt_ready [bus_bits rpt_data 63 0]]
+  set middle [expr {[llength $report] / 2}]
+  set east [concat [lrange $report 0 [expr {$middle - 1}]] clk_noc rst_noc_n [lrange $report $middle end]]
+  place_pin_column $east $die_width [expr {$band_top + $fp(pin_margin)}] \
+    [expr {$die_height - $fp(pin_margin)}] $fp(pin_layer_h)
+
+  # south: scan pins under the keep-out, between the macro pairs
+  set south [list scan_en scan_mode]
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set step [expr {$fp(keepout_size) / double([llength $south])}]
+  set index 0
+  foreach name $south {
+    set x [expr {$keepout_llx + ($index + 0.5) * $step}]
+    place_pin -pin_name $name -layer $fp(pin_layer_v) -location [list $x 0] -force_to_die_boundary
+    incr index
+  }
 }
 
 # scan flops

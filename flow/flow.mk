@@ -3,11 +3,11 @@ PD_SDC := $(SYNTH_DIR)/$(TOP).sdc
 PD_LOGS := $(BLOCK)/logs
 PD_REPORTS := $(BLOCK)/reports
 PD_HOOKS := $(wildcard tools/pnr_hooks.tcl)
-PD_COMMON := flow/setup.tcl $(PD_HOOKS)
+PD_COMMON := flow/setup.tcl $(PD_HOOKS) $(PD_CONFIG_EXTRA)
 
 # a stage's settings are the lines of flow/config.tcl in its groups
 pd_open := (
-pd_settings = $(shell grep -E '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl)
+pd_settings = $(shell grep -hE '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl $(PD_CONFIG_EXTRA))
 PD_PICTURE_WIDTH ?= 800
 
 .PHONY: floorplan pdn place cts route eco final spares final-spares eco-threshold final-eco-threshold check-spares-eco-threshold check-spares-eco-threshold-selftest check-spares check-spares-selftest spares-near picture check-floorplan check-floorplan-selftest check-scan-chains \
@@ -19,13 +19,14 @@ define pnr_run
 	env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
 	  PD_NETLIST=$(NETLIST) PD_SDC=$(PD_SDC) PD_RESULTS=$(BLOCK) PD_REPORTS=$(PD_REPORTS) \
 	  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) PD_SPARE_PLAN=$(SPARE_PLAN) \
+	  PD_CONFIG_EXTRA=$(PD_CONFIG_EXTRA) PD_PIN_DEF=$(PD_PIN_DEF) \
 	  $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PD_LOGS)/$(1).log 2>&1 \
 	  || { tail -30 $(PD_LOGS)/$(1).log; exit 1; }
 endef
 
 # floorplan, with the scan flops swapped in
 floorplan: $(BLOCK)/floorplan.odb
-$(eval $(call stamp_rule,$(BLOCK)/floorplan.sha256,$(TECH)/stamp $(NETLIST) $(PD_SDC) $(PD_COMMON) flow/floorplan.tcl flow/scan.tcl,$(THREADS) $(call pd_settings,fp scan)))
+$(eval $(call stamp_rule,$(BLOCK)/floorplan.sha256,$(TECH)/stamp $(NETLIST) $(PD_SDC) $(PD_COMMON) $(PD_PIN_DEF) flow/floorplan.tcl flow/scan.tcl,$(THREADS) $(call pd_settings,fp scan)))
 $(BLOCK)/floorplan.odb: $(BLOCK)/floorplan.sha256
 	$(call pnr_run,floorplan)
 $(BLOCK)/floorplan.def: $(BLOCK)/floorplan.odb

@@ -5,6 +5,9 @@ file mkdir $results $reports
 set_thread_count $::env(PD_THREADS)
 source $::env(PD_TECH_SETUP)
 source [file join [file dirname [info script]] config.tcl]
+if {[info exists ::env(PD_CONFIG_EXTRA)] && $::env(PD_CONFIG_EXTRA) ne ""} {
+  source $::env(PD_CONFIG_EXTRA)
+}
 
 # corners
 if {![info exists corners]} {
