@@ -268,7 +268,7 @@ proc copy_pins {block def_file} {
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
       [expr {$x + $x2}] [expr {$y + $y2}]
-    $pin setPlacementStatus FIXED
+    $pin setPlacementStatus FIRM
     incr copied
   }
   set signals [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
