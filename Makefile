@@ -30,6 +30,12 @@ SDC_FUNC := constraints/$(GRADE_NAME)_func.sdc
 SDC_SHIFT := constraints/$(GRADE_NAME)_shift.sdc
 PD_CONFIG_EXTRA := flow/config_$(GRADE).tcl
 PD_PIN_DEF := $(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def
+# the grade's final layout is the one with spare cells designed in
+CLOCK_STAGE := spares
+CLOCK_SLEW_DEF := $(BLOCK)/spares_final/$(TOP).def
+HANDOFF_DEF := $(BLOCK)/spares_final/$(TOP).def
+HANDOFF_GDS := $(BLOCK)/spares_final/$(TOP).gds
+HANDOFF_SPEF := $(BLOCK)/spares.spef
 endif
 SYNTH_DIR := $(BLOCK)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -40,6 +46,8 @@ CLOCKS := clk_core clk_noc
 KEEP_INSTANCES := u_rst_core u_rst_noc u_rst_noc_core u_rst_core_noc
 SDC_COMMON := constraints/$(TOP)_common.sdc
 SDC_SOURCES := $(SDC_COMMON) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SDC_MODE_func = $(SDC_FUNC)
+SDC_MODE_shift = $(SDC_SHIFT)
 
 include tools/tools.mk
 include tools/sim.mk

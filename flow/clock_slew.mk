@@ -22,7 +22,7 @@ CLOCK_SLEW_SPEF ?= $(or $(wildcard $(CLOCK_SLEW_DEF:.def=.spef)),$(CLOCK_STAGE_S
 define clock_slew_run
 env PD_TECH_SETUP=$(TECH)/setup.tcl PD_THREADS=$(THREADS) \
   CLOCK_SLEW_DEF=$(2) CLOCK_SLEW_SPEF=$(3) CLOCK_SLEW_CORNER=$(4) CLOCK_SLEW_MODE=$(5) \
-  CLOCK_SLEW_SDC=constraints/$(TOP)_$(5).sdc CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_$(4)) \
+  CLOCK_SLEW_SDC=$(SDC_MODE_$(5)) CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_$(4)) \
   CLOCK_SLEW_MACROS=$(6) CLOCK_SLEW_REPORT=$(1) \
   $(PNR) $(PNR_FLAGS) scripts/clock_slew.tcl > $(1:.txt=.log) 2>&1
 endef

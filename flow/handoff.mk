@@ -24,14 +24,14 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(HANDOFF_
 
 handoff: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/sdc.txt $(HANDOFF_WORK)/views.txt
 
-$(eval $(call stamp_rule,$(HANDOFF_WORK)/inputs.sha256,$(TECH)/stamp $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPEF) $(SDC_COMMON) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff.tcl flow/handoff.mk scripts/flatten_sdc.py scripts/pin_order.py scripts/vt_report.py $(HANDOFF_PLATFORM)/setRC.tcl $(HANDOFF_PLATFORM)/rcx_patterns.rules,$(THREADS) $(HANDOFF_CORNERS) $(HANDOFF_MODES)))
+$(eval $(call stamp_rule,$(HANDOFF_WORK)/inputs.sha256,$(TECH)/stamp $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPEF) $(SDC_SOURCES) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff.tcl flow/handoff.mk scripts/flatten_sdc.py scripts/pin_order.py scripts/vt_report.py $(HANDOFF_PLATFORM)/setRC.tcl $(HANDOFF_PLATFORM)/rcx_patterns.rules,$(THREADS) $(HANDOFF_CORNERS) $(HANDOFF_MODES)))
 
 # $(1) corner and $(2) mode, or nothing for the abstract and netlist;
 # optionally $(3) another output folder and $(4) other constraints
 define handoff_run
 	mkdir -p $(HANDOFF_WORK)
 	env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(HANDOFF_PLATFORM) PD_THREADS=$(THREADS) \
-	  HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(or $(3),$(HANDOFF_DIR)) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
+	  HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OPEN_LAYERS="$(HANDOFF_KEEPOUT_LAYERS)" HANDOFF_OUT=$(or $(3),$(HANDOFF_DIR)) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) \
 	  HANDOFF_SDC=$(or $(4),$(HANDOFF_WORK)/$(TOP)_$(2)_model.sdc) HANDOFF_PHYSICAL=$(TECH)/physical.txt \
 	  $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(or $(3),$(HANDOFF_WORK))/$(if $(1),$(2)_$(1),layout).log 2>&1 \
 	  || { tail -30 $(or $(3),$(HANDOFF_WORK))/$(if $(1),$(2)_$(1),layout).log; exit 1; }
@@ -55,7 +55,7 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_WORK)/inputs.sha256
 HANDOFF_SDC_CORNER := $(firstword $(HANDOFF_CORNERS))
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
   $(HANDOFF_TECH)/setup.tcl scripts/resolve_sdc.py
-	$(PYTHON) scripts/resolve_sdc.py constraints/$(TOP)_$*.sdc -o $@ --top $(TOP) --corner $(HANDOFF_SDC_CORNER) \
+	$(PYTHON) scripts/resolve_sdc.py $(SDC_MODE_$*) -o $@ --top $(TOP) --corner $(HANDOFF_SDC_CORNER) \
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_DIR)/$(TOP).spef --tech-setup $(HANDOFF_TECH)/setup.tcl \
 	  --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)" --work $(HANDOFF_WORK)/resolve_$* \
 	  > $(HANDOFF_WORK)/resolve_$*.log 2>&1 || { cat $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
@@ -64,7 +64,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_DIR)/$(TOP)
 # The timing views are written without the boundary's driving cell, which
 # OpenROAD's model writer can count into every arc through the clock port.
 $(HANDOFF_WORK)/$(TOP)_%_model.sdc: $(HANDOFF_WORK)/inputs.sha256
-	$(PYTHON) scripts/flatten_sdc.py constraints/$(TOP)_$*.sdc --drop set_driving_cell -o $@
+	$(PYTHON) scripts/flatten_sdc.py $(SDC_MODE_$*) --drop set_driving_cell -o $@
 
 # timing views, one session for each mode and corner
 define handoff_lib_rule
@@ -207,7 +207,7 @@ check-handoff-sdc-selftest: $(HANDOFF_WORK)/sdc.txt
 	    ln -s $(abspath $(HANDOFF_DIR))/$$view $(SDC_SELFTEST)/$$case/$$view; done; \
 	done
 	rm $(SDC_SELFTEST)/sourced/$(TOP)_func.sdc
-	$(PYTHON) scripts/flatten_sdc.py constraints/$(TOP)_func.sdc -o $(SDC_SELFTEST)/sourced/$(TOP)_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py $(SDC_FUNC) -o $(SDC_SELFTEST)/sourced/$(TOP)_func.sdc
 	rm $(SDC_SELFTEST)/port_name/$(TOP)_shift.sdc
 	sed 's/ rpt_ready / rpt_ready_n /' $(HANDOFF_DIR)/$(TOP)_shift.sdc > $(SDC_SELFTEST)/port_name/$(TOP)_shift.sdc
 	rm $(SDC_SELFTEST)/reference/$(TOP)_func.sdc

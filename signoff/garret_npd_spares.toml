@@ -1,4 +1,4 @@
-include = ["signoff/garret_npd.limits.toml", "signoff/garret_npd_common.toml"]
+include = ["signoff/garret_npd.limits.toml", "signoff/garret_npd_common.toml", "signoff/garret_npd_modes.toml"]
 name = "garret_npd-spares"
 design = "design.json"
 patience = 3
