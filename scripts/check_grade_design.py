@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+"""Compare a speed grade's design description with its release's, key by key.
+
+Only the clk_core period and target, the functional SDC and the folder of the
+RTL copy may differ. The period must be the limits' functional period of
+clk_core, and the SDC and the RTL copy must exist where they are named.
+"""
+
+import argparse
+import difflib
+import json
+import sys
+import tomllib
+from pathlib import Path, PurePosixPath
+
+DEFAULT_SDC = "constraints/garret_npd_1ghz_func.sdc"
+GRADE_CLOCK = "clk_core"
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_json(path):
+    try:
+        with open(path, encoding="utf-8") as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"can't read {path}: {error}") from error
+
+
+def func_period(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"can't read {path}: {error}") from error
+    clocks = limits.get("timing", {}).get("clock", [])
+    periods = [clock.get("period_ns") for clock in clocks
+               if clock.get("name") == [GRADE_CLOCK] and clock.get("modes") == ["func"]]
+    if len(periods) != 1:
+        raise Unreadable(f"{path} has {len(periods)} func entries for {GRADE_CLOCK}, not one")
+    period = periods[0]
+    if not is_number(period) or period <= 0:
+        raise Unreadable(f"{path} gives {GRADE_CLOCK} a func period of {period!r}")
+    return period
+
+
+def is_number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
+def same(reference, grade):
+    return type(reference) is type(grade) and reference == grade
+
+
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def show(value):
+    return json.dumps(value)
+
+
+class Comparison:
+    def __init__(self, period, sdc, root):
+        self.period = period
+        self.sdc = sdc
+        self.root = root
+        self.allowed = 0
+        self.failures = 0
+
+    def allow(self, path, text):
+        print(f"allowed {path}: {text}")
+        self.allowed += 1
+
+    def fail(self, path, text):
+        print(f"FAIL {path}: {text}")
+        self.failures += 1
+
+    def walk(self, reference, grade, path):
+        if isinstance(reference, dict) and isinstance(grade, dict):
+            self.walk_object(reference, grade, path)
+        elif isinstance(reference, list) and isinstance(grade, list):
+            self.walk_list(reference, grade, path)
+        elif not same(reference, grade):
+            self.fail(path, f"{show(reference)} in the reference, {show(grade)} in the grade")
+
+    def walk_object(self, reference, grade, path):
+        for key in reference:
+            child = f"{path}.{key}" if path else key
+            if key not in grade:
+                self.fail(child, "missing in the grade")
+            elif child == "files":
+                self.files(reference[key], grade[key])
+            elif child == "flow.sdc":
+                self.functional_sdc(reference[key], grade[key])
+            elif self.grade_clock_key(reference, key, path):
+                self.clock_period(reference[key], grade[key], child)
+            else:
+                self.walk(reference[key], grade[key], child)
+        for key in grade:
+            if key not in reference:
+                self.fail(f"{path}.{key}" if path else key, "not in the reference")
+
+    def grade_clock_key(self, clock, key, path):
+        return (path.startswith("clocks[") and path.count(".") == 0
+                and clock.get("port") == GRADE_CLOCK and key in ("period_ns", "target_ns"))
+
+    def walk_list(self, reference, grade, path):
+        if len(reference) == len(grade):
+            for index, (left, right) in enumerate(zip(reference, grade)):
+                self.walk(left, right, f"{path}[{index}]")
+            return
+
+        # dropped and added entries, each by its place in its own list
+        self.fail(path, f"{len(reference)} entries in the reference, {len(grade)} in the grade")
+        matcher = difflib.SequenceMatcher(a=[show(item) for item in reference],
+                                          b=[show(item) for item in grade], autojunk=False)
+        for tag, start, end, grade_start, grade_end in matcher.get_opcodes():
+            for index in range(start, end) if tag in ("delete", "replace") else ():
+                self.fail(f"{path}[{index}]", f"{show(reference[index])} missing in the grade")
+            for index in range(grade_start, grade_end) if tag in ("insert", "replace") else ():
+                self.fail(f"{path}[{index}]", f"{show(grade[index])} not in the reference")
+
+    def clock_period(self, reference, grade, path):
+        if is_number(grade) and grade == self.period:
+            self.allow(path, f"{show(reference)} -> {show(grade)}, the limits' func period of {GRADE_CLOCK}")
+        else:
+            self.fail(path, f"{show(grade)} in the grade, the limits' func period of {GRADE_CLOCK} is {show(self.period)}")
+
+    def functional_sdc(self, reference, grade):
+        if grade != [self.sdc]:
+            self.fail("flow.sdc", f"{show(grade)} in the grade, must be exactly [{show(self.sdc)}]")
+        elif not (self.root / self.sdc).is_file():
+            self.fail("flow.sdc", f"{self.sdc} does not exist")
+        else:
+            self.allow("flow.sdc", f"{show(reference)} -> {show(grade)}")
+
+    def files(self, reference, grade):
+        if not (isinstance(reference, list) and isinstance(grade, list)
+                and all(isinstance(name, str) for name in reference + grade)):
+            self.fail("files", "must be a list of file names in both descriptions")
+            return
+        if len(reference) != len(grade):
+            self.fail("files", f"{len(reference)} files in the reference, {len(grade)} in the grade")
+            return
+
+        ok = True
+        for index, (left, right) in enumerate(zip(reference, grade)):
+            if PurePosixPath(left).name != PurePosixPath(right).name:
+                self.fail(f"files[{index}]", f"{show(right)} in the grade, {show(left)} in the reference")
+                ok = False
+        folders = sorted({str(PurePosixPath(name).parent) for name in grade})
+        reference_folders = sorted({str(PurePosixPath(name).parent) for name in reference})
+        if len(folders) > 1:
+            self.fail("files", f"the grade's files lie in {len(folders)} folders: {', '.join(folders)}")
+            return
+        if not grade:
+            return
+        folder = folders[0]
+        if folder in reference_folders:
+            self.fail("files", f"the grade's folder {folder} is the reference's")
+            return
+        built = (self.root / folder).is_dir()
+        for index, name in enumerate(grade if built else []):
+            if not (self.root / name).is_file():
+                self.fail(f"files[{index}]", f"{name} is not a file")
+                ok = False
+        if ok:
+            note = "" if built else f", not looked at as {folder} is not built"
+            self.allow("files", f"{len(grade)} files from {', '.join(reference_folders)} -> {folder}{note}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("reference", type=Path, help="release's design.json")
+    parser.add_argument("grade", type=Path, help="speed grade's design.json")
+    parser.add_argument("--limits", type=Path, required=True, help="speed grade's limits TOML")
+    parser.add_argument("--sdc", default=DEFAULT_SDC, help="speed grade's functional SDC")
+    parser.add_argument("--root", type=Path, default=Path("."), help="folder that the descriptions' paths start from")
+    args = parser.parse_args()
+
+    try:
+        period = func_period(args.limits)
+        reference = read_json(args.reference)
+        grade = read_json(args.grade)
+    except Unreadable as error:
+        print(f"check_grade_design: {error}")
+        print("grade design: FAIL, input unreadable")
+        return 2
+    if not isinstance(reference, dict) or not isinstance(grade, dict):
+        print("check_grade_design: a design description must be a JSON object")
+        print("grade design: FAIL, input unreadable")
+        return 2
+
+    comparison = Comparison(period, args.sdc, args.root)
+    comparison.walk(reference, grade, "")
+    if comparison.failures:
+        print(f"grade design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
+        return 1
+    print(f"grade design: PASS, {plural(comparison.allowed, 'allowed difference')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
