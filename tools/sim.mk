@@ -49,16 +49,35 @@ sim: $(SIM_CELLS)
 SIM_ECO_SOURCE := build/eco_threshold/source
 SIM_ECO_SOURCES = $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_RTL) $(SIM_MODELS)) $(SIM_CELLS) $(SIM_KIT)
 
-sim-eco-threshold: $(SIM_CELLS) $(SIM_ECO_SOURCE)/ready
-	@mkdir -p $(SIM_DIR)/poppy_eco
+# $(1) design.json, $(2) sources ahead of the bench, $(3) clock period in ns, $(4) log folder
+define sim_described
+	@mkdir -p $(4)
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  $(SIM_ECO_SOURCE)/design.json > $(SIM_DIR)/poppy_eco/runs.txt
+	  $(1) > $(4)/runs.txt
+	@test -s $(4)/runs.txt || { echo "$(1) lists no bench run"; exit 1; }
 	@status=0; \
 	while IFS= read -r arguments; do \
 	  name=$$(echo "$$arguments" | sed -e 's/ *+cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g' -e 's/=/_/g'); \
-	  $(call sim_judge,'"$$name"',$(SIM_POPPY) $(SIM_ECO_SOURCES) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv --top garret_npd_tb $$arguments +period_ns=$(SIM_PERIOD),$(SIM_DIR)/poppy_eco/$$name.log) \
-	done < $(SIM_DIR)/poppy_eco/runs.txt; \
+	  $(call sim_judge,'"$$name"',$(SIM_POPPY) $(2) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv --top garret_npd_tb $$arguments +period_ns=$(3),$(4)/$$name.log) \
+	done < $(4)/runs.txt; \
 	exit $$status
+endef
+
+sim-eco-threshold: $(SIM_CELLS) $(SIM_ECO_SOURCE)/ready
+	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(SIM_ECO_SOURCES),$(SIM_PERIOD),$(SIM_DIR)/poppy_eco)
+
+# the speed grade garret_npd_1ghz: the same bench and runs on the grade's RTL
+# copy, at the grade's clk_core period
+SIM_GRADE_SOURCE := build/garret_npd_1ghz/source
+SIM_GRADE_SOURCES = $(addprefix $(SIM_GRADE_SOURCE)/,$(SIM_RTL)) $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_MODELS)) $(SIM_CELLS) $(SIM_KIT)
+SIM_GRADE_PERIOD := 1.0
+
+.PHONY: sim-grade-source
+sim-grade-source: $(SIM_ECO_SOURCE)/ready
+	$(MAKE) --no-print-directory GRADE=1ghz grade-source
+
+sim-grade: $(SIM_CELLS) sim-grade-source
+	$(call sim_described,speed_grade/design.json,$(SIM_GRADE_SOURCES),$(SIM_GRADE_PERIOD),$(SIM_DIR)/poppy_grade)
 
 # the same runs as the sign-off builds them
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/garret_npd_tb
@@ -80,6 +99,12 @@ sim-xcheck: $(SIM_CELLS)
 	@mkdir -p $(SIM_DIR)/xcheck
 	@status=0; \
 	$(call sim_judge,xcheck,$(SIM_POPPY) $(SIM_SOURCES) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck/xcheck.log) \
+	exit $$status
+
+sim-xcheck-grade: $(SIM_CELLS) sim-grade-source
+	@mkdir -p $(SIM_DIR)/xcheck_grade
+	@status=0; \
+	$(call sim_judge,xcheck-grade,$(SIM_POPPY) $(addprefix $(SIM_GRADE_SOURCE)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_GRADE_PERIOD),$(SIM_DIR)/xcheck_grade/xcheck.log) \
 	exit $$status
 
 # design in two states from random starts, against the four-state run
@@ -164,4 +189,4 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-verilator sim-xcheck sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest
