@@ -238,8 +238,9 @@ check-floorplan-selftest: $(BLOCK)/place.def
 	  echo "check_floorplan passed a missing DEF"; exit 1; fi
 	@echo "check-floorplan-selftest: the bad inputs failed as they should"
 
-# scan chains of a layout netlist, traced for the shift simulation
-SCAN_DIR := $(BUILD)/scan
+# scan chains of a layout netlist, traced for the shift simulation; a speed
+# grade keeps its chains in its own folder
+SCAN_DIR := $(if $(GRADE),$(BLOCK)/scan,$(BUILD)/scan)
 SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_MODELS := $(addprefix $(SCAN_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
