@@ -115,7 +115,7 @@ sim-random: $(SIM_CELLS)
 	exit $$status
 
 # scan shift of the layout netlists, from chain lengths and polarity traced in flow/flow.mk
-SCAN_SIM_DIR := build/scan
+SCAN_SIM_DIR := $(if $(GRADE),$(BLOCK)/scan,build/scan)
 SCAN_SIM_CELLS := $(SCAN_SIM_DIR)/cells/asap7_lvt.v
 
 # $(1) folder of scan_chains.svh, $(2) netlist, $(3) work folder
@@ -151,6 +151,17 @@ scan-shift-placed: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	@status=0; \
 	$(call sim_judge,scan-shift-placed,$(call scan_sim,$(SCAN_SIM_DIR)/place,$(BLOCK)/place/$(TOP).v,$(SCAN_SIM_DIR)/place),$(SCAN_SIM_DIR)/place/shift.log) \
 	exit $$status
+
+# the 1 GHz grade's final netlist, the layout with spare cells
+ifneq ($(GRADE),)
+scan-shift-grade: $(SCAN_SIM_DIR)/spares/scan_chains.svh $(SCAN_SIM_CELLS)
+	@status=0; \
+	$(call sim_judge,scan-shift-grade,$(call scan_sim,$(SCAN_SIM_DIR)/spares,$(BLOCK)/spares/$(TOP).v,$(SCAN_SIM_DIR)/spares),$(SCAN_SIM_DIR)/spares/shift.log) \
+	exit $$status
+else
+scan-shift-grade:
+	$(MAKE) --no-print-directory GRADE=1ghz scan-shift-grade
+endif
 
 # bad cases: a chain link left open and a flop bypassed, both run against the
 # chains traced from the good placed netlist, then chain 0 given the wrong
@@ -189,4 +200,4 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
