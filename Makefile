@@ -195,9 +195,11 @@ FORCE:
 
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/grade_lef.mk
 -include flow/clock_slew.mk
 -include eco/eco.mk
 -include speed_grade/grade.mk
+-include speed_grade/function.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps

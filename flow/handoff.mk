@@ -18,6 +18,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef $(foreach m
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
   --tech-setup $(TECH)/setup.mk --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
   --obstruct M1 M2 M3 M4 M5 M6 M7 M8 --open $(HANDOFF_KEEPOUT_LAYERS) --over M6 M7 M8 \
+  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(SDC_MODE_$(mode))) \
   --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)"
 
 .PHONY: handoff check-handoff check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest check-views check-views-selftest

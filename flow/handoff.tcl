@@ -32,11 +32,11 @@ if {$corner ne ""} {
 
 # abstract
 # write_abstract_lef closes every layer over the whole die. Its obstructions
-# are replaced by ones on each routing layer below the supply pins, open over
-# the keep-out on the keep-out's own layers (M1 to M5), so that it stays free
-# for the chip. Above those layers the keep-out is closed only over the block's
-# own shapes, so that the chip can reach its monitor on M6 and up between the
-# block's wires, also where the block keeps its signals off the keep-out.
+# are replaced by ones on each routing layer below the supply pins, open where
+# the block has a routing blockage of its own, so that the keep-out stays free
+# for the chip on M1 to M5. Above those layers the keep-out is closed only over
+# the block's own shapes, so that the chip can reach its monitor on M6 and up
+# between the block's wires.
 proc subtract {rects hole} {
   lassign $hole hx1 hy1 hx2 hy2
   set pieces [list]
@@ -88,6 +88,15 @@ if {$keepout eq ""} {
   error "the layout has no routing blockage for the keep-out"
 }
 
+# Blockages above the keep-out's own layers only keep the block's router off
+# it (the speed grade on M6 and M7). They are taken out before the abstracts
+# are written, so that the chip sees the block's own shapes there.
+foreach blockage [$block getObstructions] {
+  if {[[[$blockage getBBox] getTechLayer] getName] ni $::env(HANDOFF_OPEN_LAYERS)} {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
 # the block's own shapes over the keep-out, from an abstract that grows them
 # by one spacing
 write_abstract_lef -bloat_factor 1 $out/$design.lef.shapes
@@ -135,7 +144,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
       set open 1
     }
   }
-  if {!$open || [$layer getName] ni $::env(HANDOFF_OPEN_LAYERS)} {
+  if {!$open} {
     set rects [concat [subtract $rects $keepout] \
       [expr {[dict exists $shapes [$layer getName]] ? [dict get $shapes [$layer getName]] : {}}]]
   }

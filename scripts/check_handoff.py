@@ -178,7 +178,7 @@ def check_lef(report, args, layout):
                 for rects in blockages.values() for rect in rects}
     for layer in args.obstruct:
         holes = [tuple((value - die[index % 2]) * to_um for index, value in enumerate(rect))
-                 for rect in blockages.get(layer, [])]
+                 for rect in blockages.get(layer, [])] if layer not in args.over else []
         rects = macro["obs"].get(layer, [])
         if not holes and layer in args.over:
             # closed outside the keep-out, and over each of the block's wires inside it
@@ -557,17 +557,22 @@ def check_copies(report, args):
         digest = [hashlib.sha256(path.read_bytes()).hexdigest() for path in (gds, args.gds)]
         report.check(digest[0] == digest[1] and gds.read_bytes()[:4] == b"\x00\x06\x00\x02",
                      f"{gds.name} is the final GDS ({gds.stat().st_size} bytes)")
+    sources = {}
+    for entry in args.sdc:
+        mode, _, source = entry.partition("=")
+        sources[mode] = Path(source)
     for mode in args.modes:
         path = args.dir / f"{args.top}_{mode}.sdc"
         lines = read(path).splitlines()
-        expected, _ = flatten(args.constraints / f"{args.top}_{mode}.sdc")
+        source = sources.get(mode, args.constraints / f"{args.top}_{mode}.sdc")
+        expected, _ = flatten(source)
         try:
             expected = resolve(expected, options_in(lines, arrival_calls(expected)))
         except Failed as error:
             report.check(False, f"{path.name}: {error}")
             continue
         report.check(lines[1:] == expected and not any("[info script]" in line for line in lines),
-                     f"{path.name} is {args.top}_{mode}.sdc as committed, with the common file inlined"
+                     f"{path.name} is {source.name} as committed, with the files it sources inlined"
                      " and each at_mean_arrival call resolved")
 
 
@@ -712,6 +717,8 @@ def main():
     parser.add_argument("--gds", type=Path, required=True, help="final GDS")
     parser.add_argument("--tech-setup", type=Path, required=True, help="setup.mk of the technology set-up")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--sdc", nargs="*", default=[], metavar="MODE=FILE",
+                        help="a mode's committed constraints, if not constraints/TOP_MODE.sdc")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--obstruct", nargs="+", default=[f"M{level}" for level in range(1, 8)],
