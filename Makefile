@@ -217,6 +217,10 @@ ci:
 	  "spare-config=signoff validate $(SPARE_CONFIG)" \
 	  "eco-source=$(MAKE) eco-source" \
 	  "function-threshold=signoff run $(THRESHOLD_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_threshold" \
+	  "grade-design=$(MAKE) check-grade-design" \
+	  "grade-design-selftest=$(MAKE) check-grade-design-selftest" \
+	  "grade-source=$(MAKE) grade-source" \
+	  "function-grade=signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_grade" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -232,7 +236,7 @@ ci:
 # 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
 # that (1.2), each signed off by the sign-off command under its own
 # configuration, then the project's own checks on the layout of 1.2, which the
-# hand-off takes
+# hand-off takes, and last the speed grade at 1 GHz with its own checks
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
 THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
@@ -266,6 +270,24 @@ signoff:
 	  "spare-check-eco-selftest=$(MAKE) check-spares-eco-threshold-selftest" \
 	  "clock-tree=$(MAKE) clock-report" \
 	  "clock-slew=$(MAKE) check-clock-slew" \
-	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest"
+	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest" \
+	  "grade-design=$(MAKE) check-grade-design" \
+	  "grade-design-selftest=$(MAKE) check-grade-design-selftest" \
+	  "grade-layout=$(MAKE) grade-final-spares" \
+	  "signoff-grade=signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)" \
+	  "grade-classes=$(MAKE) grade-timing-classes CLASS_STAGE=spares" \
+	  "grade-handoff=$(MAKE) grade-handoff" \
+	  "grade-lef=$(MAKE) check-grade-lef" \
+	  "grade-lef-selftest=$(MAKE) check-grade-lef-selftest" \
+	  "grade-bench-simulator=$(MAKE) sim-grade" \
+	  "grade-xcheck=$(MAKE) sim-xcheck-grade" \
+	  "grade-equiv=$(MAKE) grade-equiv-spares" \
+	  "grade-scan-shift=$(MAKE) scan-shift-grade" \
+	  "grade-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
+	  "grade-floorplan=$(PD_CHECK) $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
+	  "grade-spare-check=$(MAKE) grade-check-spares" \
+	  "grade-spare-check-selftest=$(MAKE) grade-check-spares-selftest" \
+	  "grade-clock-tree=$(MAKE) grade-clock-report" \
+	  "grade-clock-slew=$(MAKE) grade-check-clock-slew"
 
 .PHONY: signoff

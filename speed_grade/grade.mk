@@ -25,6 +25,11 @@ grade-source: $(GRADE_SOURCE)/ready
 .PHONY: grade-source
 endif
 
+ifeq ($(GRADE),)
+grade-source:
+	$(MAKE) --no-print-directory GRADE=1ghz grade-source
+endif
+
 # grade-TARGET makes TARGET of the flow in the grade's folder
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
