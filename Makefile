@@ -284,7 +284,7 @@ signoff:
 	  "grade-equiv=$(MAKE) grade-equiv-spares" \
 	  "grade-scan-shift=$(MAKE) scan-shift-grade" \
 	  "grade-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
-	  "grade-floorplan=$(PD_CHECK) $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
+	  "grade-floorplan=$(MAKE) grade-check-floorplan-final" \
 	  "grade-spare-check=$(MAKE) grade-check-spares" \
 	  "grade-spare-check-selftest=$(MAKE) grade-check-spares-selftest" \
 	  "grade-clock-tree=$(MAKE) grade-clock-report" \

@@ -22,7 +22,11 @@ $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
 	touch $@
 
 grade-source: $(GRADE_SOURCE)/ready
-.PHONY: grade-source
+
+# floorplan rules on the grade's final layout
+check-floorplan-final: $(SPARE_FINAL)/$(TOP).def
+	$(PD_CHECK) $<
+.PHONY: grade-source check-floorplan-final
 endif
 
 ifeq ($(GRADE),)
