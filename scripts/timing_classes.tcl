@@ -35,6 +35,7 @@ set classes {
   {hopping}                       {^u_hop\.}                         {.}
   {ingress to hopping}            {.}                                {^u_hop\.}
   {combine adder to normalizer}   {.}                                {^u_norm\.}
+  {write-back to lane 1 far bank} {.}                                {^u_hist_l1\.u_bank[23]\.u_mem/}
   {history write-back to macros}  {.}                                {^u_hist_l[01]\.u_bank\d\.u_mem/}
   {ingress lanes}                 {^u_ingress\.}                     {^u_ingress\.}
   {history}                       {.}                                {^u_hist_l[01]\.}
