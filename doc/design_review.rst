@@ -11,7 +11,9 @@ from a reading of release 1.0 and its hand-off, and from the spare-cell change
 that followed it. Rows TW1 to TW8 come from a review of the release 1.2 change
 request (THRESH writable in every carrier state), its specification and its
 metal-only change plan, worked through the timing windows, the resets, scan
-mode, each carrier state and the THRESH clock gates.
+mode, each carrier state and the THRESH clock gates. Rows SG1 to SG5 come from
+a review of the speed grade garret_npd_1ghz, its budget and its limits,
+against the budgets and at limits and mode changes.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -333,6 +335,63 @@ Bench runs are named by their plusarg (+test=NAME).
      - The specification has a section on the threshold change and its
        targets.
      - signoff run of garret_npd-threshold (frozen, goals)
+   * - SG1
+     - The grade's budget named only lane 0's sorter and the squarer as
+       failing at 1.0 ns. Timed at 1.0 ns, release 1.0's layout has 572
+       clk_core endpoints short in 20 start-to-end groups: both sorters
+       (-50.6 and -43.0 ps), CFAR sum to the slot and FIFO row clock-gate
+       enables (-43.6 ps), hopping (-41.4 ps), the combine adder (-35.1 ps),
+       history to sorter (-23.7 ps) and the write-back to lane 1's far bank
+       (-3.9 ps), which is wire across the keep-out.
+     - serious
+     - Every class is listed with its figure. The logic classes get LVT by
+       synthesis and repair at 1.0 ns. Cloned update registers and a later
+       macro clock pin were weighed for the far bank and not needed. The RVT
+       share and leakage were estimated again after the placement trial.
+     - make grade-timing-classes on the placement trial and the final layout
+       (runs/speed_grade.rst); signoff run of garret_npd_1ghz (slack)
+   * - SG2
+     - The interface gave a 20 ns reset minimum (18 clk_core and 12 clk_noc
+       cycles). At 1 GHz the bench holds rst_core_n for 18 lines, 18 ns, below
+       that minimum, and no case applied the minimum.
+     - serious
+     - The interface states the minimum in cycles of each clock, which the
+       bench applies. At 1 GHz, 18 ns is 1.86 times the 9.7 ns chain. The
+       other figures that follow the period (the 50 ps port-register window,
+       the reset and crossing bounds at 1.0 ns) are restated for the grade.
+     - reset_core, reset_noc, reset_both and scan_reset runs at 1.0 ns in
+       signoff run of garret_npd_1ghz (bench, gatesim), make sim-grade and
+       make sim-xcheck-grade
+   * - SG3
+     - Sign-off takes the bench's clock and runs from the design description.
+       The grade's description is new and not locked, so it could keep
+       1.111 ns or drop a run and the locked bench would still pass.
+     - serious
+     - The grade's description may differ from release 1.2's only in
+       clk_core's period and target, the functional SDC and the folder of
+       the RTL copy. A check compares the two.
+     - make check-grade-design and its self-test (a kept 1.111 ns, a dropped
+       run, another model, release 1.2's SDC and RTL folder, a cut-off file)
+   * - SG4
+     - The bench's pending list holds a row that matches every configuration,
+       the released ones too, since they share it.
+     - moderate
+     - Rows may name only garret_npd_1ghz. The released configurations must
+       stay at SIGNOFF PASS.
+     - make signoff over all four configurations
+   * - SG5
+     - A new layout moves the abstract. Release 1.0's LEF closes M6 to M8
+       over the keep-out only over the block's own wires, and the chip routes
+       to its monitor between them. The east pins were placed from the macro
+       band's top edge, so a moved band moves them.
+     - serious
+     - The grade copies every pin from release 1.2's DEF and keeps its signal
+       wires off the keep-out on M6 and M7, so that its shapes there stay
+       within release 1.2's obstructions. A check compares the grade's LEF
+       with release 1.2's.
+     - signoff run of garret_npd_1ghz (frozen pins and pin_order); make
+       check-grade-lef and its self-test (a pin moved by 1 nm, an M6
+       obstruction grown by 0.1 um in the keep-out)
 
 Fully configured 12-tone sets
 -----------------------------

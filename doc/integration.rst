@@ -83,15 +83,17 @@ Resets
 ------
 
 Each reset pin may be driven asynchronously. It is synchronized inside the
-block in both domains, and it must be held low for at least 20 ns with both
-clocks running, as the interface specification requires. A reset applied with
+block in both domains, and it must be held low for at least 18 clk_core and
+12 clk_noc cycles with both clocks running (20 ns at 900 MHz), as the
+interface specification requires. A reset applied with
 either clock stopped is not guaranteed to empty the report FIFO. After
 rst_core_n all carriers are disabled and their registers are at their reset
 values, and the carriers must be configured and enabled again. A reset of
 clk_noc alone loses the reports in flight and does not disturb the
 processing.
 
-The reset pins are bounded by set_max_delay of 1.111 ns with
+The reset pins are bounded by set_max_delay of one clk_core period (1.111 ns,
+or 1.0 ns in the speed grade) with
 -ignore_clock_latency and have no hold check. A Liberty view cannot carry a
 bound without clock latency, so the views let rst_core_n and rst_noc_n arrive
 later than the block allows by the capture clock's insertion to the reset
@@ -356,6 +358,33 @@ For release 1.2 the chip team must:
 * run chip-level timing, LVS and DRC again with the new GDS
 * let the configuration software write THRESH while a carrier is enabled,
   which release 1.2 accepts without a CONFIG status
+
+Speed grade garret_npd_1ghz
+---------------------------
+
+Release 1.3 is the speed grade garret_npd_1ghz, which runs release 1.2's
+function with clk_core at 1 GHz (Garret-NPD specification, section Speed
+grade garret_npd_1ghz). It is a layout of its own on release 1.2's outline,
+with the same pins, pin shapes and pin order, so that a chip can place either
+grade in the same spot. Its views are built by ``make grade-handoff`` into
+build/garret_npd_1ghz/handoff, with the same names and set as release 1.2's.
+
+To take the grade, the chip team must:
+
+* read the grade's standalone SDCs, which set clk_core to 1.0 ns and the
+  crossing and reset bounds to 1.0 ns, with reference pins chosen on the
+  grade's layout
+* take the grade's Liberty views for func and shift at SS, TT and FF, its
+  netlist, SPEF and Vt report, and the grade's GDS
+* keep release 1.2's abstract LEF and pin order. ``make check-grade-lef``
+  compares the grade's LEF with release 1.2's: the size, every pin's shapes,
+  the pin order and all obstructions are equal, except that the grade leaves
+  the keep-out open on M6 and M7, since it keeps its wires off there. A
+  chip that routes to its monitor between release 1.2's wires can use the
+  same routes with either grade.
+* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 18 ns on
+  rst_core_n at 1 GHz
+* run chip-level timing at 1 GHz, LVS and DRC with the grade's GDS
 
 Estimates
 ---------

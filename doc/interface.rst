@@ -386,9 +386,12 @@ rst_core_n rises. The beat sampled at E1 is ignored and beats sampled from the
 next edge on are accepted. On the noc side, rpt_valid can first rise after
 the third rising clk_noc edge after rst_noc_n rises.
 
-Each reset must be held low for at least 20 ns with both clocks running
-(18 clk_core and 12 clk_noc cycles). That covers the synchronizers in both
-domains and the overlap that the crossing FIFO needs to empty both sides.
+Each reset must be held low for at least 18 clk_core cycles and 12 clk_noc
+cycles with both clocks running, which is 20 ns at 900 MHz and 18 ns on
+rst_core_n for the speed grade at 1 GHz. That covers the synchronizers in
+both domains and the overlap that the crossing FIFO needs to empty both
+sides. At 1 GHz the longest chain takes 9.7 ns, so the minimum has a margin
+of 1.86 times.
 
 Outcomes of requests that meet
 ------------------------------
@@ -432,4 +435,12 @@ Release  Layout                                THRESH write to an enabled carrie
 1.0      the base layout                       ignored, CONFIG status
 1.1      1.0 with spare cells                  ignored, CONFIG status
 1.2      1.1 with a metal-only change          accepted, no status
+1.3      garret_npd_1ghz, a layout of its own  accepted, no status
 =======  ====================================  =======================================
+
+Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
+cycle behaviour is that of release 1.2 at every port, cycle for cycle, and
+every rule of this document holds for it in clk_core and clk_noc cycles.
+Only the time values that follow the clk_core period change, as the reset
+minimum above shows. The port delays of the section Port timing stay as they
+are.

@@ -590,6 +590,72 @@ Nets rerouted                  30 (24 nets whose pins change, and up to
                                six neighbours)
 =============================  =========================================
 
+Speed grade garret_npd_1ghz
+---------------------------
+
+The speed grade garret_npd_1ghz runs the function and cycle behaviour of
+release 1.2 with clk_core at 1.000 ns (1 GHz). It keeps the ports, the
+outline (die 231.822 x 144.720 um), the pin shapes and pin order, the
+keep-out, the layers, the Vt rules, clk_noc at 600 MHz, scan shift at
+100 MHz and the uncertainties, so that a chip can place either grade in the
+same spot with the same abstract. The tone input delay stays 450 ps, since it
+is the FFT engine's output delay, which leaves 515 ps inside the block after
+the uncertainty. The report interface is on clk_noc and does not change.
+
+The grade is synthesized from its own copy of release 1.2's RTL and laid out
+anew in a build folder of its own, with release 1.2's floorplan. Its pins are
+copied from release 1.2's final DEF. Its signal wires also stay off the
+keep-out on M6 and M7, so that its abstract obstructs the keep-out on M6 to
+M8 at most where release 1.2's does. The grade's design description may
+differ from release 1.2's only in clk_core's period and target, the
+functional constraints and the folder of the RTL copy. An RTL change is
+allowed only where a timing report gives the reason, must keep every
+register and every cycle at the ports, and must be proved equivalent to
+release 1.2's RTL. None was needed.
+
+The grade has its own sign-off configuration, with its own limits and these
+targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Target
+     - Release 1.2
+     - garret_npd_1ghz
+   * - clk_core in func
+     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz)
+   * - Crossing and reset bounds
+     - 1.111 ns
+     - 1.000 ns
+   * - Port registers against the mean clock arrival
+     - within 55 ps (5% of the period)
+     - within 50 ps (5% of the period)
+   * - Macro power for static IR
+     - 1.2 mW per fakeram_256x128, 0.6 mW per fakeram7_256x32
+     - 1.34 mW and 0.67 mW, scaled with the clock and rounded up
+   * - Reset minimum
+     - 18 clk_core and 12 clk_noc cycles (20 ns)
+     - 18 clk_core and 12 clk_noc cycles (18 ns on rst_core_n)
+   * - Frozen from release 1.2
+     - (not applicable)
+     - ports, pins, pin order, outline
+   * - Abstract over the keep-out on M6 to M8
+     - closed over the block's own wires
+     - within release 1.2's obstructions
+   * - Spare cells
+     - 528 from release 1.1, as a base-layer change
+     - 1% to 2% designed in, every logic cell within 25 um of a cluster
+
+Every other target of the table in the section Targets applies to the grade
+as it stands, the die area included. At 1 GHz the reset chain of the section
+Resets is
+
+   3 x 1.666 + 3 x 1.0 + 1.666 = 9.7 ns
+
+so 18 clk_core cycles on rst_core_n, 18 ns, are 1.86 times the chain.
+
 Technology set-up and threshold voltage
 ---------------------------------------
 
@@ -599,10 +665,10 @@ LEFs, GDS and Liberty, and a cell list without SLVT cells. DFFHQx4 is also left
 out, as in the kit's own list of cells not to synthesize. The script only
 removes cells, so the kit's rule decks still apply.
 
-Synthesis maps to RVT first with LVT available. Repair may use LVT, and clock
-buffers and gates are LVT. A final recovery step moves cells with positive
-slack back to RVT. Netlists and databases must contain no SLVT instance
-and at least 30% RVT instances.
+Synthesis maps to RVT first with LVT available. Repair may use LVT on paths
+below its margin, and clock buffers and gates are LVT. The flow has no
+recovery step that moves cells back to RVT. Netlists and databases must
+contain no SLVT instance and at least 30% RVT instances.
 
 Timing budgets at SS
 --------------------

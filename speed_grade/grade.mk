@@ -23,10 +23,13 @@ $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
 
 grade-source: $(GRADE_SOURCE)/ready
 
+# layout picture, spares marked, for runs/garret_npd_1ghz_layout.png
+layout-picture: $(BLOCK)/spares.png
+
 # floorplan rules on the grade's final layout
 check-floorplan-final: $(SPARE_FINAL)/$(TOP).def
 	$(PD_CHECK) $<
-.PHONY: grade-source check-floorplan-final
+.PHONY: grade-source check-floorplan-final layout-picture
 endif
 
 ifeq ($(GRADE),)
