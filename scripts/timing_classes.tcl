@@ -27,7 +27,6 @@ if {[file exists $spef]} {
 # name, startpoint pattern, endpoint pattern
 set classes {
   {tone ports}                    {^tone_}                           {.}
-  {macro reads}                   {\.u_mem/}                         {.}
   {history to sorter}             {^u_hist_l[01]\.}                  {^u_sort_l[01]\.}
   {lane 0 sorter}                 {.}                                {^u_sort_l0\.}
   {lane 1 sorter}                 {.}                                {^u_sort_l1\.}
@@ -81,6 +80,39 @@ foreach group {clk_core clk_noc} {
     dict set rows $class [list $count $failing $close $worst $worst_start $worst_end]
   }
 }
+
+# Paths from the macros are never the worst into their registers, so they are
+# collected from the macros themselves.
+set macros [list]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set count 0
+set failing 0
+set close 0
+set worst ""
+foreach path [find_timing_paths -path_delay max -corner ss -from [get_cells $macros] \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  incr count
+  if {$slack < 0} {
+    incr failing
+  }
+  if {$slack < $threshold_ps} {
+    incr close
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_start [get_full_name [get_property $path startpoint]]
+    set worst_end [get_full_name [get_property $path endpoint]]
+  }
+}
+if {$count == 0} {
+  error "timing classes: no path from the [llength $macros] macros"
+}
+dict set rows "macro reads (from the macros)" [list $count $failing $close $worst $worst_start $worst_end]
 
 set report [open $::env(CLASS_REPORT) w]
 puts $report "# setup at SS by path class, stage $stage, parasitics $parasitics"
