@@ -131,10 +131,8 @@ Fixes by class
 Every class closed by physical means, with the grade's own synthesis and
 repair at 1.0 ns. The fixes and what they gained:
 
-* Synthesis at 1.0 ns maps the compare chains of both sorters, the combine
-  adder and the CFAR sums for the shorter period. It gives 1,160 LVT cells of
-  26,071 (4.45%) against 685 of 25,967 (2.64%) at 1.111 ns, for 0.5% more
-  cells.
+* Synthesis maps for the 1.0 ns period. It gives 1,160 LVT cells of 26,071
+  (4.45%) against 685 of 25,967 (2.64%) at 1.111 ns, for 0.4% more cells.
 * Repair after placement and after the clock tree swaps the chains that are
   still short to LVT and sizes them. The placed grade has 21.3% LVT against
   13.9% for release 1.0's placement, and every class passes by 58 ps or more.
@@ -142,9 +140,9 @@ repair at 1.0 ns. The fixes and what they gained:
   registers nor a later macro clock pin. Its update registers stand east of
   the keep-out at x = 132 to 133 um in both layouts, 56 um from the far pair,
   and the grade's own repair at 1.0 ns closes the path with +192.9 ps.
-* The clock tree and routing cost the logic classes 10 to 40 ps against the
-  placed figures, as for release 1.0, and the final worst path is +48.8 ps in
-  the flow's timing.
+* The clock tree and routing cost most logic classes 8 to 35 ps against the
+  placed figures, and repair after the tree gained 21 ps on the combine
+  adder. The final worst path has +48.8 ps in the flow's timing.
 
 A Vt recovery on the routed grade was tried and not kept. ``repair_timing
 -recover_power`` with 25 ps of setup margin swapped 1,903 cells back and took
