@@ -395,7 +395,8 @@ them as estimates.
 * The SRAM macros have typical-only timing views, which the constraints derate
   by 10%. Every slack, arc and insertion through a macro is an estimate.
 * The macros' power is the specification's figure (1.2 mW per 256x128 macro
-  and 0.6 mW per 256x32 macro), not a characterized one, in power and IR drop.
+  and 0.6 mW per 256x32 macro, 1.34 and 0.67 mW in the speed grade), not a
+  characterized one, in power and IR drop.
 * Sign-off's DRC runs the kit's deck on 72 of the die's 360 windows.
 * ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins without extracting devices. The macros are black boxes with their LEF
