@@ -13,6 +13,9 @@ Version  Commit      Layout of    Runs        What changed
                                               the design's twelve runs
 1.2      8420b69     0546670      15, 16      THRESH writable in every carrier state, as a
                                               metal-only change on 1.1 with three spares
+1.3      this one    d8a28a3      19          speed grade garret_npd_1ghz: release 1.2's
+                                              function at 1 GHz, laid out anew on the same
+                                              outline, pins and abstract
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -250,3 +253,73 @@ in 49 min 38 s::
 
 The record check found every main figure of run 15 again in all three
 configurations.
+
+Release 1.3
+-----------
+
+Release 1.3 of Garret-NPD adds the speed grade garret_npd_1ghz, which runs
+release 1.2's function with clk_core at 1 GHz. It is synthesized from its own
+copy of release 1.2's RTL and laid out anew in build/garret_npd_1ghz on
+release 1.2's outline, with every pin copied from release 1.2's DEF and spare
+cells designed in, and signed off under signoff/garret_npd_1ghz.toml with the
+grade's own limits. The layouts of releases 1.0, 1.1 and 1.2 stay as they
+were, and make still rebuilds them byte for byte. Its layout and scripts are
+those of commit d8a28a3, signed off in run 19 (runs/speed_grade.rst).
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit d8a28a3
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 19. All 47 steps passed in 54 min 35 s::
+
+  PASS  signoff                    547.8 s
+  PASS  signoff-spares             519.9 s
+  PASS  signoff-threshold          496.1 s
+  PASS  handoff                    285.9 s
+  PASS  equiv-eco-unpatched         58.0 s
+  PASS  grade-layout                80.7 s
+  PASS  signoff-grade              472.4 s
+  PASS  grade-handoff              272.1 s
+  PASS  grade-lef                    0.2 s
+  PASS  grade-lef-selftest           0.9 s
+  PASS  grade-bench-simulator       31.8 s
+  PASS  grade-equiv                 13.7 s
+  47 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0, 1.1 and 1.2 DEFs of run 19 equal run 15's byte for byte,
+and its grade DEF equals run 18's. The record wrote the grade's 15 figures to
+runs/signoff.csv. Its figures of the three released configurations equal run
+15's, so their rows did not change.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_1ghz.toml --release`` ran in the clone of
+run 19 on its layout, with the runs/signoff.csv that run 19 recorded.
+Nothing was open::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  goals        3 of 3 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the bench's twelve runs at 1.0 ns, on the grade's RTL copy,
+catch 28 of 30 mutants and 19 of 20 in control logic, and cover every line
+and branch. The release bars of the three released configurations are not
+repeated, since their RTL, bench and layouts are unchanged.
+

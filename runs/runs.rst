@@ -25,6 +25,9 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 14   threshold change on 1.1        sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
 15   release 1.2, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
 16   release rebuild of 8420b69     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
+17   speed grade placement trial    place     +59.7/+287.4  0         +4.1/+15.6  54        n.r.   5,041.7    speed_grade
+18   speed grade sign-off           sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
+19   release 1.3, recorded          sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -57,7 +60,19 @@ runs/signoff.csv holds run 15's figures of all three configurations. Run 16
 rebuilt the release 1.2 commit in a clean clone, and all three of its DEFs
 equal run 15's.
 
-Other records: runs/eco_threshold.rst (the threshold change, its edit table,
+Runs 17 to 19 are the speed grade garret_npd_1ghz at 1.0 ns, laid out anew
+in build/garret_npd_1ghz: run 17 its placement trial and run 18 its layout
+and sign-off in the working checkout, and run 19 ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit d8a28a3, which signed off
+all four configurations. Their rows give the grade, and the overflow of runs
+18 and 19 is that of the grade's global routing after the clock tree. The
+flow's own report of run 18 gave +48.8 / +235.2 ps of setup and +10.3 /
++11.2 ps of hold. Run 19 rebuilt the release 1.0, 1.1 and 1.2 DEFs byte for
+byte equal to run 15's, and its grade DEF equals run 18's. runs/signoff.csv
+holds run 19's figures of all four configurations.
+
+Other records: runs/speed_grade.rst (the speed grade, its placement trial by
+path class and its figures against run 15), runs/eco_threshold.rst (the threshold change, its edit table,
 equivalence runs and figures against run 12), runs/spares.rst (the spare cells, their frozen check and the
 figures against run 9), runs/release.rst (the releases), runs/mutants.rst
 (the surviving mutants and the bench runs, from sign-off's function checks

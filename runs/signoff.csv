@@ -44,3 +44,18 @@ garret_npd-threshold,setup_slack_ns,0.060407
 garret_npd-threshold,synth_cells,25928
 garret_npd-threshold,timed_endpoints,34534
 garret_npd-threshold,wire_length_um,354186
+garret_npd_1ghz,bench_cycles,18432
+garret_npd_1ghz,bench_tones_per_cycle,2
+garret_npd_1ghz,cell_area_um2,5422.24
+garret_npd_1ghz,core_area_um2,32740.6
+garret_npd_1ghz,die_area_um2,33549.3
+garret_npd_1ghz,excepted_endpoints,312
+garret_npd_1ghz,exceptions,10
+garret_npd_1ghz,hold_slack_ns,0.00989
+garret_npd_1ghz,max_delays_ns,1
+garret_npd_1ghz,period_ns,1
+garret_npd_1ghz,power_mw,56.9388
+garret_npd_1ghz,setup_slack_ns,0.060322
+garret_npd_1ghz,synth_cells,26071
+garret_npd_1ghz,timed_endpoints,34534
+garret_npd_1ghz,wire_length_um,356356
