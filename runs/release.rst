@@ -13,7 +13,7 @@ Version  Commit      Layout of    Runs        What changed
                                               the design's twelve runs
 1.2      8420b69     0546670      15, 16      THRESH writable in every carrier state, as a
                                               metal-only change on 1.1 with three spares
-1.3      this one    d8a28a3      19          speed grade garret_npd_1ghz: release 1.2's
+1.3      7f3b22e     d8a28a3      19, 20      speed grade garret_npd_1ghz: release 1.2's
                                               function at 1 GHz, laid out anew on the same
                                               outline, pins and abstract
 =======  ==========  ===========  ==========  =============================================
@@ -257,7 +257,7 @@ configurations.
 Release 1.3
 -----------
 
-Release 1.3 of Garret-NPD adds the speed grade garret_npd_1ghz, which runs
+Release 1.3 of Garret-NPD is commit 7f3b22e. It adds the speed grade garret_npd_1ghz, which runs
 release 1.2's function with clk_core at 1 GHz. It is synthesized from its own
 copy of release 1.2's RTL and laid out anew in build/garret_npd_1ghz on
 release 1.2's outline, with every pin copied from release 1.2's DEF and spare
@@ -322,4 +322,33 @@ At the release the bench's twelve runs at 1.0 ns, on the grade's RTL copy,
 catch 28 of 30 mutants and 19 of 20 in control logic, and cover every line
 and branch. The release bars of the three released configurations are not
 repeated, since their RTL, bench and layouts are unchanged.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a clean clone of commit 7f3b22e beside
+the project's locked limits, with an empty build folder and an empty HOME, as
+run 20. All four DEFs equal run 19's byte for byte, and all 47 steps passed
+in 50 min 53 s::
+
+  PASS  signoff                    546.9 s
+  PASS  signoff-spares             452.9 s
+  PASS  signoff-threshold          451.8 s
+  PASS  grade-layout                76.7 s
+  PASS  signoff-grade              430.2 s
+  PASS  grade-handoff              258.1 s
+  47 passed, 0 failed
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check found every main figure of run 19 again in all four
+configurations. A CI trial of commit 7f3b22e (``.ci/run`` in a clean clone
+with an empty HOME) passed 22 of 22 steps in 8 min 9 s.
 

@@ -28,6 +28,7 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 17   speed grade placement trial    place     +59.7/+287.4  0         +4.1/+15.6  54        n.r.   5,041.7    speed_grade
 18   speed grade sign-off           sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
 19   release 1.3, recorded          sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
+20   release rebuild of 7f3b22e     sign-off  +60.3         0         +9.9        49        0      5,422.2    release
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -69,7 +70,8 @@ all four configurations. Their rows give the grade, and the overflow of runs
 flow's own report of run 18 gave +48.8 / +235.2 ps of setup and +10.3 /
 +11.2 ps of hold. Run 19 rebuilt the release 1.0, 1.1 and 1.2 DEFs byte for
 byte equal to run 15's, and its grade DEF equals run 18's. runs/signoff.csv
-holds run 19's figures of all four configurations.
+holds run 19's figures of all four configurations. Run 20 rebuilt the
+release 1.3 commit in a clean clone, and all four of its DEFs equal run 19's.
 
 Other records: runs/speed_grade.rst (the speed grade, its placement trial by
 path class and its figures against run 15), runs/eco_threshold.rst (the threshold change, its edit table,

@@ -238,10 +238,10 @@ reports on the same layout:
    * - IR drop
      - 0.99%
      - 1.16%
-     - higher clock and macro power, and no M6 or M7 straps over the
-       keep-out
+     - higher clock and macro power; the grid also has no M6 or M7 straps
+       over the keep-out
 
-The LVT share counts logic cells (make grade-vt in ``make signoff``), and RVT
+The LVT share counts logic cells (the grade-vt step of ``make signoff``), and RVT
 stands at 80.61% against a floor of 30%. Clock figures are from ``make
 grade-clock-report`` and ``make grade-check-clock-slew``.
 
