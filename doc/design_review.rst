@@ -376,9 +376,11 @@ Bench runs are named by their plusarg (+test=NAME).
      - The bench's pending list holds a row that matches every configuration,
        the released ones too, since they share it.
      - moderate
-     - Rows may name only garret_npd_1ghz. The released configurations must
-       stay at SIGNOFF PASS.
-     - make signoff over all four configurations
+     - Rows may name only the level that fails, each with its run and
+       reason, and tb/pending is absent while nothing fails; the lock passes
+       without it. The released configurations must stay at SIGNOFF PASS.
+     - make signoff over every configuration; since release 1.3 the project
+       has no tb/pending, as nothing of any level fails
    * - SG5
      - A new layout moves the abstract. Release 1.0's LEF closes M6 to M8
        over the keep-out only over the block's own wires, and the chip routes

@@ -9,6 +9,12 @@ own. ``make grade-TARGET`` runs a flow target in the grade's folder (``make
 GRADE=1ghz TARGET``). The flow settings that differ from release 1.2's are in
 flow/config_1ghz.tcl.
 
+.. image:: garret_npd_1ghz_layout.png
+   :alt: routed layout of the speed grade garret_npd_1ghz
+
+The picture is of run 19's final layout (``make grade-layout-picture``), with
+the spare cells in cyan.
+
 Starting point
 --------------
 
