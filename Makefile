@@ -13,24 +13,34 @@ BUILD := build
 TECH := $(BUILD)/tech
 RTL_SOURCES := rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# GRADE=1ghz builds the speed grade garret_npd_1ghz in a folder of its own,
-# from a copy of release 1.2's RTL with the grade's own constraints
+# GRADE names a level built in a folder of its own from a copy of release
+# 1.2's RTL, with the level's patches: 1ghz, the speed grade garret_npd_1ghz
+# at 1 GHz, or low_power, garret_npd_low_power with every macro clock gated
 GRADE ?=
+LEVELS := 1ghz low_power
+LEVEL_DIR_1ghz := speed_grade
+LEVEL_DIR_low_power := low_power
+LEVEL_SDC_1ghz := constraints/$(TOP)_1ghz
+LEVEL_SDC_low_power := constraints/$(TOP)
 ifeq ($(GRADE),)
 BLOCK := $(BUILD)/$(TOP)
 RTL_FILES := $(RTL_SOURCES)
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 else
+ifeq ($(filter $(GRADE),$(LEVELS)),)
+$(error GRADE=$(GRADE) is none of the levels: $(LEVELS))
+endif
 GRADE_NAME := $(TOP)_$(GRADE)
+LEVEL_DIR := $(LEVEL_DIR_$(GRADE))
 BLOCK := $(BUILD)/$(GRADE_NAME)
 GRADE_SOURCE := $(BLOCK)/source
 RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
-SDC_FUNC := constraints/$(GRADE_NAME)_func.sdc
-SDC_SHIFT := constraints/$(GRADE_NAME)_shift.sdc
+SDC_FUNC := $(LEVEL_SDC_$(GRADE))_func.sdc
+SDC_SHIFT := $(LEVEL_SDC_$(GRADE))_shift.sdc
 PD_CONFIG_EXTRA := flow/config_$(GRADE).tcl
 PD_PIN_DEF := $(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def
-# the grade's final layout is the one with spare cells designed in
+# the level's final layout is the one with spare cells designed in
 CLOCK_STAGE := spares
 CLOCK_SLEW_DEF := $(BLOCK)/spares_final/$(TOP).def
 HANDOFF_DEF := $(BLOCK)/spares_final/$(TOP).def
@@ -198,7 +208,7 @@ FORCE:
 -include flow/grade_lef.mk
 -include flow/clock_slew.mk
 -include eco/eco.mk
--include speed_grade/grade.mk
+-include flow/level.mk
 -include speed_grade/function.mk
 
 # continuous integration, every step judged and counted

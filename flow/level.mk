@@ -1,11 +1,12 @@
-# speed grade garret_npd_1ghz: release 1.2's function with clk_core at 1 GHz,
-# laid out anew in its own folder on release 1.2's outline and pins
-GRADES := 1ghz
-GRADE_PATCHES := $(sort $(wildcard speed_grade/*.patch))
+# levels laid out anew in folders of their own on release 1.2's outline and
+# pins, from copies of release 1.2's RTL with each level's patches: the speed
+# grade garret_npd_1ghz (speed_grade/) and garret_npd_low_power (low_power/)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
+LOW_POWER_CONFIG := signoff/$(TOP)_low_power.toml
 
-# the grade's own copy of release 1.2's RTL, with the grade's patches
+# the level's own copy of release 1.2's RTL, with the level's patches
 ifneq ($(GRADE),)
+GRADE_PATCHES := $(sort $(wildcard $(LEVEL_DIR)/*.patch))
 $(eval $(call stamp_rule,$(BLOCK)/source.sha256,$(ECO_SOURCE_STAMP) $(ECO_RTL_FILES) $(GRADE_PATCHES),fuzz=0))
 $(RTL_FILES): $(GRADE_SOURCE)/ready
 $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
@@ -15,7 +16,7 @@ $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
 	for patch in $(GRADE_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(BLOCK)/source_staging -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 < $$patch \
-	    || { echo "grade source: $$patch does not apply"; exit 1; }; \
+	    || { echo "level source: $$patch does not apply"; exit 1; }; \
 	done
 	if find $(BLOCK)/source_staging -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi
 	mv $(BLOCK)/source_staging $(GRADE_SOURCE)
@@ -23,10 +24,10 @@ $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
 
 grade-source: $(GRADE_SOURCE)/ready
 
-# layout picture, spares marked, for runs/garret_npd_1ghz_layout.png
+# layout picture, spares marked, for the level's run notes
 layout-picture: $(BLOCK)/spares.png
 
-# floorplan rules on the grade's final layout
+# floorplan rules on the level's final layout
 check-floorplan-final: $(SPARE_FINAL)/$(TOP).def
 	$(PD_CHECK) $<
 .PHONY: grade-source check-floorplan-final layout-picture
@@ -37,11 +38,14 @@ grade-source:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-source
 endif
 
-# grade-TARGET makes TARGET of the flow in the grade's folder
+# grade-TARGET makes TARGET of the flow in the speed grade's folder, and
+# low-power-TARGET in garret_npd_low_power's
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
+low-power-%:
+	$(MAKE) --no-print-directory GRADE=low_power $*
 
-# release 1.2's layout, whose pins the grade takes
+# release 1.2's layout, whose pins the levels take
 ifneq ($(GRADE),)
 $(PD_PIN_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= final-eco-threshold
