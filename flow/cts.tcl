@@ -16,44 +16,34 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 # The wire down the channel then runs between two buffers of the tree's largest
 # size, and the tree reaches the macro at the mouth like any register near by.
 # Both stand before the tree is built, which balances the macros through them.
-set pocket_rows [lsearch -all -inline -glob [lmap row [$block getRows] {list [$row getName] $row}] {POCKET_*}]
+source [file join [file dirname [info script]] pockets.tcl]
 set pockets [dict create]
+set gates [dict create]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach entry $pocket_rows {
-    set row [lindex $entry 1]
-    set box [$row getBBox]
-    if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} {
-      continue
-    }
-    set distance [expr {min(abs($pin_x - [$box xMin]), abs($pin_x - [$box xMax]))}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $row $distance]
-    }
-  }
-  if {$best eq "" || [lindex $best 1] > [um $cts(pocket_reach)]} {
-    error "cts: no pocket row beside the clock pin of [$inst getName]"
-  }
-  set row [lindex $best 0]
-  set box [$row getBBox]
-  set width [[[ord::get_db] findMaster [lindex $cts(buffers) end]] getWidth]
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [$box xMin]
-  } else {
-    set x [expr {[$box xMax] - $width}]
-  }
-  set location [list [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   set pin [get_pins "[$inst getName]/clk"]
-  set buffer [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $pin \
-    -location $location -buffer_name clkpocket -net_name clkpocket_net]
-  place_inst -name [get_full_name $buffer] -location $location -orientation [$row getOrient] -status FIRM
+  set gate [macro_clock_gate $inst]
+  if {$gate ne ""} {
+    # a clock gate stands in the pocket buffer's place (flow/floorplan.tcl)
+    lassign [pocket_place $inst [[$gate getMaster] getWidth] $cts(pocket_reach)] row
+    set buffer [get_cells [$gate getName]]
+    set input [get_pins "[$gate getName]/CLK"]
+    dict set gates [get_full_name $pin] 1
+  } else {
+    set width [[[ord::get_db] findMaster [lindex $cts(buffers) end]] getWidth]
+    lassign [pocket_place $inst $width $cts(pocket_reach)] row x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $pin \
+      -location $location -buffer_name clkpocket -net_name clkpocket_net]
+    place_inst -name [get_full_name $buffer] -location $location -orientation [$row getOrient] -status FIRM
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  set box [$row getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set macro_box [$inst getBBox]
   set mouth_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -62,7 +52,6 @@ foreach inst [$block getInsts] {
   } else {
     set mouth_y [expr {([$macro_box yMin] - [um $fp(macro_halo)]) / double($dbu) - $row_height}]
   }
-  set input [get_pins -of_objects $buffer -filter "direction == input"]
   set mouth [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $input \
     -location [list $mouth_x $mouth_y] -buffer_name clkmouth -net_name clkchannel_net]
   set_dont_touch [list $buffer $mouth]
@@ -74,6 +63,30 @@ detailed_placement
 # each macro a leaf of its own and balances it against the registers.
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_buffer $cts(leaf_buffer) {*}$cts(tool_options)
+
+# A macro clock gate drives its pin alone. The tree builder buffers the gated
+# net too, which puts a stage behind the gate outside the pocket, so those
+# buffers come out again by name.
+set gate_buffers [list]
+dict for {pin entry} $pockets {
+  if {![dict exists $gates $pin]} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  while {[get_full_name [get_cells -of_objects $driver]] ne [get_full_name [lindex $entry 0]]} {
+    set cell [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      error "cts: [get_full_name $cell] stands between a macro clock gate and $pin"
+    }
+    lappend gate_buffers [get_full_name $cell]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+}
+if {[llength $gate_buffers] > 0} {
+  puts "cts: [llength $gate_buffers] tree buffers behind macro clock gates removed: $gate_buffers"
+  remove_buffers {*}$gate_buffers
+}
 
 # The wire down each pin channel runs on the clock layers at twice the spacing.
 # The router writes wires of a double-width rule at the least width on this kit.
@@ -105,12 +118,21 @@ dict for {clock pins} $register_pins {
 
 # pocket buffer size
 # Of the sizes that hold the macro pin's slew, each pocket buffer takes the one
-# that brings its macro nearest the mean of the registers.
+# that brings its macro nearest the mean of the registers. A clock gate in a
+# pocket buffer's place takes its sizes from cts(pocket_gates), tried side by
+# side with the buffers.
 unset_dont_touch [lmap entry [dict values $pockets] {lindex $entry 0}]
 set pocket_size [dict create]
-foreach cell $cts(buffers) {
+set gate_sizes [expr {[info exists cts(pocket_gates)] ? $cts(pocket_gates) : [list]}]
+if {[dict size $gates] > 0 && [llength $gate_sizes] == 0} {
+  error "cts: macro clock gates in pockets, and no cts(pocket_gates) to size them"
+}
+set trials [expr {max([llength $cts(buffers)], [llength $gate_sizes])}]
+for {set trial 0} {$trial < $trials} {incr trial} {
+  set buffer_cell [lindex $cts(buffers) [expr {min($trial, [llength $cts(buffers)] - 1)}]]
+  set gate_cell [lindex $gate_sizes [expr {min($trial, [llength $gate_sizes] - 1)}]]
   dict for {pin entry} $pockets {
-    replace_cell [lindex $entry 0] $cell
+    replace_cell [lindex $entry 0] [expr {[dict exists $gates $pin] ? $gate_cell : $buffer_cell}]
   }
   estimate_parasitics -placement
   foreach macro $macro_pins {
@@ -118,13 +140,15 @@ foreach cell $cts(buffers) {
     set name [get_full_name $pin]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set miss [expr {abs([get_property $pin arrival_max_rise] - [dict get $mean $clock])}]
+    set cell [expr {[dict exists $gates $name] ? $gate_cell : $buffer_cell}]
     if {$slew <= $cts(pocket_slew) && (![dict exists $pocket_size $name] || $miss < [lindex [dict get $pocket_size $name] 1])} {
       dict set pocket_size $name [list $cell $miss]
     }
   }
 }
 dict for {pin entry} $pockets {
-  set cell [expr {[dict exists $pocket_size $pin] ? [lindex [dict get $pocket_size $pin] 0] : [lindex $cts(buffers) end]}]
+  set largest [expr {[dict exists $gates $pin] ? [lindex $gate_sizes end] : [lindex $cts(buffers) end]}]
+  set cell [expr {[dict exists $pocket_size $pin] ? [lindex [dict get $pocket_size $pin] 0] : $largest}]
   replace_cell [lindex $entry 0] $cell
   set_dont_touch [lindex $entry 0]
   puts "clock pocket: $pin gets $cell at [[$block findInst [get_full_name [lindex $entry 0]]] getLocation]"

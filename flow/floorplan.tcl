@@ -415,5 +415,35 @@ dict for {span rows} $pockets {
 }
 puts "floorplan: $pocket_count clock pocket rows in [dict size $pockets] channels"
 
+# macro clock gates
+# A clock gate that drives a macro's clock pin alone stands in that macro's
+# pocket, in the place of the pocket buffer, beside the pin, so that its
+# clock and enable arrive there and only the wire to the pin follows it. It
+# is fixed before placement, which then places its enable's driver for it.
+source [file join [file dirname [info script]] pockets.tcl]
+set gate_count 0
+foreach entry $macro_boxes {
+  set inst [lindex $entry 0]
+  set gate [macro_clock_gate $inst]
+  if {$gate eq ""} {
+    continue
+  }
+  set width [[$gate getMaster] getWidth]
+  if {[info exists cts(pocket_gates)]} {
+    foreach size $cts(pocket_gates) {
+      set width [expr {max($width, [[[ord::get_db] findMaster $size] getWidth])}]
+    }
+  }
+  lassign [pocket_place $inst $width $cts(pocket_reach)] row x y
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  puts "floorplan: clock gate [$gate getName] of [$inst getName] in [$row getName] at [$gate getLocation]"
+  incr gate_count
+}
+if {$gate_count > 0} {
+  puts "floorplan: $gate_count macro clock gates in their pockets"
+}
+
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -26,7 +26,7 @@ endef
 
 # floorplan, with the scan flops swapped in
 floorplan: $(BLOCK)/floorplan.odb
-$(eval $(call stamp_rule,$(BLOCK)/floorplan.sha256,$(TECH)/stamp $(NETLIST) $(PD_SDC) $(PD_COMMON) $(PD_PIN_DEF) flow/floorplan.tcl flow/scan.tcl,$(THREADS) $(call pd_settings,fp scan)))
+$(eval $(call stamp_rule,$(BLOCK)/floorplan.sha256,$(TECH)/stamp $(NETLIST) $(PD_SDC) $(PD_COMMON) $(PD_PIN_DEF) flow/floorplan.tcl flow/pockets.tcl flow/scan.tcl,$(THREADS) $(call pd_settings,fp scan cts)))
 $(BLOCK)/floorplan.odb: $(BLOCK)/floorplan.sha256
 	$(call pnr_run,floorplan)
 $(BLOCK)/floorplan.def: $(BLOCK)/floorplan.odb
@@ -48,7 +48,7 @@ $(BLOCK)/place.def $(BLOCK)/place/$(TOP).v: $(BLOCK)/place.odb
 
 # clock tree
 cts: $(BLOCK)/cts.odb
-$(eval $(call stamp_rule,$(BLOCK)/cts.sha256,$(BLOCK)/place.odb $(PD_COMMON) flow/cts.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp cts route)))
+$(eval $(call stamp_rule,$(BLOCK)/cts.sha256,$(BLOCK)/place.odb $(PD_COMMON) flow/cts.tcl flow/pockets.tcl flow/report.tcl,$(THREADS) $(call pd_settings,fp cts route)))
 $(BLOCK)/cts.odb: $(BLOCK)/cts.sha256
 	$(call pnr_run,cts)
 	cat $(PD_REPORTS)/cts_summary.txt
@@ -238,6 +238,19 @@ check-floorplan-selftest: $(BLOCK)/place.def
 	  echo "check_floorplan passed a missing DEF"; exit 1; fi
 	@echo "check-floorplan-selftest: the bad inputs failed as they should"
 
+# the gate rule must fail on a macro clock gate moved 10 um along its row,
+# out of its pocket
+check-floorplan-gates-selftest: $(SPARE_FINAL)/$(TOP).def
+	mkdir -p $(BLOCK)/selftest
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved, count = re.subn(r"(- u_hist_l1\.u_bank2\.u_gate\.u_icg \S+ \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 10000), text); \
+	  sys.exit("no gate to move") if count != 1 else open(sys.argv[2], "w").write(moved)' $< $(BLOCK)/selftest/gate_moved.def
+	if $(PD_CHECK) $(BLOCK)/selftest/gate_moved.def > $(BLOCK)/selftest/gate_moved.log 2>&1; then \
+	  cat $(BLOCK)/selftest/gate_moved.log; echo "check_floorplan passed a macro clock gate out of its pocket"; exit 1; fi
+	grep "FAIL every macro clock gate stands in the pocket row" $(BLOCK)/selftest/gate_moved.log
+	@echo "check-floorplan-gates-selftest: the moved gate failed as it should"
+.PHONY: check-floorplan-gates-selftest
+
 # scan chains of a layout netlist, traced for the shift simulation; a speed
 # grade keeps its chains in its own folder
 SCAN_DIR := $(if $(GRADE),$(BLOCK)/scan,$(BUILD)/scan)
@@ -274,3 +287,19 @@ timing-classes: $(BLOCK)/$(CLASS_STAGE).odb
 	  || { tail -20 $(PD_REPORTS)/classes_$(CLASS_STAGE).log; exit 1; }
 	cat $(PD_REPORTS)/classes_$(CLASS_STAGE).txt
 .PHONY: timing-classes
+
+# power at SS with the workload's activity, for a trial before sign-off:
+# make power-estimate POWER_STAGE=place
+POWER_STAGE ?= place
+power-estimate: $(BLOCK)/power_$(POWER_STAGE)/workload.vcd
+	env PD_TECH_SETUP=$(TECH)/setup.tcl PD_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	  PD_NETLIST=$(NETLIST) PD_SDC=$(PD_SDC) PD_RESULTS=$(BLOCK) PD_REPORTS=$(PD_REPORTS) \
+	  PD_THREADS=$(THREADS) PD_HOOKS=$(PD_HOOKS) PD_CONFIG_EXTRA=$(PD_CONFIG_EXTRA) \
+	  POWER_STAGE=$(POWER_STAGE) POWER_VCD=$< POWER_SCOPE=garret_npd_tb/dut \
+	  POWER_REPORT=$(PD_REPORTS)/power_$(POWER_STAGE).txt \
+	  $(PNR) $(PNR_FLAGS) scripts/power_estimate.tcl > $(PD_REPORTS)/power_$(POWER_STAGE).log 2>&1 \
+	  || { tail -20 $(PD_REPORTS)/power_$(POWER_STAGE).log; exit 1; }
+	rm -f $<
+	grep -q '^Total ' $(PD_REPORTS)/power_$(POWER_STAGE).txt
+	cat $(PD_REPORTS)/power_$(POWER_STAGE).txt
+.PHONY: power-estimate

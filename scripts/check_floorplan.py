@@ -31,6 +31,8 @@ SIDES = [
 ]
 SCAN_ENABLE_FANOUT = 64
 TOLERANCE = 0.005
+CLOCK_GATE = re.compile(r"^ICGx")
+POCKET_REACH = 2.0
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 ROUTE_WORDS = {"+", ";", "SHAPE", "STYLE", "MASK", "VIRTUAL", "DO", "BY", "STEP", "STRIPE", "FOLLOWPIN", "RING",
                "COREWIRE", "BLOCKWIRE", "IOWIRE", "PADRING", "BLOCKRING", "FILLWIRE", "DRCFILL", "BLOCKAGEWIRE"}
@@ -177,6 +179,11 @@ class Def:
                     max(corners[0::2]) / self.scale, max(corners[1::2]) / self.scale)
         self.rows = [tuple(float(value) / self.scale for value in match)
                      for match in re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.MULTILINE)]
+        self.named_rows = {}
+        for match in re.finditer(r"^\s*ROW\s+(\S+)\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                                 text, re.MULTILINE):
+            name, x, y, count, _, step, _ = match.groups()
+            self.named_rows[name] = (int(x) / self.scale, int(y) / self.scale, (int(x) + int(count) * int(step)) / self.scale)
         self.vias = {}
         self.components = {}
         self.pins = {}
@@ -477,6 +484,7 @@ def check_design(report, design, lef, settings, synthesized):
     report.check(not high, f"signal wires on {TOP_SIGNAL_LAYER} and below ({len(design.wires)} shapes, above: {high})")
 
     band_top = check_macros(report, design, lef, core, keepout)
+    check_clock_gates(report, design, lef)
     check_pins(report, design, lef, keepout, band_top)
     check_scan(report, design, lef, SCAN_ENABLE_FANOUT)
 
@@ -528,6 +536,40 @@ def check_macros(report, design, lef, core, keepout):
     report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1, f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
     pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
     return band_top
+
+
+def check_clock_gates(report, design, lef):
+    macros = {name: item for name, item in design.components.items() if item["master"] in (HIST_MACRO, ACC_MACRO)}
+    members = defaultdict(list)
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            members[(instance, pin)].append(net)
+    gates = {}
+    for name in macros:
+        nets = members.get((name, "clk"), [])
+        pins = design.nets[nets[0]] if len(nets) == 1 else []
+        drivers = [instance for instance, pin in pins
+                   if pin == "GCLK" and CLOCK_GATE.match(design.components.get(instance, {}).get("master", ""))]
+        if drivers and len(pins) == 2:
+            gates[name] = drivers[0]
+    if not gates:
+        report.note("no macro clock gates")
+        return
+    report.check(len(gates) == len(macros), f"{len(gates)} of {len(macros)} macro clocks each come from a clock gate of their own")
+
+    # each gate in a pocket row beside its macro's clock pin
+    strays = []
+    for name, gate in sorted(gates.items()):
+        pin_x, pin_y = pin_centre(macros[name], lef, "clk")
+        box = placed_box(design.components[gate], lef)
+        beside = [row for row_name, row in design.named_rows.items() if row_name.startswith("POCKET_")
+                  and box is not None and row[1] <= pin_y < row[1] + box[3] - box[1]
+                  and abs(box[1] - row[1]) < TOLERANCE and box[0] >= row[0] - TOLERANCE and box[2] <= row[2] + TOLERANCE]
+        reach = min(abs(pin_x - box[0]), abs(pin_x - box[2])) if box is not None else None
+        if not beside or reach is None or reach > POCKET_REACH:
+            strays.append(gate)
+    report.check(not strays, f"every macro clock gate stands in the pocket row beside its macro's clock pin, "
+                 f"within {POCKET_REACH} um of it" + (f" {strays[:3]}" if strays else ""))
 
 
 def pair_up(report, kind, items, boxes, lef, channel):

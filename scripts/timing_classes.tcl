@@ -7,8 +7,9 @@ if {![file exists $start_db]} {
 if {$stage ni {floorplan pdn place}} {
   set ::clock_tree_built 1
 }
-set corners SS
+set corners {SS FF}
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow pockets.tcl]
 
 # functional mode, as sign-off times it
 set_case_analysis 0 [get_ports scan_en]
@@ -27,6 +28,8 @@ if {[file exists $spef]} {
 # name, startpoint pattern, endpoint pattern
 set classes {
   {tone ports}                    {^tone_}                           {.}
+  {lane 1 far bank clock gates}   {.}                                {^u_hist_l1\.u_bank[23]\.u_gate\.}
+  {macro clock gates}             {.}                                {^u_hist_l[01]\.u_bank\d\.u_gate\.|^u_norm\.u_acc_b\d_p\d\.u_gate\.}
   {history to sorter}             {^u_hist_l[01]\.}                  {^u_sort_l[01]\.}
   {lane 0 sorter}                 {.}                                {^u_sort_l0\.}
   {lane 1 sorter}                 {.}                                {^u_sort_l1\.}
@@ -114,11 +117,50 @@ if {$count == 0} {
 }
 dict set rows "macro reads (from the macros)" [list $count $failing $close $worst $worst_start $worst_end]
 
+# each macro: the clock-gating check at its gate, setup at SS and hold at FF,
+# and the worst hold into its input pins at FF
+proc worst_slack {delay corner args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner {*}$args -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+set macro_rows [list]
+foreach name [lsort $macros] {
+  set inst [[ord::get_db_block] findInst $name]
+  set gate [macro_clock_gate $inst]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set hold [worst_slack min ff -to $inputs]
+  if {$gate eq ""} {
+    lappend macro_rows [list $name - "" "" $hold]
+    continue
+  }
+  set enable [get_pins "[$gate getName]/ENA"]
+  lappend macro_rows [list $name [$gate getName] [worst_slack max ss -to $enable] [worst_slack min ff -to $enable] $hold]
+}
+
 set report [open $::env(CLASS_REPORT) w]
 puts $report "# setup at SS by path class, stage $stage, parasitics $parasitics"
 puts $report [format "%-34s %9s %8s %8s %10s  %s" class endpoints failing "<${threshold_ps}ps" worst_ps "worst path"]
 foreach class [lsort [dict keys $rows]] {
   lassign [dict get $rows $class] count failing close worst worst_start worst_end
   puts $report [format "%-34s %9d %8d %8d %10.1f  %s -> %s" $class $count $failing $close $worst $worst_start $worst_end]
+}
+
+puts $report ""
+puts $report "# each macro: clock-gating check at its gate (setup SS, hold FF) and hold into its inputs (FF)"
+puts $report [format "%-28s %14s %14s %14s  %s" macro gate_setup_ps gate_hold_ps input_hold_ps "worst gate setup path"]
+foreach row $macro_rows {
+  lassign $row name gate setup hold input_hold
+  set show [list]
+  foreach value [list $setup $hold $input_hold] {
+    lappend show [expr {$value eq "" ? "-" : [format %.1f [lindex $value 0]]}]
+  }
+  puts $report [format "%-28s %14s %14s %14s  %s" $name {*}$show \
+    [expr {$setup eq "" ? "no gate" : "[lindex $setup 1] -> [lindex $setup 2]"}]]
 }
 close $report
