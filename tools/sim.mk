@@ -197,6 +197,16 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	  echo "scan_chains passed a missing netlist"; exit 1; fi
 	@echo "scan-shift-selftest: the bad inputs failed as they should"
 
+# workload activity of a layout netlist, for the power estimate of a stage
+POWER_CASES = $(if $(GRADE),+cases=$(ECO_SOURCE)/tests/cases)
+POWER_BENCH = $(if $(GRADE),$(ECO_SOURCE)/tb/garret_npd_tb.sv,tb/garret_npd_tb.sv)
+$(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
+	mkdir -p $(@D)
+	$(SIM) sim --threads 1 --build-threads 2 --cache $(@D)/cache -nospecify -vcd $@ \
+	  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SIM_MODELS) $< $(POWER_BENCH) --top garret_npd_tb \
+	  +test=workload $(POWER_CASES) +period_ns=$(SIM_PERIOD) > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; exit 1; }
+	grep -v '^- ' $(@D)/workload.log | tail -n 1 | grep -x 'BENCH PASS'
+
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
