@@ -210,6 +210,7 @@ FORCE:
 -include eco/eco.mk
 -include flow/level.mk
 -include speed_grade/function.mk
+-include low_power/function.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps
@@ -231,6 +232,10 @@ ci:
 	  "grade-design-selftest=$(MAKE) check-grade-design-selftest" \
 	  "grade-source=$(MAKE) grade-source" \
 	  "function-grade=signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_grade" \
+	  "low-power-design=$(MAKE) check-low-power-design" \
+	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
+	  "low-power-source=$(MAKE) low-power-grade-source" \
+	  "function-low-power=signoff run $(LOW_POWER_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_low_power" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -246,7 +251,8 @@ ci:
 # 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
 # that (1.2), each signed off by the sign-off command under its own
 # configuration, then the project's own checks on the layout of 1.2, which the
-# hand-off takes, and last the speed grade at 1 GHz with its own checks
+# hand-off takes, then the speed grade at 1 GHz and last garret_npd_low_power,
+# each with its own checks
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
 THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
@@ -298,6 +304,21 @@ signoff:
 	  "grade-spare-check=$(MAKE) grade-check-spares" \
 	  "grade-spare-check-selftest=$(MAKE) grade-check-spares-selftest" \
 	  "grade-clock-tree=$(MAKE) grade-clock-report" \
-	  "grade-clock-slew=$(MAKE) grade-check-clock-slew"
+	  "grade-clock-slew=$(MAKE) grade-check-clock-slew" \
+	  "low-power-design=$(MAKE) check-low-power-design" \
+	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
+	  "low-power-layout=$(MAKE) low-power-final-spares" \
+	  "signoff-low-power=signoff run $(LOW_POWER_CONFIG) $(SIGNOFF_ARGS)" \
+	  "low-power-classes=$(MAKE) low-power-timing-classes CLASS_STAGE=spares" \
+	  "low-power-handoff=$(MAKE) low-power-handoff" \
+	  "low-power-lef=$(MAKE) check-low-power-lef" \
+	  "low-power-equiv=$(MAKE) low-power-equiv-spares" \
+	  "low-power-scan-shift=$(MAKE) low-power-scan-shift-grade" \
+	  "low-power-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def" \
+	  "low-power-floorplan=$(MAKE) low-power-check-floorplan-final" \
+	  "low-power-spare-check=$(MAKE) low-power-check-spares" \
+	  "low-power-spare-check-selftest=$(MAKE) low-power-check-spares-selftest" \
+	  "low-power-clock-tree=$(MAKE) low-power-clock-report" \
+	  "low-power-clock-slew=$(MAKE) low-power-check-clock-slew"
 
 .PHONY: signoff

@@ -1,4 +1,4 @@
-# abstract of the speed grade against release 1.2's, which a chip must be able
+# abstract of a level against release 1.2's, which a chip must be able
 # to swap for it in the same spot
 GRADE_LEF_REFERENCE ?= $(BUILD)/$(TOP)/handoff/$(TOP).lef
 GRADE_LEF ?= $(BUILD)/$(TOP)_1ghz/handoff/$(TOP).lef
@@ -53,3 +53,9 @@ check-grade-lef-selftest:
 	grep -q "^FAIL $(GRADE_LEF_SELFTEST)/unread_line.lef line [0-9]*: can't read 'ANTENNAGATEAREA " $(GRADE_LEF_SELFTEST)/unread_line.txt
 	grep -q "^FAIL can't read $(GRADE_LEF_SELFTEST)/missing.lef" $(GRADE_LEF_SELFTEST)/missing.txt
 	@echo "check-grade-lef-selftest: the reference passed against itself and every bad case failed as it should"
+
+# the same comparison for garret_npd_low_power's abstract
+.PHONY: check-low-power-lef
+check-low-power-lef:
+	$(MAKE) --no-print-directory check-grade-lef GRADE_LEF=$(BUILD)/$(TOP)_low_power/handoff/$(TOP).lef \
+	  GRADE_LEF_WORK=$(BUILD)/$(TOP)_low_power/grade_lef

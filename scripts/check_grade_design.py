@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Compare a speed grade's design description with its release's, key by key.
+"""Compare a level's design description with its release's, key by key.
 
 Only the clk_core period and target, the functional SDC and the folder of the
 RTL copy may differ. The period must be the limits' functional period of
-clk_core, and the SDC and the RTL copy must exist where they are named.
+clk_core, and the SDC and the RTL copy must exist where they are named. A
+level that keeps the release's period or SDC gives the same value there.
 """
 
 import argparse
@@ -84,13 +85,13 @@ class Comparison:
         elif isinstance(reference, list) and isinstance(grade, list):
             self.walk_list(reference, grade, path)
         elif not same(reference, grade):
-            self.fail(path, f"{show(reference)} in the reference, {show(grade)} in the grade")
+            self.fail(path, f"{show(reference)} in the reference, {show(grade)} in the level")
 
     def walk_object(self, reference, grade, path):
         for key in reference:
             child = f"{path}.{key}" if path else key
             if key not in grade:
-                self.fail(child, "missing in the grade")
+                self.fail(child, "missing in the level")
             elif child == "files":
                 self.files(reference[key], grade[key])
             elif child == "flow.sdc":
@@ -114,27 +115,29 @@ class Comparison:
             return
 
         # dropped and added entries, each by its place in its own list
-        self.fail(path, f"{len(reference)} entries in the reference, {len(grade)} in the grade")
+        self.fail(path, f"{len(reference)} entries in the reference, {len(grade)} in the level")
         matcher = difflib.SequenceMatcher(a=[show(item) for item in reference],
                                           b=[show(item) for item in grade], autojunk=False)
         for tag, start, end, grade_start, grade_end in matcher.get_opcodes():
             for index in range(start, end) if tag in ("delete", "replace") else ():
-                self.fail(f"{path}[{index}]", f"{show(reference[index])} missing in the grade")
+                self.fail(f"{path}[{index}]", f"{show(reference[index])} missing in the level")
             for index in range(grade_start, grade_end) if tag in ("insert", "replace") else ():
                 self.fail(f"{path}[{index}]", f"{show(grade[index])} not in the reference")
 
     def clock_period(self, reference, grade, path):
+        if same(reference, grade) and grade == self.period:
+            return
         if is_number(grade) and grade == self.period:
             self.allow(path, f"{show(reference)} -> {show(grade)}, the limits' func period of {GRADE_CLOCK}")
         else:
-            self.fail(path, f"{show(grade)} in the grade, the limits' func period of {GRADE_CLOCK} is {show(self.period)}")
+            self.fail(path, f"{show(grade)} in the level, the limits' func period of {GRADE_CLOCK} is {show(self.period)}")
 
     def functional_sdc(self, reference, grade):
         if grade != [self.sdc]:
-            self.fail("flow.sdc", f"{show(grade)} in the grade, must be exactly [{show(self.sdc)}]")
+            self.fail("flow.sdc", f"{show(grade)} in the level, must be exactly [{show(self.sdc)}]")
         elif not (self.root / self.sdc).is_file():
             self.fail("flow.sdc", f"{self.sdc} does not exist")
-        else:
+        elif grade != reference:
             self.allow("flow.sdc", f"{show(reference)} -> {show(grade)}")
 
     def files(self, reference, grade):
@@ -143,24 +146,24 @@ class Comparison:
             self.fail("files", "must be a list of file names in both descriptions")
             return
         if len(reference) != len(grade):
-            self.fail("files", f"{len(reference)} files in the reference, {len(grade)} in the grade")
+            self.fail("files", f"{len(reference)} files in the reference, {len(grade)} in the level")
             return
 
         ok = True
         for index, (left, right) in enumerate(zip(reference, grade)):
             if PurePosixPath(left).name != PurePosixPath(right).name:
-                self.fail(f"files[{index}]", f"{show(right)} in the grade, {show(left)} in the reference")
+                self.fail(f"files[{index}]", f"{show(right)} in the level, {show(left)} in the reference")
                 ok = False
         folders = sorted({str(PurePosixPath(name).parent) for name in grade})
         reference_folders = sorted({str(PurePosixPath(name).parent) for name in reference})
         if len(folders) > 1:
-            self.fail("files", f"the grade's files lie in {len(folders)} folders: {', '.join(folders)}")
+            self.fail("files", f"the level's files lie in {len(folders)} folders: {', '.join(folders)}")
             return
         if not grade:
             return
         folder = folders[0]
         if folder in reference_folders:
-            self.fail("files", f"the grade's folder {folder} is the reference's")
+            self.fail("files", f"the level's folder {folder} is the reference's")
             return
         built = (self.root / folder).is_dir()
         for index, name in enumerate(grade if built else []):
@@ -175,10 +178,11 @@ class Comparison:
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reference", type=Path, help="release's design.json")
-    parser.add_argument("grade", type=Path, help="speed grade's design.json")
-    parser.add_argument("--limits", type=Path, required=True, help="speed grade's limits TOML")
-    parser.add_argument("--sdc", default=DEFAULT_SDC, help="speed grade's functional SDC")
+    parser.add_argument("grade", type=Path, help="level's design.json")
+    parser.add_argument("--limits", type=Path, required=True, help="level's limits TOML")
+    parser.add_argument("--sdc", default=DEFAULT_SDC, help="level's functional SDC")
     parser.add_argument("--root", type=Path, default=Path("."), help="folder that the descriptions' paths start from")
+    parser.add_argument("--label", default="grade", help="name of the level in the verdict line")
     args = parser.parse_args()
 
     try:
@@ -187,19 +191,19 @@ def main():
         grade = read_json(args.grade)
     except Unreadable as error:
         print(f"check_grade_design: {error}")
-        print("grade design: FAIL, input unreadable")
+        print(f"{args.label} design: FAIL, input unreadable")
         return 2
     if not isinstance(reference, dict) or not isinstance(grade, dict):
         print("check_grade_design: a design description must be a JSON object")
-        print("grade design: FAIL, input unreadable")
+        print(f"{args.label} design: FAIL, input unreadable")
         return 2
 
     comparison = Comparison(period, args.sdc, args.root)
     comparison.walk(reference, grade, "")
     if comparison.failures:
-        print(f"grade design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
+        print(f"{args.label} design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
         return 1
-    print(f"grade design: PASS, {plural(comparison.allowed, 'allowed difference')}")
+    print(f"{args.label} design: PASS, {plural(comparison.allowed, 'allowed difference')}")
     return 0
 
 
