@@ -57,6 +57,7 @@ HANDOFF_SDC_CORNER := $(firstword $(HANDOFF_CORNERS))
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
   $(HANDOFF_TECH)/setup.tcl scripts/resolve_sdc.py
 	$(PYTHON) scripts/resolve_sdc.py $(SDC_MODE_$*) -o $@ --top $(TOP) --corner $(HANDOFF_SDC_CORNER) \
+	  --corners $(HANDOFF_CORNERS) --tolerance $(SDC_TOLERANCE_PS) \
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_DIR)/$(TOP).spef --tech-setup $(HANDOFF_TECH)/setup.tcl \
 	  --sta "$(STA) -no_init -no_splash -exit -threads $(THREADS)" --work $(HANDOFF_WORK)/resolve_$* \
 	  > $(HANDOFF_WORK)/resolve_$*.log 2>&1 || { cat $(HANDOFF_WORK)/resolve_$*.log; exit 1; }

@@ -112,6 +112,104 @@ foreach {{variable clock}} {{{' '.join(f'{variable} {clock}' for variable, clock
     return tail, written.read_text()
 
 
+ARRIVALS = """
+# rising clock arrival midway between late and early at each register clock pin
+proc midway {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set result [list]
+  foreach extreme {max min} {
+    set found ""
+    set paths [$vertex path_iterator rise $extreme]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {(\\S+) \\^ \\(clock prop\\)} [$path tag] -> name] && $name eq $clock} {
+        set found [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    lappend result $found
+  }
+  lassign $result late early
+  return [expr {$late eq "" || $early eq "" ? "" : ($late + $early) / 2.0}]
+}
+foreach clock {%s} {
+  foreach pin [sta::all_registers -clock_pins -rise_clock [get_clocks -quiet $clock] -edge_triggered] {
+    set value [midway $pin $clock]
+    if {$value ne ""} {
+      puts "arrival $clock [get_full_name $pin] $value"
+    }
+  }
+}
+"""
+
+
+def corner_arrivals(args, name, sdc, clocks, corner):
+    """Midway arrival of every register clock pin of each clock at one corner, by clock and pin."""
+    script = f"""source {{{args.tech_setup.resolve()}}}
+foreach library [concat $cell_libs_{corner} $macro_libs] {{
+  read_liberty $library
+}}
+read_verilog {{{args.netlist.resolve()}}}
+link_design {args.top}
+read_spef {{{args.spef.resolve()}}}
+set ::clock_tree_built 1
+read_sdc {{{sdc.resolve()}}}
+sta::find_timing 1
+""" + ARRIVALS % " ".join(clocks) + 'puts "resolve_sdc: arrivals done"\n'
+    path = args.work / f"{name}_{corner}.tcl"
+    path.write_text(script)
+    command = shlex.split(args.sta) + [str(path)]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Failed(f"{' '.join(command)} did not run: {error}") from error
+    output = result.stdout + result.stderr
+    (args.work / f"{name}_{corner}.log").write_text(output)
+    if result.returncode != 0 or "resolve_sdc: arrivals done" not in output:
+        raise Failed(f"OpenSTA arrivals at {corner}: exit {result.returncode} (see {path.with_suffix('.log')})")
+    arrivals = {clock: {} for clock in clocks}
+    for clock, pin, value in re.findall(r"^arrival (\S+) (\S+) (\S+)$", output, re.MULTILINE):
+        arrivals[clock][pin] = float(value)
+    for clock, pins in arrivals.items():
+        if not pins:
+            raise Failed(f"no arrival of {clock} at {corner}")
+    return arrivals
+
+
+def held_references(args, name, sdc, options, calls):
+    """Each reference pin held within the tolerance of its clock's mean at every corner: the
+    chosen pin where it is, else the pin whose largest distance over the corners is least."""
+    clocks = sorted({calls[variable] for variable, text in options.items() if REFERENCE.search(text)})
+    if not clocks:
+        return options, {}
+    arrivals = {corner: corner_arrivals(args, name, sdc, clocks, corner) for corner in args.corners}
+    changed = {}
+    for variable, text in options.items():
+        match = REFERENCE.search(text)
+        if not match:
+            continue
+        clock, pin = match.groups()
+        pins = set.intersection(*(set(arrivals[corner][clock]) for corner in args.corners))
+        means = {corner: sum(arrivals[corner][clock].values()) / len(arrivals[corner][clock]) for corner in args.corners}
+
+        def distance(candidate):
+            return max(abs(arrivals[corner][clock][candidate] - means[corner]) for corner in args.corners)
+
+        if pin not in pins:
+            raise Failed(f"the reference pin {pin} of {clock} has no arrival at every corner")
+        if distance(pin) <= args.tolerance:
+            print(f"resolve_sdc: {clock} {pin} within {distance(pin):.2f} ps of the mean at {' '.join(args.corners)}")
+            continue
+        best = min(sorted(pins), key=distance)
+        print(f"resolve_sdc: {clock} {pin} is {distance(pin):.2f} ps from the mean at one of {' '.join(args.corners)};"
+              f" {best} is within {distance(best):.2f} ps at each")
+        if distance(best) > args.tolerance:
+            raise Failed(f"no {clock} pin within {args.tolerance} ps of the mean at every corner")
+        options[variable] = text.replace(f"{{{pin}}}", f"{{{best}}}")
+        changed[pin] = best
+    return options, changed
+
+
 def chosen(output, calls):
     """The options of each call, from the session's output."""
     words = {}
@@ -141,6 +239,8 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds a session may take")
+    parser.add_argument("--corners", nargs="*", default=[], help="corners at which each reference pin is held near the mean")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="largest distance from the mean there, in ps")
     parser.add_argument("--work", type=Path, required=True)
     args = parser.parse_args()
 
@@ -157,9 +257,18 @@ def main():
         for variable, clock in calls.items():
             print(f"resolve_sdc: {clock} {options[variable]}, mean arrival {means.get(clock, 'not given')}")
 
+        changed = {}
+        if args.corners:
+            options, changed = held_references(args, name, flat, options, calls)
+        for old, new in changed.items():
+            expected = expected.replace(old, new)
+
         names = " and ".join(str(path) for path in sources(args.sdc))
         header = (f"# generated by scripts/resolve_sdc.py from {names}, with the clock references of"
                   f" {args.netlist.name} and {args.spef.name} at {args.corner}; do not edit")
+        if changed:
+            header += (f"; a reference pin more than {args.tolerance:g} ps from the mean at another corner"
+                       f" is replaced by the pin nearest the mean over {' '.join(args.corners)}")
         candidate = args.work / f"{name}_resolved.sdc"
         candidate.write_text("\n".join([header] + resolve(lines, options)) + "\n")
 
