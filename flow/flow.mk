@@ -180,7 +180,7 @@ spares-near: $(SPARE_FINAL)/$(TOP).def
 picture: $(BLOCK)/eco_threshold.png
 $(BLOCK)/eco_threshold.png: PICTURE_USED = $(PD_REPORTS)/eco_threshold_edits.txt
 $(BLOCK)/%.png: $(BLOCK)/%.def scripts/layout_picture.py
-	env PICTURE_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_USED=$(PICTURE_USED) \
+	env PICTURE_LEFS="$$(grep -v '^#' $(TECH)/lef.list | xargs)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_USED=$(PICTURE_USED) PICTURE_GATES='$(PICTURE_GATES)' \
 	  PICTURE_WIDTH=$(PD_PICTURE_WIDTH) klayout -zz -r scripts/layout_picture.py > $(PD_LOGS)/picture_$*.log 2>&1 \
 	  || { tail -20 $(PD_LOGS)/picture_$*.log; exit 1; }
 	@test -s $@ && echo "picture: $@ ($$(stat -c %s $@) bytes)"

@@ -24,8 +24,12 @@ $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
 
 grade-source: $(GRADE_SOURCE)/ready
 
-# layout picture, spares marked, for the level's run notes
+# layout picture, spares marked and the macro clock gates apart, for the
+# level's run notes
 layout-picture: $(BLOCK)/spares.png
+ifeq ($(GRADE),low_power)
+$(BLOCK)/spares.png: PICTURE_GATES = ^u_(hist_l[01]\.u_bank[0-3]|norm\.u_acc_b[01]_p[01])\.u_gate\.u_icg$$
+endif
 
 # floorplan rules on the level's final layout
 check-floorplan-final: $(SPARE_FINAL)/$(TOP).def

@@ -6,16 +6,19 @@ M7 are drawn, which leaves the cells visible. Spare cells are marked in a
 colour of their own, each a micron larger than its outline so that a cluster
 shows at the picture's scale. Spares that a metal-only change has taken, named
 in the edit table that PICTURE_USED gives, are marked in a third colour and
-larger still.
+larger still, as are the instances whose names match PICTURE_GATES (the
+macro clock gates), in a fourth.
 """
 
 import os
+import re
 import sys
 
 import pya
 
 # layer name, fill, frame, dither pattern (0 solid, 1 hollow, 5 hatched)
 STYLE = [
+    ("GATE", 0xff8c00, 0xff8c00, 0),
     ("SPARE_USED", 0xffffff, 0xffffff, 0),
     ("SPARE", 0x00ffff, 0x00ffff, 0),
     ("OUTLINE", 0x5a6470, 0x5a6470, 1),
@@ -97,6 +100,20 @@ def main():
     if marked != used:
         sys.exit(f"layout_picture: used spares not in the DEF: {' '.join(sorted(used - marked))}")
     print(f"layout_picture: {spares} spare cells marked, {len(marked)} of them used")
+
+    # macro clock gates
+    pattern = os.environ.get("PICTURE_GATES", "")
+    if pattern:
+        gate_layer = layout.layer(pya.LayerInfo(1002, 0, "GATE"))
+        gates = 0
+        for inst in top.each_inst():
+            name = inst.property("name")
+            if name is not None and re.search(pattern, str(name)):
+                top.shapes(gate_layer).insert(inst.bbox().enlarged(used_margin, used_margin))
+                gates += 1
+        if gates == 0:
+            sys.exit(f"layout_picture: no instance matches {pattern}")
+        print(f"layout_picture: {gates} gates marked")
     names = {info.name: info for info in layout.layer_infos() if info.name}
 
     view.clear_layers()
