@@ -310,6 +310,7 @@ signoff:
 	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
 	  "low-power-read-rule=$(MAKE) check-read-rule" \
 	  "low-power-read-rule-selftest=$(MAKE) check-read-rule-selftest" \
+	  "low-power-read-rule-survivors=$(MAKE) check-read-rule-survivors" \
 	  "low-power-layout=$(MAKE) low-power-final-spares" \
 	  "signoff-low-power=signoff run $(LOW_POWER_CONFIG) $(SIGNOFF_ARGS)" \
 	  "low-power-classes=$(MAKE) low-power-timing-classes CLASS_STAGE=spares" \
