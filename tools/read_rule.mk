@@ -136,3 +136,23 @@ check-read-rule-selftest: read-rule-sources
 	  $(READ_RULE_SELFTEST)/changed.log; \
 	grep -E "^read rule selftest: FAIL, $$bad.lost.log: [0-9]+ trace lines, where the run counted [0-9]+$$" $(READ_RULE_SELFTEST)/lost.log
 	@echo "check-read-rule-selftest: the good runs passed and every bad input failed"
+
+# Sign-off's drawn mutant 93, u_norm.macro_ce[3] stuck at 1, survives the
+# locked bench: it only clocks and reads accumulator u_acc_b1_p1 in every
+# cycle. Its extra accesses must show in the trace against release 1.2's.
+READ_RULE_SURVIVORS := $(READ_RULE_DIR)/survivors
+.PHONY: check-read-rule-survivors
+check-read-rule-survivors: read-rule-sources
+	rm -rf $(READ_RULE_SURVIVORS)
+	mkdir -p $(READ_RULE_SURVIVORS)/mutant_93
+	cp -r $(READ_RULE_LEVEL)/rtl $(READ_RULE_SURVIVORS)/mutant_93/
+	patch -d $(READ_RULE_SURVIVORS)/mutant_93 -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 \
+	  < low_power/read_rule/survivor_93.patch > /dev/null || { echo "mutant 93 does not apply"; exit 1; }
+	if $(MAKE) --no-print-directory read-rule-runs READ_RULE_ONLY=workload READ_RULE_OUT=$(READ_RULE_SURVIVORS)/runs \
+	  READ_RULE_LEVEL=$(READ_RULE_SURVIVORS)/mutant_93 > $(READ_RULE_SURVIVORS)/mutant_93.log 2>&1; then \
+	  cat $(READ_RULE_SURVIVORS)/mutant_93.log; echo "the read-rule check passed mutant 93"; exit 1; fi
+	grep -E '^low_power seed 0 .* pass ' $(READ_RULE_SURVIVORS)/mutant_93.log
+	grep -A 2 -E '^read rule test_workload: FAIL, .*low_power-0/test_workload.log differs from .* at trace line' \
+	  $(READ_RULE_SURVIVORS)/mutant_93.log | tee $(READ_RULE_SURVIVORS)/mutant_93_difference.log
+	grep -q -E 'u_norm\.u_acc_b1_p1 ce 1 ' $(READ_RULE_SURVIVORS)/mutant_93_difference.log
+	@echo "check-read-rule-survivors: mutant 93 passes the bench and fails the trace comparison"
