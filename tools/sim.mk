@@ -79,6 +79,25 @@ sim-grade-source: $(SIM_ECO_SOURCE)/ready
 sim-grade: $(SIM_CELLS) sim-grade-source
 	$(call sim_described,speed_grade/design.json,$(SIM_GRADE_SOURCES),$(SIM_GRADE_PERIOD),$(SIM_DIR)/poppy_grade)
 
+# garret_npd_low_power: release 1.2's bench and runs on the level's RTL copy,
+# every macro behind its clock gate, with the wrappers' gate assertions active
+SIM_LOW_POWER_SOURCE := build/garret_npd_low_power/source
+low_power_sources = $(addprefix $(1)/,$(SIM_RTL)) $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_MODELS)) $(SIM_CELLS) $(SIM_KIT)
+
+.PHONY: sim-low-power-source
+sim-low-power-source: $(SIM_ECO_SOURCE)/ready
+	$(MAKE) --no-print-directory GRADE=low_power grade-source
+
+sim-low-power: $(SIM_CELLS) sim-low-power-source
+	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(call low_power_sources,$(SIM_LOW_POWER_SOURCE)),$(SIM_PERIOD),$(SIM_DIR)/poppy_low_power)
+
+# every macro clock in shift at 10 ns, with the gates opened by test enable alone
+sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
+	@mkdir -p $(SIM_DIR)/macro_clock_shift
+	@status=0; \
+	$(call sim_judge,macro-clock-shift,$(SIM_POPPY) $(call low_power_sources,$(SIM_LOW_POWER_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift/shift.log) \
+	exit $$status
+
 # the same runs as the sign-off builds them
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/garret_npd_tb
 
@@ -105,6 +124,12 @@ sim-xcheck-grade: $(SIM_CELLS) sim-grade-source
 	@mkdir -p $(SIM_DIR)/xcheck_grade
 	@status=0; \
 	$(call sim_judge,xcheck-grade,$(SIM_POPPY) $(addprefix $(SIM_GRADE_SOURCE)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_GRADE_PERIOD),$(SIM_DIR)/xcheck_grade/xcheck.log) \
+	exit $$status
+
+sim-xcheck-low-power: $(SIM_CELLS) sim-low-power-source
+	@mkdir -p $(SIM_DIR)/xcheck_low_power
+	@status=0; \
+	$(call sim_judge,xcheck-low-power,$(SIM_POPPY) $(addprefix $(SIM_LOW_POWER_SOURCE)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck_low_power/xcheck.log) \
 	exit $$status
 
 # design in two states from random starts, against the four-state run
@@ -210,4 +235,4 @@ $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-macro-clock-shift sim-xcheck-low-power sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
