@@ -117,7 +117,7 @@ module macro_clock_shift_tb;
                MACRO_NAMES[macro], shifted[macro], SHIFT_CYCLES, verdict);
       if (verdict == "pass") continue;
       failed = 1;
-      $display("BENCH FAIL: macro %s clock had no edge in %0d and more than one in %0d of %0d shift cycles, the first at cycle %0d",
+      $display("BENCH FAIL: macro %s clock missed %0d and doubled %0d of %0d shift cycles, the first at cycle %0d",
                MACRO_NAMES[macro], missed[macro], doubled[macro], SHIFT_CYCLES, first_miss[macro]);
     end
 
