@@ -98,6 +98,90 @@ sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
 	$(call sim_judge,macro-clock-shift,$(SIM_POPPY) $(call low_power_sources,$(SIM_LOW_POWER_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift/shift.log) \
 	exit $$status
 
+# Hand mutants of the macro clock gates, each applied to a copy of the level's
+# RTL. Every one must fail a run with the wrappers' assertions (the bench's runs
+# and the macro clock shift run). The same runs without assertions show what
+# the benches alone would see. The copy without a mutant must pass all.
+GATE_MUTANTS ?= $(sort $(wildcard low_power/mutants/*.patch))
+GATE_MUTANT_SOURCE ?= $(SIM_LOW_POWER_SOURCE)
+GATE_MUTANT_DIR ?= $(SIM_DIR)/gate_mutants
+GATE_MUTANT_BASELINE ?= none
+
+# A run with assertions stops at its 20th error, since a mutant can fail
+# every cycle and the first error is all that is judged.
+check-gate-mutants: $(SIM_CELLS) sim-low-power-source
+	rm -rf $(GATE_MUTANT_DIR)
+	mkdir -p $(GATE_MUTANT_DIR)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(SIM_ECO_SOURCE)/design.json > $(GATE_MUTANT_DIR)/runs.txt
+	test -s $(GATE_MUTANT_DIR)/runs.txt
+	touch $(GATE_MUTANT_DIR)/results.tsv
+	for patch in $(GATE_MUTANT_BASELINE) $(GATE_MUTANTS); do \
+	  mutant=$$(basename $$patch .patch); \
+	  copy=$(GATE_MUTANT_DIR)/$$mutant; \
+	  mkdir -p $$copy; \
+	  cp -r $(GATE_MUTANT_SOURCE)/rtl $$copy/; \
+	  if [ "$$patch" != "$(GATE_MUTANT_BASELINE)" ]; then \
+	    patch -d $$copy -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 < $$patch > $$copy/patch.log \
+	      || { cat $$copy/patch.log; echo "check-gate-mutants: $$patch does not apply"; exit 1; }; \
+	    if diff -r -q $(GATE_MUTANT_SOURCE)/rtl $$copy/rtl > /dev/null; then \
+	      echo "check-gate-mutants: $$patch changes nothing"; exit 1; fi; \
+	  fi; \
+	  echo "check-gate-mutants: $$mutant"; \
+	  for mode in assertions bench; do \
+	    mkdir -p $$copy/$$mode; \
+	    if [ $$mode = assertions ]; then options="--stop-after-errors 20"; else options=--no-assert; fi; \
+	    while IFS= read -r arguments; do \
+	      name=$$(echo "$$arguments" | sed -e 's/ *+cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g' -e 's/=/_/g'); \
+	      log=$$copy/$$mode/$$name.log; \
+	      $(SIM_POPPY) $$options $(call low_power_sources,$$copy) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv \
+	        --top garret_npd_tb $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 && code=0 || code=$$?; \
+	      printf '%s\t%s\t%s\t%s\t%s\n' $$mutant $$mode $$name $$code $$log >> $(GATE_MUTANT_DIR)/results.tsv; \
+	    done < $(GATE_MUTANT_DIR)/runs.txt; \
+	    log=$$copy/$$mode/macro-clock-shift.log; \
+	    $(SIM_POPPY) $$options $(call low_power_sources,$$copy) tests/scan/macro_clock_shift_tb.sv \
+	      --top macro_clock_shift_tb > $$log 2>&1 && code=0 || code=$$?; \
+	    printf '%s\t%s\t%s\t%s\t%s\n' $$mutant $$mode macro-clock-shift $$code $$log >> $(GATE_MUTANT_DIR)/results.tsv; \
+	  done; \
+	done
+	$(PYTHON) scripts/gate_mutants.py $(GATE_MUTANT_DIR)/results.tsv --runs $$(( $$(wc -l < $(GATE_MUTANT_DIR)/runs.txt) + 1 )) \
+	  $(if $(GATE_MUTANT_BASELINE),--baseline $(GATE_MUTANT_BASELINE))
+
+# bad cases: a mutant that changes no behaviour must survive, runs that do not
+# compile are never judged caught, and a level copy that fails without a
+# mutant fails the check
+GATE_MUTANT_SELFTEST := $(SIM_DIR)/gate_mutants_selftest
+check-gate-mutants-selftest: $(SIM_CELLS) sim-low-power-source
+	rm -rf $(GATE_MUTANT_SELFTEST)
+	mkdir -p $(GATE_MUTANT_SELFTEST)/a/rtl $(GATE_MUTANT_SELFTEST)/b/rtl $(GATE_MUTANT_SELFTEST)/c/rtl
+	cp $(SIM_LOW_POWER_SOURCE)/rtl/npd_sram_256x128.sv $(GATE_MUTANT_SELFTEST)/a/rtl/
+	sed 's/^    \.en      (ce),/    .en      (ce | ce),/' $(GATE_MUTANT_SELFTEST)/a/rtl/npd_sram_256x128.sv \
+	  > $(GATE_MUTANT_SELFTEST)/b/rtl/npd_sram_256x128.sv
+	sed 's/^    \.en      (ce),/    .en      (ce)),/' $(GATE_MUTANT_SELFTEST)/a/rtl/npd_sram_256x128.sv \
+	  > $(GATE_MUTANT_SELFTEST)/c/rtl/npd_sram_256x128.sv
+	cd $(GATE_MUTANT_SELFTEST) && for mutant in b:equivalent c:broken; do \
+	  diff -u a/rtl/npd_sram_256x128.sv $${mutant%%:*}/rtl/npd_sram_256x128.sv | sed -E '1,2 s/\t.*//' \
+	    > $${mutant#*:}.patch || true; \
+	  test $$(grep -c '^+ ' $${mutant#*:}.patch) -eq 1; \
+	done
+	if $(MAKE) --no-print-directory check-gate-mutants GATE_MUTANT_BASELINE= GATE_MUTANTS=$(GATE_MUTANT_SELFTEST)/equivalent.patch \
+	  GATE_MUTANT_DIR=$(GATE_MUTANT_SELFTEST)/equivalent > $(GATE_MUTANT_SELFTEST)/equivalent.log 2>&1; then \
+	  echo "check-gate-mutants passed a mutant that changes no behaviour"; exit 1; fi
+	grep 'FAIL: mutant equivalent survived' $(GATE_MUTANT_SELFTEST)/equivalent.log
+	if $(MAKE) --no-print-directory check-gate-mutants GATE_MUTANT_BASELINE= GATE_MUTANTS=$(GATE_MUTANT_SELFTEST)/broken.patch \
+	  GATE_MUTANT_DIR=$(GATE_MUTANT_SELFTEST)/broken > $(GATE_MUTANT_SELFTEST)/broken.log 2>&1; then \
+	  echo "check-gate-mutants passed a mutant that does not compile"; exit 1; fi
+	grep -m 1 'FAIL: broken .* could not be judged' $(GATE_MUTANT_SELFTEST)/broken.log
+	grep -E '^broken +0 of [0-9]+ ' $(GATE_MUTANT_SELFTEST)/broken.log
+	mkdir -p $(GATE_MUTANT_SELFTEST)/failing_level
+	cp -r $(SIM_LOW_POWER_SOURCE)/rtl $(GATE_MUTANT_SELFTEST)/failing_level/
+	patch -d $(GATE_MUTANT_SELFTEST)/failing_level -p1 --batch --fuzz=0 < low_power/mutants/history_enable_high.patch
+	if $(MAKE) --no-print-directory check-gate-mutants GATE_MUTANTS= GATE_MUTANT_SOURCE=$(GATE_MUTANT_SELFTEST)/failing_level \
+	  GATE_MUTANT_DIR=$(GATE_MUTANT_SELFTEST)/baseline > $(GATE_MUTANT_SELFTEST)/baseline.log 2>&1; then \
+	  echo "check-gate-mutants passed a level copy that fails without a mutant"; exit 1; fi
+	grep 'FAIL: the copy without a mutant fails' $(GATE_MUTANT_SELFTEST)/baseline.log
+	@echo "check-gate-mutants-selftest: the bad inputs failed as they should"
+
 # the same runs as the sign-off builds them
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/garret_npd_tb
 
@@ -235,4 +319,4 @@ $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-macro-clock-shift sim-xcheck-low-power sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-macro-clock-shift sim-xcheck-low-power check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
