@@ -259,7 +259,7 @@ SCAN_KIT_MODELS := $(addprefix $(SCAN_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SCAN_TRACE = $(PYTHON) scripts/scan_chains.py --top $(TOP) --cells $(SCAN_KIT_MODELS) \
   --clock clk_core:0-14 --clock clk_noc:15 --plain 'u_rst_*.sync_stage[12]_reg*' --plain 'spare_*' \
-  --no-end 'u_rst_*.sync_stage1_reg*' --no-end '*u_sync*.stage1_reg*'
+  --no-end 'u_rst_*.sync_stage1_reg*' --no-end '*u_sync*.stage1_reg*' --macro-clock 'fakeram*:clk'
 
 $(SCAN_DIR)/%/scan_chains.svh: $(BLOCK)/%/$(TOP).v scripts/scan_chains.py
 	mkdir -p $(@D)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a flat netlist and write their lengths and polarity for the shift testbench."""
+"""Trace the scan chains of a flat netlist and write their lengths and polarity, and the macros' clock pins, for the shift testbench."""
 
 import argparse
 import fnmatch
@@ -271,7 +271,13 @@ def chain_clocks(specs, count):
     return clocks
 
 
-def write_include(path, source, chains, pattern_extra):
+def instance_text(name):
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_include(path, source, chains, macros, pattern_extra):
     lengths = [len(chain["flops"]) for chain in chains]
     clocks = sorted({chain["clock"] for chain in chains})
     lines = [
@@ -285,6 +291,16 @@ def write_include(path, source, chains, pattern_extra):
         f"localparam int CHAIN_CLOCK [CHAIN_COUNT] = '{{{', '.join(str(clocks.index(chain['clock'])) for chain in chains)}}};",
         f"localparam string CHAIN_CLOCK_NAMES [{len(clocks)}] = '{{{', '.join(repr(clock).replace(chr(39), chr(34)) for clock in clocks)}}};",
     ]
+    if macros:
+        pins = [f"  scope.{instance_text(macro['name'])}.{macro['pin']}" for macro in reversed(macros)]
+        lines += [
+            "// clock pin of each macro, MACRO_NAMES[0] in bit 0 of MACRO_CLOCK_PINS",
+            f"localparam int MACRO_COUNT = {len(macros)};",
+            f"localparam string MACRO_NAMES [MACRO_COUNT] = '{{{', '.join(chr(34) + macro['name'] + chr(34) for macro in macros)}}};",
+            f"localparam int MACRO_CLOCK [MACRO_COUNT] = '{{{', '.join(str(clocks.index(macro['clock'])) for macro in macros)}}};",
+            "`define MACRO_CLOCK_PINS(scope) { \\",
+            *[pin + (", \\" if index < len(pins) - 1 else "}") for index, pin in enumerate(pins)],
+        ]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -301,6 +317,9 @@ def main():
                         help="instances that must not be the last flop of a chain")
     parser.add_argument("--plain", action="append", default=[], metavar="PATTERN",
                         help="registers allowed to stay off the chains")
+    parser.add_argument("--macro-clock", action="append", default=[], metavar="MASTER:PIN",
+                        help="clock pin of the macros of a master pattern, such as 'fakeram*:clk', for the shift "
+                             "testbench to count its edges")
     parser.add_argument("--pattern-extra", type=int, default=64,
                         help="shift pattern length beyond the longest chain")
     parser.add_argument("--include", help="SystemVerilog include to write")
@@ -362,12 +381,33 @@ def main():
     if unlisted:
         failures.append(f"{len(unlisted)} registers have no scan flop, first {unlisted[0]}")
 
+    # clock pin of every macro, on one of the chains' clocks
+    macros = []
+    for spec in args.macro_clock:
+        master, _, pin = spec.partition(":")
+        found = [instance for instance in design.netlist.instances if fnmatch.fnmatchcase(instance.master, master)]
+        if not found or not pin:
+            failures.append(f"no macro clock pin {spec} in the netlist")
+        for instance in found:
+            try:
+                root = design.clock_root(design.single(instance, pin), clock_cache)
+            except NetlistError as error:
+                failures.append(f"macro {error}")
+                continue
+            if root not in clocks.values():
+                failures.append(f"macro {instance.name} pin {pin} is clocked by {root}, not by a scan clock")
+                continue
+            macros.append({"name": instance.name, "pin": pin, "clock": root})
+    macros.sort(key=lambda macro: macro["name"])
+
     rows = [f"{'chain':>5} {'clock':<9} {'flops':>6} {'inverters':>9} {'buffers':>7} {'parity':<8} last flop"]
     for chain in chains:
         parity = "inverts" if chain["inverters"] % 2 else "keeps"
         rows.append(f"{chain['index']:>5} {chain['clock']:<9} {len(chain['flops']):>6} {chain['inverters']:>9} "
                     f"{chain['buffers']:>7} {parity:<8} {chain['flops'][-1].name if chain['flops'] else '-'}")
     rows.append(f"scan flops {len(scan_flops)}, on chains {sum(placed.values())}, plain registers {len(plain)}")
+    for clock in sorted({macro["clock"] for macro in macros}):
+        rows.append(f"macros on {clock}: {sum(1 for macro in macros if macro['clock'] == clock)}")
     table = "\n".join(rows)
     print(table)
     if args.report:
@@ -379,7 +419,7 @@ def main():
             print(f"scan_chains: FAIL: {failure}")
         return 1
     if args.include:
-        write_include(args.include, args.netlist, chains, args.pattern_extra)
+        write_include(args.include, args.netlist, chains, macros, args.pattern_extra)
     print(f"scan_chains: PASS, {len(chains)} chains of {min(len(c['flops']) for c in chains)} to "
           f"{max(len(c['flops']) for c in chains)} flops")
     return 0

@@ -48,6 +48,35 @@ module scan_shift_tb;
     end
   end
 
+  // Every macro clock pin must rise exactly once in each shift cycle of its
+  // clock. A rise to unknown is no edge.
+  wire [MACRO_COUNT-1:0] macro_clock = `MACRO_CLOCK_PINS(dut);
+  int macro_edges [MACRO_COUNT];
+  int macro_shifts [MACRO_COUNT];
+  int macro_missed [MACRO_COUNT];
+  int macro_doubled [MACRO_COUNT];
+  int macro_first_miss [MACRO_COUNT];
+
+  for (genvar macro = 0; macro < MACRO_COUNT; macro++) begin : g_macro_edges
+    always @(posedge macro_clock[macro]) if (macro_clock[macro] === 1'b1) macro_edges[macro]++;
+  end
+
+  task automatic count_macro_edges(int clock, int shifts, ref int previous [MACRO_COUNT]);
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      automatic int count = macro_edges[macro] - previous[macro];
+      if (MACRO_CLOCK[macro] != clock) continue;
+      previous[macro] = macro_edges[macro];
+      if (shifts == 0) continue;
+      if (count == 1) begin
+        macro_shifts[macro]++;
+        continue;
+      end
+      if (count == 0) macro_missed[macro]++;
+      else macro_doubled[macro]++;
+      if (macro_first_miss[macro] < 0) macro_first_miss[macro] = shifts;
+    end
+  endtask
+
   // one pseudo-random pattern per chain, so that swapped chains show
   bit pattern [CHAIN_COUNT][PATTERN_LENGTH];
 
@@ -95,6 +124,7 @@ module scan_shift_tb;
 
   task automatic shift_domain(int clock);
     int longest = 0;
+    int previous [MACRO_COUNT];
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       if (CHAIN_CLOCK[chain] == clock && CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
     end
@@ -109,6 +139,7 @@ module scan_shift_tb;
           end
         endcase
       end
+      count_macro_edges(clock, shifts, previous);
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         if (CHAIN_CLOCK[chain] != clock) continue;
         observe(chain, shifts);
@@ -120,10 +151,12 @@ module scan_shift_tb;
   initial begin
     automatic bit failed = 0;
     automatic int total = 0;
+    automatic int total_edges = 0;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       first_known[chain] = -1;
       first_mismatch[chain] = -1;
     end
+    for (int macro = 0; macro < MACRO_COUNT; macro++) macro_first_miss[macro] = -1;
     if (CHAIN_COUNT != $bits(scan_out)) begin
       $display("BENCH FAIL: %0d chains traced for %0d scan outputs", CHAIN_COUNT, $bits(scan_out));
       $fatal(1, "testbench failed");
@@ -163,8 +196,22 @@ module scan_shift_tb;
       end
     end
 
+    for (int macro = 0; macro < MACRO_COUNT; macro++) begin
+      automatic int cycles = macro_shifts[macro] + macro_missed[macro] + macro_doubled[macro];
+      automatic string verdict = cycles > 0 && macro_shifts[macro] == cycles ? "pass" : "FAIL";
+      total_edges += macro_shifts[macro];
+      $display("macro %s %s one clock edge in %0d of %0d shift cycles: %s", MACRO_NAMES[macro],
+               CHAIN_CLOCK_NAMES[MACRO_CLOCK[macro]], macro_shifts[macro], cycles, verdict);
+      if (verdict == "pass") continue;
+      failed = 1;
+      $display("BENCH FAIL: macro %s clock missed %0d and doubled %0d of %0d shift cycles, the first at shift %0d",
+               MACRO_NAMES[macro], macro_missed[macro], macro_doubled[macro], cycles, macro_first_miss[macro]);
+    end
+
     $display("FIGURE chains %0d", CHAIN_COUNT);
     $display("FIGURE bits_checked %0d", total);
+    $display("FIGURE macros %0d", MACRO_COUNT);
+    $display("FIGURE macro_shift_edges %0d", total_edges);
     $display("FIGURE sim_time_ns %0.0f", $realtime);
     if (failed) $fatal(1, "testbench failed");
     $display("BENCH PASS");
