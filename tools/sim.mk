@@ -274,7 +274,9 @@ endif
 
 # bad cases: a chain link left open and a flop bypassed, both run against the
 # chains traced from the good placed netlist, then chain 0 given the wrong
-# polarity, a core chain held to clk_noc and every chain end barred
+# polarity, a core chain held to clk_noc, every chain end barred, a macro clock
+# pin tied low and one behind a clock gate whose test enable is tied low. The
+# trace passes the last, so only the bench's edge count can catch it.
 SCAN_SELFTEST := $(SCAN_SIM_DIR)/selftest
 scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	mkdir -p $(SCAN_SELFTEST)/polarity
@@ -304,6 +306,24 @@ scan-shift-selftest: $(SCAN_SIM_DIR)/place/scan_chains.svh $(SCAN_SIM_CELLS)
 	grep -m 1 'ends on synchronizer' $(SCAN_SELFTEST)/end.trace.log
 	if $(SCAN_TRACE) --netlist $(SCAN_SELFTEST)/missing.v > /dev/null 2>&1; then \
 	  echo "scan_chains passed a missing netlist"; exit 1; fi
+	$(PYTHON) scripts/plant_macro_clock.py --netlist $(BLOCK)/place/$(TOP).v --top $(TOP) \
+	  --instance u_hist_l1.u_bank2.u_mem --mode tie --out $(SCAN_SELFTEST)/macro_tie.v
+	if $(SCAN_TRACE) --netlist $(SCAN_SELFTEST)/macro_tie.v > $(SCAN_SELFTEST)/macro_tie.trace.log 2>&1; then \
+	  echo "scan_chains passed a macro clock pin tied low"; exit 1; fi
+	grep -m 1 'u_hist_l1.u_bank2.u_mem pin clk is clocked by' $(SCAN_SELFTEST)/macro_tie.trace.log
+	if $(call scan_sim,$(SCAN_SELFTEST),$(SCAN_SELFTEST)/macro_tie.v,$(SCAN_SELFTEST)/macro_tie) > $(SCAN_SELFTEST)/macro_tie.log 2>&1; then \
+	  echo "the shift bench passed a macro clock pin tied low"; exit 1; fi
+	grep 'BENCH FAIL: macro' $(SCAN_SELFTEST)/macro_tie.log
+	test $$(grep -c 'BENCH FAIL: macro u_hist_l1.u_bank2.u_mem clock' $(SCAN_SELFTEST)/macro_tie.log) -eq $$(grep -c 'BENCH FAIL' $(SCAN_SELFTEST)/macro_tie.log)
+	$(PYTHON) scripts/plant_macro_clock.py --netlist $(BLOCK)/place/$(TOP).v --top $(TOP) \
+	  --instance u_norm.u_acc_b1_p1.u_mem --mode gate --out $(SCAN_SELFTEST)/macro_gate.v
+	$(SCAN_TRACE) --netlist $(SCAN_SELFTEST)/macro_gate.v --include $(SCAN_SELFTEST)/macro_gate/scan_chains.svh \
+	  > $(SCAN_SELFTEST)/macro_gate.trace.log
+	diff <(grep -v '^//' $(SCAN_SELFTEST)/scan_chains.svh) <(grep -v '^//' $(SCAN_SELFTEST)/macro_gate/scan_chains.svh)
+	if $(call scan_sim,$(SCAN_SELFTEST)/macro_gate,$(SCAN_SELFTEST)/macro_gate.v,$(SCAN_SELFTEST)/macro_gate) > $(SCAN_SELFTEST)/macro_gate.log 2>&1; then \
+	  echo "the shift bench passed a macro clock gate whose test enable is tied low"; exit 1; fi
+	grep 'BENCH FAIL: macro' $(SCAN_SELFTEST)/macro_gate.log
+	test $$(grep -c 'BENCH FAIL: macro u_norm.u_acc_b1_p1.u_mem clock' $(SCAN_SELFTEST)/macro_gate.log) -eq $$(grep -c 'BENCH FAIL' $(SCAN_SELFTEST)/macro_gate.log)
 	@echo "scan-shift-selftest: the bad inputs failed as they should"
 
 # workload activity of a layout netlist, for the power estimate of a stage
