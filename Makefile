@@ -308,6 +308,11 @@ signoff:
 	  "grade-clock-slew=$(MAKE) grade-check-clock-slew" \
 	  "low-power-design=$(MAKE) check-low-power-design" \
 	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
+	  "low-power-bench-simulator=$(MAKE) sim-low-power" \
+	  "low-power-xcheck=$(MAKE) sim-xcheck-low-power" \
+	  "low-power-shift-rtl=$(MAKE) sim-macro-clock-shift" \
+	  "low-power-gate-mutants=$(MAKE) check-gate-mutants" \
+	  "low-power-gate-mutants-selftest=$(MAKE) check-gate-mutants-selftest" \
 	  "low-power-read-rule=$(MAKE) check-read-rule" \
 	  "low-power-read-rule-selftest=$(MAKE) check-read-rule-selftest" \
 	  "low-power-read-rule-survivors=$(MAKE) check-read-rule-survivors" \
@@ -320,6 +325,7 @@ signoff:
 	  "low-power-scan-shift=$(MAKE) low-power-scan-shift-grade" \
 	  "low-power-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def" \
 	  "low-power-floorplan=$(MAKE) low-power-check-floorplan-final" \
+	  "low-power-gates-selftest=$(MAKE) low-power-check-floorplan-gates-selftest" \
 	  "low-power-spare-check=$(MAKE) low-power-check-spares" \
 	  "low-power-spare-check-selftest=$(MAKE) low-power-check-spares-selftest" \
 	  "low-power-clock-tree=$(MAKE) low-power-clock-report" \

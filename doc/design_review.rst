@@ -13,7 +13,9 @@ request (THRESH writable in every carrier state), its specification and its
 metal-only change plan, worked through the timing windows, the resets, scan
 mode, each carrier state and the THRESH clock gates. Rows SG1 to SG5 come from
 a review of the speed grade garret_npd_1ghz, its budget and its limits,
-against the budgets and at limits and mode changes.
+against the budgets and at limits and mode changes. Rows LP1 to LP4 come from
+a review of the power-recovery level garret_npd_low_power, with its power
+budget recomputed and cases worked through the gated macros.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -394,6 +396,69 @@ Bench runs are named by their plusarg (+test=NAME).
      - signoff run of garret_npd_1ghz (frozen pins and pin_order); make
        check-grade-lef and its self-test (a pin moved by 1 nm, an M6
        obstruction grown by 0.1 um in the keep-out)
+   * - LP1
+     - An antenna 1 beat after an antenna 0 beat. The accumulator load base
+       (load_base_12) loads macro output on every edge, which release 1.2
+       has unknown after a cycle without an access and the gated macro holds
+       as a stale word. At a reset's first edge the history update data and
+       the CFAR hold register load macro output too, since reset holds their
+       gates open. A rule that every register equals release 1.2's therefore
+       fails on RTL that may not change.
+     - moderate
+     - The rule covers the uses of read data (written-back rows, accumulator
+       words, combine entries, hold slots, reports), each of which follows a
+       read of that macro in the cycle before, so that the macro contents
+       and the ports equal release 1.2's. The specification names the
+       registers that may differ.
+     - make check-read-rule on release 1.2's RTL and on the level's (twelve
+       runs, read data poisoned after every edge without a read, two seeds)
+       and its self-test (a planted use of a stale accumulator word, which
+       the locked bench passes)
+   * - LP2
+     - The enable of lane 1's far bank pair, across the keep-out, meets a
+       clock-gating check at the gate, earlier than the macro's own setup.
+       An earlier enable needs a register and logic outside the wrappers,
+       which the plan forbade. The plan also required all twelve gates,
+       though one macro left ungated still gives 30.8 to 31.6 mW.
+     - moderate
+     - An earlier enable is a part of the patch of its own, allowed only
+       with a timing report as its reason and an assertion that it equals ce
+       in every cycle. The margin statement is corrected. No earlier enable
+       was needed.
+     - the class report's clock-gating checks by macro after placement, the
+       tree and routing (make low-power-timing-classes)
+   * - LP3
+     - A history macro's clock pin has a mouth buffer and a pocket buffer
+       84 um apart. A gate beside the pin would drive the channel wire back
+       and forth, and one ahead of the mouth adds a stage of about 48 ps to
+       an insertion of 302 ps against a limit of 350 ps.
+     - moderate
+     - The gate stands in the pocket in the pocket buffer's place, fixed by
+       the floorplan from a query of the macros and their clock pins. The
+       mouth buffer drives the channel into the gate, the tree reaches each
+       macro at its mouth buffer, and tree buffers behind a gate are taken
+       out. The macro path's insertion budget is in the specification.
+     - make low-power-clock-report (insertion and skew over registers and
+       macros), low-power-check-clock-slew (every corner, gate pins
+       included), the class report's hold into each macro, the floorplan
+       check and check-floorplan-gates-selftest
+   * - LP4
+     - A mutant that ties a wrapper's enable high is release 1.2's design
+       and passes the locked bench. One that drops the test enable changes
+       the macro clocks in shift, and no run shifted with the macros
+       watched.
+     - moderate
+     - Assertions of each gate's own behaviour (a macro clock edge in
+       exactly the cycles with ce, reset or test enable) stand in the patched
+       wrappers and run in every RTL bench run and in an RTL shift run. The
+       netlist shift simulation counts every macro clock's edges. Gate
+       mutants are also made by hand.
+     - make check-gate-mutants (enable held high, held low and test enable
+       dropped in each wrapper, and one accumulator's test enable left
+       unconnected; all seven caught, two of them by the bench alone),
+       sim-low-power, sim-macro-clock-shift, the macro clock count of every
+       netlist's scan shift and scan-shift-selftest; signoff run of
+       garret_npd_low_power (power goal)
 
 Fully configured 12-tone sets
 -----------------------------

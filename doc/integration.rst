@@ -386,6 +386,33 @@ To take the grade, the chip team must:
   rst_core_n at 1 GHz
 * run chip-level timing at 1 GHz, LVS and DRC with the grade's GDS
 
+Power recovery garret_npd_low_power
+-----------------------------------
+
+Release 1.4 is garret_npd_low_power, release 1.2's function at 900 MHz with
+every macro clock gated by that macro's enable (Garret-NPD specification,
+section Power recovery garret_npd_low_power). It is a layout of its own on
+release 1.2's outline, with the same pins, pin shapes and pin order, so that a
+chip can take it in release 1.2's place. Its views are built by ``make
+low-power-handoff`` into build/garret_npd_low_power/handoff, with the same
+names and set as release 1.2's.
+
+To take the level, the chip team must:
+
+* keep release 1.2's abstract LEF and pin order. ``make check-low-power-lef``
+  compares the level's LEF with release 1.2's as for the speed grade: size,
+  pins, pin order and obstructions are equal, and the keep-out is open on M6
+  and M7.
+* take the level's Liberty views for func and shift at SS, TT and FF, its
+  netlist, SPEF, Vt report and GDS, and its standalone SDCs, whose constraints
+  are release 1.2's with reference pins chosen on the level's layout
+* redo the chip's power figures. The block's workload power at SS falls from
+  51.5 to 28.6 mW, 12.0 mW of it the macro power that the limits add for IR
+  analysis, which stays as it was.
+* run chip-level timing, LVS and DRC with the level's views and GDS
+
+Reset minimum, port timing and cycle behaviour are release 1.2's.
+
 Estimates
 ---------
 

@@ -436,6 +436,8 @@ Release  Layout                                THRESH write to an enabled carrie
 1.1      1.0 with spare cells                  ignored, CONFIG status
 1.2      1.1 with a metal-only change          accepted, no status
 1.3      garret_npd_1ghz, a layout of its own  accepted, no status
+1.4      garret_npd_low_power, a layout of     accepted, no status
+         its own
 =======  ====================================  =======================================
 
 Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
@@ -444,3 +446,7 @@ every rule of this document holds for it in clk_core and clk_noc cycles.
 Only the time values that follow the clk_core period change, as the reset
 minimum above shows. The port delays of the section Port timing stay as they
 are.
+
+Release 1.4 is garret_npd_low_power, release 1.2 at 900 MHz with the macro
+clocks gated. Its cycle behaviour at every port is that of release 1.2, cycle
+for cycle, and every rule and time value of this document holds for it.

@@ -656,6 +656,184 @@ Resets is
 
 so 18 clk_core cycles on rst_core_n, 18 ns, are 1.86 times the chain.
 
+Power recovery garret_npd_low_power
+-----------------------------------
+
+The power-recovery level garret_npd_low_power is release 1.2's function at
+900 MHz with the clock of every SRAM macro gated by that macro's enable. It
+keeps the function and cycle behaviour at every port, every register, the
+ports, the outline (die 231.822 x 144.720 um), the pin shapes and pin order,
+the keep-out, the layers, the Vt rules, all clocks and uncertainties, the
+port budgets and the macro power for static IR, so that a chip can take it in
+release 1.2's place with the same abstract. It is synthesized from its own
+copy of release 1.2's RTL with one patch, and laid out anew in a build folder
+of its own on release 1.2's floorplan, macro places and clock pockets. Its
+pins are copied from release 1.2's final DEF, its signal wires stay off the
+keep-out on M6 and M7 as the speed grade's do, and spare cells are designed
+in by the rule of the section Spare cells. Its design description differs
+from release 1.2's only in the folder of the RTL copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Release 1.2
+     - garret_npd_low_power
+   * - Workload power at SS in func
+     - (none; 51.5 mW)
+     - at most 32.0 mW
+   * - Leakage at SS
+     - (none; 1.671 mW)
+     - at most 1.70 mW
+   * - Macro clocks
+     - free-running
+     - each gated by the macro's ce, open in reset and test
+   * - Frozen from release 1.2
+     - (not applicable)
+     - ports, pins, pin order, outline
+   * - Abstract over the keep-out on M6 to M8
+     - closed over the block's own wires
+     - within release 1.2's obstructions
+   * - Spare cells
+     - 528 from release 1.1, as a base-layer change
+     - 1% to 2% designed in, every logic cell within 25 um of a cluster
+
+Every other target of the section Targets applies as it stands.
+
+Power budget
+~~~~~~~~~~~~
+
+The macros' timing views charge their clock pins on every clk_core edge, and
+in release 1.2 those pins take 29.1 mW of the 30.9 mW that the macros' own
+views give at SS. In the workload each history bank is enabled in 27.4% to
+28.4% of the cycles (one read and at most one write in four) and each
+accumulator macro in 9.3% to 13.4%. Each gated macro's internal power then
+scales with its enable rate, while its leakage (0.129 mW a macro) stays:
+
+   8 x (2.429 x 0.28 + 0.03 + 0.129) + 2.422 x 0.454 + 4 x 0.129 = 8.3 mW
+
+where 0.454 is the sum of the four accumulator rates and 0.03 mW a history
+macro's switching power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.2 (run 15)
+     - Estimate, gated
+     - Run 22
+   * - Macros' own power (clock and other pins, leakage)
+     - 30.9 mW
+     - 8.3 mW
+     - 8.24 mW
+   * - Macro power for static IR, added by the limits
+     - 12.0 mW
+     - 12.0 mW
+     - 12.0 mW
+   * - Flip-flops
+     - 4.10 mW
+     - about 4.1 mW
+     - 4.15 mW
+   * - Clock tree and clock gates
+     - 2.57 mW
+     - about 2.6 mW
+     - 2.26 mW
+   * - Other logic
+     - 1.93 mW
+     - about 2.0 mW
+     - 1.95 mW
+   * - Total
+     - 51.5 mW
+     - about 29 mW
+     - 28.60 mW
+
+Gating the history banks alone gives about 37.5 mW, so the accumulator
+macros are gated too. With one accumulator macro left ungated the estimate is
+30.8 to 31.6 mW, inside the goal, so the goal does not need all twelve gates,
+but the level gates every macro.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper places one npd_clock_gate (an ICG cell) in front of its
+macro's clock pin. The gate is enabled by the macro's own ce and opened by
+reset and by the test enable, as every other gate in the block is, so that
+the macros see the same clocks as in release 1.2 in reset and in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Macro
+     - Enable
+     - Test enable and reset
+   * - u_hist_l{0,1}.u_bank{0..3}
+     - bank_ce of that bank: a read, a write-back or a seed write
+     - test_en (scan_en or scan_mode) and the history's rst (rst_core)
+   * - u_norm.u_acc_b{0,1}_p{0,1}
+     - macro_ce of that macro: a tone access or a readout grant
+     - test_en and the accumulator's rst (rst_core)
+
+The gate is u_gate.u_icg inside each wrapper. The wrapper asserts the gate's
+own behaviour: a macro clock edge in exactly the cycles with ce, reset or test
+enable at the rising edge of clk, and a macro clock that is low while clk is
+low. Both assertions are sampled on each edge of clk.
+
+Every ce path meets a clock-gating check at its gate, which is clocked earlier
+than the macro by the gate itself. The checks leave at least 360 ps at SS
+after the tree, so no enable is computed a cycle earlier. An earlier enable is
+allowed only where a timing report gives the reason, must be a part of the
+patch of its own, and must be asserted equal to ce in every cycle.
+
+Read data
+~~~~~~~~~
+
+With its clock stopped a macro holds its read data, where release 1.2's macro
+drives it unknown after a cycle without a read. Every use of read data
+follows a read of that macro (ce high and we low) in the cycle before: a
+history row written back or sent to the sorter, an accumulator word, a combine
+entry, a CFAR hold slot and a report. The macro contents and the ports are
+therefore equal to release 1.2's in every cycle. These registers load macro
+output without using it and may hold a stale word where release 1.2 has an
+unknown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Loads unused macro output
+   * - u_norm.load_base_12, and u_norm.load_sum_13 from it
+     - in every cycle after a cycle without an access to the accumulator
+       macro it reads
+   * - u_hist_l{0,1}.update_data, u_hist_l{0,1}.last_data
+     - at the first edge of a reset, which holds their gates open
+   * - u_cfar.hold_sum
+     - at the first edge of a reset
+
+Macro clock path
+~~~~~~~~~~~~~~~~
+
+The gate stands in its macro's clock pocket, in the pocket buffer's place
+(section Clock trees), and drives the macro pin over a wire of about 1 um.
+The floorplan places it there before placement, from a query of the macros
+and of the cell that drives each clock pin alone. The mouth buffer drives the
+channel wire into the gate's clock pin, and the tree reaches each macro at
+its mouth buffer. Buffers that the tree builder puts between a gate and its
+macro are taken out again. The gate's size is chosen as the pocket buffer's
+was, from ICGx2, ICGx3 and ICGx4 in LVT. An early macro still gets a stage
+ahead of its mouth buffer.
+
+The macro path is the tree to the mouth buffer, the mouth buffer, the channel
+wire and the gate. The gate takes the pocket buffer's stage, about 48 ps at
+SS against about 40 ps for a BUFx12f, so the path stays within the tree's
+insertion of 302 ps plus one gate stage, under the limit of 350 ps at SS. The
+macros must lie within the registers' arrival spread, so that the skew over
+registers and macros stays under 30 ps. A later macro clock costs hold into
+the macro's inputs, which is read after the tree.
+
 Technology set-up and threshold voltage
 ---------------------------------------
 

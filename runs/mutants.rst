@@ -378,3 +378,28 @@ design.json. A case after the first of its run starts from the state that the
 case before it left, so full, mixed, scan_reset and lead are no longer run
 from power-up in the sign-off; the bench still plays any case alone with
 ``+test=NAME``.
+
+garret_npd_low_power
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the level's mutants from its patched RTL (run 22). Mutants 12,
+17 and 102 survive there too, with the same places and the same answers as
+above. A fourth survives:
+
+=======  ================================  ==========================================  ========================================
+Mutant   Place                             Change                                      Outcome
+=======  ================================  ==========================================  ========================================
+93       npd_norm_acc.sv, macro_ce         u_norm.macro_ce[3] stuck at 1               survives the locked bench; caught by
+                                                                                       the read-data rule check's trace
+=======  ================================  ==========================================  ========================================
+
+Mutant 93 enables accumulator u_acc_b1_p1 in every cycle. Its clock then runs
+as release 1.2's does, and its extra accesses are reads, whose data nothing
+uses, so the stored state and the ports are release 1.2's and the locked bench
+passes. Sign-off draws without the wrappers' assertions, and those would not
+see it either, since the gate follows its ce exactly. Only the power shows it,
+by about 2 mW, which the goal of 32.0 mW does not catch. ``make
+check-read-rule-survivors`` applies it as low_power/read_rule/survivor_93.patch
+and runs the read-data rule check on the workload: the bench passes, and the
+trace of macro accesses differs from release 1.2's, so the check fails as it
+must.
