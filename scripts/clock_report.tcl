@@ -168,6 +168,28 @@ foreach corner $corners {
   }
 }
 
+# each macro clock pin: latency and slew at every corner
+lappend lines ""
+lappend lines [format "%-30s %s" "macro clock pin" [join [lmap corner $corners {format " %20s" "$corner latency/slew"}] ""]]
+foreach clock [dict keys $sinks] {
+  foreach entry [dict get $sinks $clock] {
+    lassign $entry pin kind
+    if {$kind ne "macros"} {
+      continue
+    }
+    if {[catch {
+      set row [format "%-30s" [get_full_name $pin]]
+      foreach corner $corners {
+        set scene [string tolower $corner]
+        append row [format " %13.1f / %4.1f" [pin_latency $pin $scene] [pin_slew $pin $scene]]
+      }
+      lappend lines $row
+    } message]} {
+      verdict 0 "[get_full_name $pin]: no latency or slew ($message)"
+    }
+  }
+}
+
 lappend lines ""
 if {![info exists checks] || [llength $checks] == 0} {
   verdict 0 "no section at $limit_corner to hold to the limits"
