@@ -723,7 +723,7 @@ macro's switching power.
    * - Group
      - Release 1.2 (run 15)
      - Estimate, gated
-     - Run 22
+     - Run 23
    * - Macros' own power (clock and other pins, leakage)
      - 30.9 mW
      - 8.3 mW

@@ -222,22 +222,102 @@ Sign-off
 --------
 
 Run 22 ran ``signoff run signoff/garret_npd_low_power.toml`` on the layout in
-the working checkout. Every check passed except the record, which needs a
-row that only a recorded run writes:
+the working checkout, and every check passed except the record, which needs
+a row that only a recorded run writes. Run 23, ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit c57a9c6, rebuilt the same
+DEF byte for byte and signed it off:
 
 ::
 
-   PASS  bench        16 of 16 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  frozen       4 of 4 items passed
-   PASS  power        4 of 4 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  goals        5 of 5 items passed
-   figures: power_mw=28.602 setup_slack_ns=0.09242 hold_slack_ns=0.009807
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  frozen       4 of 4 items passed, 136 s
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  routing      6 of 6 items passed, 438 s
+   PASS  power        4 of 4 items passed, 525 s
+   PASS  gatesim      24 of 24 items passed, 528 s
+   PASS  drc          3 of 3 items passed, 550 s
+   PASS  mutants      2 of 2 items passed, 551 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=28.602 period_ns=1.111 setup_slack_ns=0.09242 hold_slack_ns=0.009807 ...
+   SIGNOFF PASS garret_npd_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Mutants drawn on the patched RTL reached 28 of 30 and 18 of 20 in control
-logic, with lines and branches at 100%.
+logic, with lines and branches at 100%. The survivors are 12, 17 and 102, as
+on release 1.2's RTL, and 93, which runs/mutants.rst answers.
+
+Macro clock pins
+----------------
+
+Latency and slew of each macro clock pin in ps, from ``make
+low-power-clock-report`` on the final layout and ``make clock-report`` on
+release 1.2's, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro clock pin
+     - Release 1.2
+     - garret_npd_low_power
+     - Gate
+   * - u_hist_l0.u_bank0.u_mem/clk
+     - 280.6 / 25.6
+     - 276.4 / 62.0
+     - ICGx4
+   * - u_hist_l0.u_bank1.u_mem/clk
+     - 281.5 / 25.2
+     - 278.0 / 61.5
+     - ICGx4
+   * - u_hist_l0.u_bank2.u_mem/clk
+     - 276.2 / 25.6
+     - 277.7 / 62.1
+     - ICGx4
+   * - u_hist_l0.u_bank3.u_mem/clk
+     - 286.0 / 35.7
+     - 276.3 / 61.5
+     - ICGx4
+   * - u_hist_l1.u_bank0.u_mem/clk
+     - 284.5 / 35.8
+     - 279.0 / 62.1
+     - ICGx4
+   * - u_hist_l1.u_bank1.u_mem/clk
+     - 284.1 / 35.8
+     - 277.4 / 61.4
+     - ICGx4
+   * - u_hist_l1.u_bank2.u_mem/clk
+     - 280.0 / 25.6
+     - 276.8 / 62.0
+     - ICGx4
+   * - u_hist_l1.u_bank3.u_mem/clk
+     - 278.0 / 25.1
+     - 275.8 / 61.4
+     - ICGx4
+   * - u_norm.u_acc_b0_p0.u_mem/clk
+     - 285.1 / 35.8
+     - 276.5 / 62.0
+     - ICGx4
+   * - u_norm.u_acc_b0_p1.u_mem/clk
+     - 283.8 / 35.6
+     - 275.2 / 61.4
+     - ICGx4
+   * - u_norm.u_acc_b1_p0.u_mem/clk
+     - 284.1 / 35.7
+     - 284.2 / 62.0
+     - ICGx4, a stage ahead of the mouth
+   * - u_norm.u_acc_b1_p1.u_mem/clk
+     - 283.8 / 35.6
+     - 282.7 / 61.3
+     - ICGx4, a stage ahead of the mouth
+
+The gates drive the macro pins with about 62 ps of slew at SS, where release
+1.2's pocket buffers (BUFx8 and BUFx12f) gave 25 to 36 ps. That is within the
+limit of 85 ps and inside the macros' characterized range, but over the
+40 ps at which the tree step sizes pocket cells. The sizing reads the
+placement estimate, in which the chosen size passed, and the difference from the
+extracted figure was not analysed. A larger gate or a pocket buffer behind
+the gate would sharpen the edge, the second at the cost of a stage that the
+tree would have to balance. Neither was tried.

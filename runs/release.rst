@@ -16,6 +16,10 @@ Version  Commit      Layout of    Runs        What changed
 1.3      7f3b22e     d8a28a3      19, 20      speed grade garret_npd_1ghz: release 1.2's
                                               function at 1 GHz, laid out anew on the same
                                               outline, pins and abstract
+1.4      (this one)  c57a9c6      23, 24      garret_npd_low_power: release 1.2 with every
+                                              macro clock gated, 28.6 mW against 51.5 mW,
+                                              laid out anew on the same outline, pins and
+                                              abstract
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -253,6 +257,82 @@ in 49 min 38 s::
 
 The record check found every main figure of run 15 again in all three
 configurations.
+
+Release 1.4
+-----------
+
+Release 1.4 of Garret-NPD adds garret_npd_low_power, release 1.2's function
+at 900 MHz with every macro clock gated by the macro's enable. It is
+synthesized from its own copy of release 1.2's RTL with one patch and laid
+out anew in build/garret_npd_low_power on release 1.2's outline, with every
+pin copied from release 1.2's DEF and spare cells designed in, and signed off
+under signoff/garret_npd_low_power.toml with the level's own limits. The
+layouts of releases 1.0 to 1.3 stay as they were, and make still rebuilds
+them byte for byte. Its layout and scripts are those of commit c57a9c6,
+signed off in run 23 (runs/low_power.rst).
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit c57a9c6
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 23. All 71 steps passed in 102 min 41 s::
+
+  PASS  signoff                    617.0 s
+  PASS  signoff-spares             537.0 s
+  PASS  signoff-threshold          560.0 s
+  PASS  handoff                    472.5 s
+  PASS  signoff-grade              626.1 s
+  PASS  grade-handoff              467.0 s
+  PASS  low-power-gate-mutants     453.2 s
+  PASS  low-power-read-rule         96.8 s
+  PASS  low-power-layout            82.6 s
+  PASS  signoff-low-power          599.7 s
+  PASS  low-power-handoff          489.2 s
+  PASS  low-power-lef                0.5 s
+  PASS  low-power-equiv             21.0 s
+  71 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0, 1.1 and 1.2 DEFs and the grade's DEF of run 23 equal run
+19's byte for byte (md5 b719ed55, 414348eb, 7b019e09 and 58e82024), and its
+level DEF equals run 22's (fa46527e). The record wrote the level's 15
+figures to runs/signoff.csv. Its figures of the four earlier configurations
+equal run 19's, so their rows did not change. The hand-off steps take about
+three minutes longer than in run 19, since the hand-off SDCs now read every
+register's arrival at SS, TT and FF to hold the reference pins.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_low_power.toml --release`` ran in the clone
+of run 23 on its layout, with the runs/signoff.csv that run 23 recorded.
+Nothing was open::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the bench's twelve runs on the level's RTL copy catch 28 of 30
+mutants and 18 of 20 in control logic, and cover every line and branch. The
+goals include both power goals (28.602 mW against 32.0, 1.672 mW of leakage
+against 1.70). The release bars of the four earlier configurations are not
+repeated, since their RTL, bench and layouts are unchanged.
 
 Release 1.3
 -----------

@@ -29,6 +29,9 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 18   speed grade sign-off           sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
 19   release 1.3, recorded          sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
 20   release rebuild of 7f3b22e     sign-off  +60.3         0         +9.9        49        0      5,422.2    release
+21   low-power placement trial      place     +80.0/+305.9  0         +1.7/+17.3  43        n.r.   5,019.9    low_power
+22   low-power sign-off             sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
+23   release 1.4, recorded          sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -73,7 +76,20 @@ byte equal to run 15's, and its grade DEF equals run 18's. runs/signoff.csv
 holds run 19's figures of all four configurations. Run 20 rebuilt the
 release 1.3 commit in a clean clone, and all four of its DEFs equal run 19's.
 
-Other records: runs/speed_grade.rst (the speed grade, its placement trial by
+Runs 21 and 22 are garret_npd_low_power, release 1.2 at 1.111 ns with every
+macro clock gated, laid out anew in build/garret_npd_low_power: run 21 its
+placement trial and run 22 its layout and sign-off in the working checkout,
+whose only failed check was the record that a recorded run writes. The
+overflow of run 22 is that of global routing after the clock tree. The flow's
+own report of run 22 gave +81.8 / +198.2 ps of setup and +10.0 / +11.7 ps of
+hold, and sign-off's workload power was 28.60 mW. Run 23 was ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit c57a9c6, which signed off
+all five configurations. It rebuilt the release 1.0, 1.1 and 1.2 DEFs and the
+grade's byte for byte equal to run 19's, and its level DEF equals run 22's.
+runs/signoff.csv holds run 23's figures of all five configurations.
+
+Other records: runs/low_power.rst (garret_npd_low_power, its power, placement
+trial, clock tree and figures against run 15), runs/speed_grade.rst (the speed grade, its placement trial by
 path class and its figures against run 15), runs/eco_threshold.rst (the threshold change, its edit table,
 equivalence runs and figures against run 12), runs/spares.rst (the spare cells, their frozen check and the
 figures against run 9), runs/release.rst (the releases), runs/mutants.rst

@@ -59,3 +59,18 @@ garret_npd_1ghz,setup_slack_ns,0.060322
 garret_npd_1ghz,synth_cells,26071
 garret_npd_1ghz,timed_endpoints,34534
 garret_npd_1ghz,wire_length_um,356356
+garret_npd_low_power,bench_cycles,18432
+garret_npd_low_power,bench_tones_per_cycle,2
+garret_npd_low_power,cell_area_um2,5367.42
+garret_npd_low_power,core_area_um2,32740.6
+garret_npd_low_power,die_area_um2,33549.3
+garret_npd_low_power,excepted_endpoints,312
+garret_npd_low_power,exceptions,10
+garret_npd_low_power,hold_slack_ns,0.009807
+garret_npd_low_power,max_delays_ns,1.111
+garret_npd_low_power,period_ns,1.111
+garret_npd_low_power,power_mw,28.6018
+garret_npd_low_power,setup_slack_ns,0.09242
+garret_npd_low_power,synth_cells,26043
+garret_npd_low_power,timed_endpoints,34558
+garret_npd_low_power,wire_length_um,357581
