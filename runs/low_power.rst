@@ -252,9 +252,9 @@ on release 1.2's RTL, and 93, which runs/mutants.rst answers.
 Macro clock pins
 ----------------
 
-Latency and slew of each macro clock pin in ps, from ``make
-low-power-clock-report`` on the final layout and ``make clock-report`` on
-release 1.2's, at SS:
+Latency and slew of each macro clock pin in ps at SS, from ``make
+low-power-clock-report`` on run 22's final layout (equal to run 23's) and
+``make clock-report`` on release 1.2's:
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ Version  Commit      Layout of    Runs        What changed
 1.3      7f3b22e     d8a28a3      19, 20      speed grade garret_npd_1ghz: release 1.2's
                                               function at 1 GHz, laid out anew on the same
                                               outline, pins and abstract
-1.4      (this one)  c57a9c6      23, 24      garret_npd_low_power: release 1.2 with every
+1.4      437aee8     c57a9c6      23, 24      garret_npd_low_power: release 1.2 with every
                                               macro clock gated, 28.6 mW against 51.5 mW,
                                               laid out anew on the same outline, pins and
                                               abstract
@@ -261,7 +261,7 @@ configurations.
 Release 1.4
 -----------
 
-Release 1.4 of Garret-NPD adds garret_npd_low_power, release 1.2's function
+Release 1.4 of Garret-NPD is commit 437aee8. It adds garret_npd_low_power, release 1.2's function
 at 900 MHz with every macro clock gated by the macro's enable. It is
 synthesized from its own copy of release 1.2's RTL with one patch and laid
 out anew in build/garret_npd_low_power on release 1.2's outline, with every
@@ -333,6 +333,39 @@ mutants and 18 of 20 in control logic, and cover every line and branch. The
 goals include both power goals (28.602 mW against 32.0, 1.672 mW of leakage
 against 1.70). The release bars of the four earlier configurations are not
 repeated, since their RTL, bench and layouts are unchanged.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a clean clone of commit 437aee8 beside
+the project's locked limits, with an empty build folder and an empty HOME, as
+run 24. All five DEFs equal run 23's byte for byte, and all 71 steps passed
+in 109 min 34 s::
+
+  PASS  signoff                    617.9 s
+  PASS  signoff-spares             504.9 s
+  PASS  signoff-threshold          558.0 s
+  PASS  handoff                    569.6 s
+  PASS  signoff-grade              634.5 s
+  PASS  grade-handoff              593.4 s
+  PASS  low-power-gate-mutants     547.2 s
+  PASS  low-power-read-rule        109.2 s
+  PASS  low-power-layout           107.0 s
+  PASS  signoff-low-power          621.4 s
+  PASS  low-power-handoff          450.1 s
+  PASS  low-power-lef                0.2 s
+  PASS  low-power-equiv             14.7 s
+  71 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 17 of 17 items in each configuration against run 23's
+figures. ``.ci/run`` on clean clones of c57a9c6 and 437aee8 passed 26 of 26
+steps in 9 min 55 s and 9 min 12 s, with an empty HOME.
 
 Release 1.3
 -----------

@@ -32,6 +32,7 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 21   low-power placement trial      place     +80.0/+305.9  0         +1.7/+17.3  43        n.r.   5,019.9    low_power
 22   low-power sign-off             sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
 23   release 1.4, recorded          sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
+24   release rebuild of 437aee8     sign-off  +92.4         0         +9.8        56        0      5,367.4    release
 ===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
@@ -86,7 +87,9 @@ hold, and sign-off's workload power was 28.60 mW. Run 23 was ``make signoff
 SIGNOFF_ARGS=--record`` in a clean clone of commit c57a9c6, which signed off
 all five configurations. It rebuilt the release 1.0, 1.1 and 1.2 DEFs and the
 grade's byte for byte equal to run 19's, and its level DEF equals run 22's.
-runs/signoff.csv holds run 23's figures of all five configurations.
+runs/signoff.csv holds run 23's figures of all five configurations. Run 24
+rebuilt the release 1.4 commit in a clean clone, and all five of its DEFs
+equal run 23's.
 
 Other records: runs/low_power.rst (garret_npd_low_power, its power, placement
 trial, clock tree and figures against run 15), runs/speed_grade.rst (the speed grade, its placement trial by
