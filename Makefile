@@ -15,13 +15,18 @@ RTL_SOURCES := rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/
 
 # GRADE names a level built in a folder of its own from a copy of release
 # 1.2's RTL, with the level's patches: 1ghz, the speed grade garret_npd_1ghz
-# at 1 GHz, or low_power, garret_npd_low_power with every macro clock gated
+# at 1 GHz, low_power, garret_npd_low_power with every macro clock gated, or
+# compact, garret_npd_compact, the low-power level on a smaller outline
 GRADE ?=
-LEVELS := 1ghz low_power
+LEVELS := 1ghz low_power compact
 LEVEL_DIR_1ghz := speed_grade
 LEVEL_DIR_low_power := low_power
+LEVEL_DIR_compact := compact
 LEVEL_SDC_1ghz := constraints/$(TOP)_1ghz
 LEVEL_SDC_low_power := constraints/$(TOP)
+LEVEL_SDC_compact := constraints/$(TOP)
+# the folder whose patches a level's RTL copy takes, where not its own
+LEVEL_PATCH_DIR_compact := low_power
 ifeq ($(GRADE),)
 BLOCK := $(BUILD)/$(TOP)
 RTL_FILES := $(RTL_SOURCES)
@@ -33,13 +38,17 @@ $(error GRADE=$(GRADE) is none of the levels: $(LEVELS))
 endif
 GRADE_NAME := $(TOP)_$(GRADE)
 LEVEL_DIR := $(LEVEL_DIR_$(GRADE))
+LEVEL_PATCH_DIR := $(or $(LEVEL_PATCH_DIR_$(GRADE)),$(LEVEL_DIR))
 BLOCK := $(BUILD)/$(GRADE_NAME)
 GRADE_SOURCE := $(BLOCK)/source
 RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
 SDC_FUNC := $(LEVEL_SDC_$(GRADE))_func.sdc
 SDC_SHIFT := $(LEVEL_SDC_$(GRADE))_shift.sdc
 PD_CONFIG_EXTRA := flow/config_$(GRADE).tcl
-PD_PIN_DEF := $(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def
+# release 1.2's pins, and for the compact derivative release 1.4's level's,
+# set anew by edge and order on its outline
+LOW_POWER_FINAL_DEF := $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def
+PD_PIN_DEF := $(if $(filter compact,$(GRADE)),$(LOW_POWER_FINAL_DEF),$(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def)
 # the level's final layout is the one with spare cells designed in
 CLOCK_STAGE := spares
 CLOCK_SLEW_DEF := $(BLOCK)/spares_final/$(TOP).def

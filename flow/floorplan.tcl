@@ -116,7 +116,27 @@ proc place_pair {left right x y width channel} {
 
 set east_room [expr {$core_urx - $keepout_urx - $fp(keepout_clearance)}]
 set band_y $core_lly
-if {$east_room >= $lane_width} {
+if {[info exists fp(band)] && $fp(band) eq "split"} {
+  # Lane 0's two pairs and lane 1's bank 0 west of the keep-out, lane 1's bank 1
+  # and its pair of banks 2 and 3 east of it, flush with the east core edge.
+  # Each lone macro faces the back of its neighbour across a channel of its
+  # own (MX puts the pins west, R180 east), so that the spare gap lies between
+  # it and the keep-out and joins the column of rows around it.
+  set fp_style split
+  set lane0_x $core_llx
+  set lone_west_x [expr {$core_llx + $lane_width + $fp(hist_channel)}]
+  set lone_east_x [expr {$core_urx - $pair_width - $fp(hist_channel) - $hist_width}]
+  if {$lone_west_x + $hist_width > $keepout_llx - $fp(keepout_clearance) + 1e-6 ||
+      $lone_east_x < $keepout_urx + $fp(keepout_clearance) - 1e-6} {
+    error "floorplan: the split band does not fit beside the keep-out"
+  }
+  place_inst -name [$hist(1,0) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
+  place_inst -name [$hist(1,1) getName] -location [list $lone_east_x $band_y] -orientation R180 -status FIRM
+  place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
+  puts [format "floorplan: column of %.2f um between the lone macros, gaps of %.2f and %.2f um beside the keep-out" \
+    [expr {$lone_east_x - $lone_west_x - $hist_width}] [expr {$keepout_llx - $lone_west_x - $hist_width}] \
+    [expr {$lone_east_x - $keepout_urx}]]
+} elseif {$east_room >= $lane_width} {
   set fp_style east
   set lane1_x [expr {$core_urx - $lane_width}]
   set lane0_x [expr {$keepout_llx - ($lane1_x - $keepout_urx) - $lane_width}]
@@ -150,7 +170,23 @@ if {[array size acc] != 4} {
 # The channel opens south, so rd_out stays at the south end of each pin edge
 # (MY and R0) and the read data leaves the channel first.
 set acc_pair [expr {2.0 * $acc_width + $fp(acc_channel)}]
-set acc_x [snap [expr {$core_urx - $fp(acc_east_gap) - 2.0 * $acc_pair}] $site_width]
+if {$fp_style eq "split"} {
+  # Above the split band the group opens its channels over macro backs, not
+  # over a history channel's mouth: the first over lane 1's lone east bank, the
+  # second over the west macro of lane 1's east pair, a halo from its edge.
+  set east_pair_x [expr {$core_urx - $pair_width}]
+  set acc_x [expr {ceil(($east_pair_x + $fp(macro_halo) - $acc_pair - $acc_width) / $site_width) * $site_width}]
+  set first [list [expr {$acc_x + $acc_width}] [expr {$acc_x + $acc_width + $fp(acc_channel)}]]
+  set second [list [expr {$acc_x + $acc_pair + $acc_width}] [expr {$acc_x + $acc_pair + $acc_width + $fp(acc_channel)}]]
+  if {[lindex $first 0] < $lone_east_x || [lindex $first 1] > $lone_east_x + $hist_width ||
+      [lindex $second 0] < $east_pair_x || [lindex $second 1] > $east_pair_x + $hist_width} {
+    error "floorplan: the accumulator channels do not open over macro backs"
+  }
+  puts [format "floorplan: accumulator channels over x %.3f-%.3f and %.3f-%.3f um, %.2f um from the east core edge" \
+    {*}$first {*}$second [expr {$core_urx - $acc_x - 2.0 * $acc_pair}]]
+} else {
+  set acc_x [snap [expr {$core_urx - $fp(acc_east_gap) - 2.0 * $acc_pair}] $site_width]
+}
 set acc_y [expr {floor(($core_ury - $acc_height) / $fp(macro_pin_pitch)) * $fp(macro_pin_pitch)}]
 foreach half {0 1} {
   set x [expr {$acc_x + $half * $acc_pair}]
@@ -278,7 +314,137 @@ proc copy_pins {block def_file} {
   puts "floorplan: $copied pins placed as in $def_file"
 }
 
-if {[info exists ::env(PD_PIN_DEF)] && $::env(PD_PIN_DEF) ne ""} {
+# The compact derivative takes each pin's edge, order and shape from release
+# 1.4's level's DEF and sets its place anew on its own outline: a west pin
+# keeps its height where it lies at least the pin margin below the north die
+# edge, and those above are spread evenly between the highest kept pin and
+# that line; the east pins are spread over the edge above the band, and the
+# south pins keep their places under the keep-out, which moves with it.
+proc reflow_pins {block def_file band_top keepout_x} {
+  global fp
+  set dbu [$block getDefUnits]
+  set tech [ord::get_db_tech]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  if {![regexp {\nPINS \d+ ;(\n.*?)\nEND PINS} $text -> pins_text]} {
+    error "floorplan: no PINS section in $def_file"
+  }
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != $dbu} {
+    error "floorplan: $def_file has other database units than the design"
+  }
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> old_x0 old_y0 old_x1 old_y1]} {
+    error "floorplan: no DIEAREA in $def_file"
+  }
+  set die [$block getDieArea]
+  set new_x1 [$die xMax]
+  set new_y1 [$die yMax]
+  set top [expr {$new_y1 - round($fp(pin_margin) * $dbu)}]
+  set old_keepout_x [expr {round($fp(keepout_x) * ($old_x1 - $old_x0))}]
+  set pins [dict create west {} east {} south {}]
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $pins_text] {
+    if {[regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]
+        || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ FIXED \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+      error "floorplan: unread pin in $def_file: $entry"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $def_file has a pin $name that the design has not"
+    }
+    set shape [list $layer $x1 $y1 $x2 $y2]
+    if {$x + $x1 <= $old_x0} {
+      dict lappend pins west [list $name $shape $x $y]
+    } elseif {$x + $x2 >= $old_x1} {
+      dict lappend pins east [list $name $shape [expr {$new_x1 - ($old_x1 - $x)}] $y]
+    } elseif {$y + $y1 <= $old_y0} {
+      dict lappend pins south [list $name $shape $x $y]
+    } else {
+      error "floorplan: pin $name of $def_file is on no west, east or south edge"
+    }
+  }
+
+  # the track of a horizontal or vertical pin layer nearest a place, or the
+  # nearest at or below it
+  proc on_track {layer value vertical {below 0}} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set best ""
+    foreach track $tracks {
+      if {$below && $track > $value} {
+        continue
+      }
+      if {$best eq "" || abs($track - $value) < abs($best - $value)} {
+        set best $track
+      }
+    }
+    return $best
+  }
+
+  set placed [list]
+  # west, north to south
+  set west [lsort -integer -decreasing -index 3 [dict get $pins west]]
+  set moved [list]
+  set kept_top ""
+  foreach pin $west {
+    if {[lindex $pin 3] > $top} {
+      lappend moved $pin
+    } elseif {$kept_top eq ""} {
+      set kept_top [lindex $pin 3]
+    }
+  }
+  set step [expr {($top - $kept_top) / double([llength $moved])}]
+  set index 0
+  foreach pin $moved {
+    set y [on_track [lindex $pin 1 0] [expr {round($top - $index * $step)}] 0 1]
+    lappend placed [list [lindex $pin 0] [lindex $pin 1] [lindex $pin 2] $y]
+    puts "floorplan: west pin [lindex $pin 0] moves from y [expr {[lindex $pin 3] / double($dbu)}] to [expr {$y / double($dbu)}] um"
+    incr index
+  }
+  foreach pin [lrange $west [llength $moved] end] {
+    lappend placed $pin
+  }
+  # east, north to south over the edge above the band
+  set east [lsort -integer -decreasing -index 3 [dict get $pins east]]
+  set bottom [expr {round(($band_top + $fp(pin_margin)) * $dbu)}]
+  set step [expr {($top - $bottom) / double([llength $east])}]
+  set index 0
+  foreach pin $east {
+    set y [on_track [lindex $pin 1 0] [expr {round($top - ($index + 0.5) * $step)}] 0]
+    lappend placed [list [lindex $pin 0] [lindex $pin 1] [lindex $pin 2] $y]
+    incr index
+  }
+  puts [format "floorplan: %d east pins at a pitch of %.3f um" [llength $east] [expr {$step / double($dbu)}]]
+  # south, with the keep-out, by whole tracks
+  set shift ""
+  foreach pin [dict get $pins south] {
+    set layer [lindex $pin 1 0]
+    if {$shift eq ""} {
+      set shift [expr {[on_track $layer [expr {[lindex $pin 2] + round($keepout_x * $dbu) - $old_keepout_x}] 1] - [lindex $pin 2]}]
+    }
+    lappend placed [list [lindex $pin 0] [lindex $pin 1] [expr {[lindex $pin 2] + $shift}] [lindex $pin 3]]
+  }
+  puts [format "floorplan: south pins move by %.3f um with the keep-out" [expr {$shift / double($dbu)}]]
+
+  foreach pin $placed {
+    lassign $pin name shape x y
+    lassign $shape layer x1 y1 x2 y2
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus FIRM
+  }
+  set signals [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
+  if {[llength $placed] != $signals} {
+    error "floorplan: $def_file places [llength $placed] pins of the design's $signals"
+  }
+  puts "floorplan: [llength $placed] pins set by edge and order from $def_file"
+}
+
+if {[info exists fp(pins)] && $fp(pins) eq "reflow"} {
+  reflow_pins $block $::env(PD_PIN_DEF) $band_top $keepout_x
+} elseif {[info exists ::env(PD_PIN_DEF)] && $::env(PD_PIN_DEF) ne ""} {
   copy_pins $block $::env(PD_PIN_DEF)
 } else {
   # west: tone stream (tag, lane 0, lane 1) with the core clock and reset at mid height

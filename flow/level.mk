@@ -6,7 +6,7 @@ LOW_POWER_CONFIG := signoff/$(TOP)_low_power.toml
 
 # the level's own copy of release 1.2's RTL, with the level's patches
 ifneq ($(GRADE),)
-GRADE_PATCHES := $(sort $(wildcard $(LEVEL_DIR)/*.patch))
+GRADE_PATCHES := $(sort $(wildcard $(LEVEL_PATCH_DIR)/*.patch))
 $(eval $(call stamp_rule,$(BLOCK)/source.sha256,$(ECO_SOURCE_STAMP) $(ECO_RTL_FILES) $(GRADE_PATCHES),fuzz=0))
 $(RTL_FILES): $(GRADE_SOURCE)/ready
 $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
@@ -27,7 +27,7 @@ grade-source: $(GRADE_SOURCE)/ready
 # layout picture, spares marked and the macro clock gates apart, for the
 # level's run notes
 layout-picture: $(BLOCK)/spares.png
-ifeq ($(GRADE),low_power)
+ifneq ($(filter low_power compact,$(GRADE)),)
 $(BLOCK)/spares.png: PICTURE_GATES = ^u_(hist_l[01]\.u_bank[0-3]|norm\.u_acc_b[01]_p[01])\.u_gate\.u_icg$$
 endif
 
@@ -42,15 +42,22 @@ grade-source:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-source
 endif
 
-# grade-TARGET makes TARGET of the flow in the speed grade's folder, and
-# low-power-TARGET in garret_npd_low_power's
+# grade-TARGET makes TARGET of the flow in the speed grade's folder,
+# low-power-TARGET in garret_npd_low_power's and compact-TARGET in
+# garret_npd_compact's
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
 low-power-%:
 	$(MAKE) --no-print-directory GRADE=low_power $*
+compact-%:
+	$(MAKE) --no-print-directory GRADE=compact $*
 
 # release 1.2's layout, whose pins the levels take
-ifneq ($(GRADE),)
+ifneq ($(filter 1ghz low_power,$(GRADE)),)
 $(PD_PIN_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= final-eco-threshold
+endif
+ifeq ($(GRADE),compact)
+$(LOW_POWER_FINAL_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=low_power final-spares
 endif
