@@ -221,6 +221,7 @@ FORCE:
 -include flow/level.mk
 -include speed_grade/function.mk
 -include low_power/function.mk
+-include compact/function.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps

@@ -5,6 +5,10 @@ Only the clk_core period and target, the functional SDC and the folder of the
 RTL copy may differ. The period must be the limits' functional period of
 clk_core, and the SDC and the RTL copy must exist where they are named. A
 level that keeps the release's period or SDC gives the same value there.
+
+With --derivative the reference is the level that a derivative is built from,
+and only the folder of the RTL copy may differ. With --rtl-folder the level's
+RTL copy must lie in that folder.
 """
 
 import argparse
@@ -64,10 +68,12 @@ def show(value):
 
 
 class Comparison:
-    def __init__(self, period, sdc, root):
+    def __init__(self, period, sdc, root, derivative=False, rtl_folder=None):
         self.period = period
         self.sdc = sdc
         self.root = root
+        self.derivative = derivative
+        self.rtl_folder = rtl_folder
         self.allowed = 0
         self.failures = 0
 
@@ -125,18 +131,22 @@ class Comparison:
                 self.fail(f"{path}[{index}]", f"{show(grade[index])} not in the reference")
 
     def clock_period(self, reference, grade, path):
-        if same(reference, grade) and grade == self.period:
-            return
-        if is_number(grade) and grade == self.period:
-            self.allow(path, f"{show(reference)} -> {show(grade)}, the limits' func period of {GRADE_CLOCK}")
-        else:
+        if not is_number(grade) or grade != self.period:
             self.fail(path, f"{show(grade)} in the level, the limits' func period of {GRADE_CLOCK} is {show(self.period)}")
+        elif same(reference, grade):
+            return
+        elif self.derivative:
+            self.fail(path, f"{show(reference)} in the reference, {show(grade)} in the derivative")
+        else:
+            self.allow(path, f"{show(reference)} -> {show(grade)}, the limits' func period of {GRADE_CLOCK}")
 
     def functional_sdc(self, reference, grade):
         if grade != [self.sdc]:
             self.fail("flow.sdc", f"{show(grade)} in the level, must be exactly [{show(self.sdc)}]")
         elif not (self.root / self.sdc).is_file():
             self.fail("flow.sdc", f"{self.sdc} does not exist")
+        elif grade != reference and self.derivative:
+            self.fail("flow.sdc", f"{show(reference)} in the reference, {show(grade)} in the derivative")
         elif grade != reference:
             self.allow("flow.sdc", f"{show(reference)} -> {show(grade)}")
 
@@ -165,6 +175,9 @@ class Comparison:
         if folder in reference_folders:
             self.fail("files", f"the level's folder {folder} is the reference's")
             return
+        if self.rtl_folder is not None and folder != self.rtl_folder:
+            self.fail("files", f"the level's folder {folder} is not {self.rtl_folder}")
+            return
         built = (self.root / folder).is_dir()
         for index, name in enumerate(grade if built else []):
             if not (self.root / name).is_file():
@@ -183,6 +196,9 @@ def main():
     parser.add_argument("--sdc", default=DEFAULT_SDC, help="level's functional SDC")
     parser.add_argument("--root", type=Path, default=Path("."), help="folder that the descriptions' paths start from")
     parser.add_argument("--label", default="grade", help="name of the level in the verdict line")
+    parser.add_argument("--derivative", action="store_true",
+                        help="the reference is a level: its clk_core period and SDC stay, only the RTL folder differs")
+    parser.add_argument("--rtl-folder", help="folder that the level's RTL copy must lie in")
     args = parser.parse_args()
 
     try:
@@ -198,7 +214,8 @@ def main():
         print(f"{args.label} design: FAIL, input unreadable")
         return 2
 
-    comparison = Comparison(period, args.sdc, args.root)
+    rtl_folder = None if args.rtl_folder is None else str(PurePosixPath(args.rtl_folder))
+    comparison = Comparison(period, args.sdc, args.root, args.derivative, rtl_folder)
     comparison.walk(reference, grade, "")
     if comparison.failures:
         print(f"{args.label} design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
