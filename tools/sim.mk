@@ -91,6 +91,16 @@ sim-low-power-source: $(SIM_ECO_SOURCE)/ready
 sim-low-power: $(SIM_CELLS) sim-low-power-source
 	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(call low_power_sources,$(SIM_LOW_POWER_SOURCE)),$(SIM_PERIOD),$(SIM_DIR)/poppy_low_power)
 
+# garret_npd_compact: the same runs on the compact derivative's RTL copy
+SIM_COMPACT_SOURCE := build/garret_npd_compact/source
+
+.PHONY: sim-compact-source
+sim-compact-source: $(SIM_ECO_SOURCE)/ready
+	$(MAKE) --no-print-directory GRADE=compact grade-source
+
+sim-compact: $(SIM_CELLS) sim-compact-source
+	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(call low_power_sources,$(SIM_COMPACT_SOURCE)),$(SIM_PERIOD),$(SIM_DIR)/poppy_compact)
+
 # every macro clock in shift at 10 ns, with the gates opened by test enable alone
 sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
 	@mkdir -p $(SIM_DIR)/macro_clock_shift
@@ -210,11 +220,19 @@ sim-xcheck-grade: $(SIM_CELLS) sim-grade-source
 	$(call sim_judge,xcheck-grade,$(SIM_POPPY) $(addprefix $(SIM_GRADE_SOURCE)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_GRADE_PERIOD),$(SIM_DIR)/xcheck_grade/xcheck.log) \
 	exit $$status
 
-sim-xcheck-low-power: $(SIM_CELLS) sim-low-power-source
-	@mkdir -p $(SIM_DIR)/xcheck_low_power
+# $(1) run name, $(2) RTL copy, $(3) log folder
+define sim_xcheck_copy
+	@mkdir -p $(3)
 	@status=0; \
-	$(call sim_judge,xcheck-low-power,$(SIM_POPPY) $(addprefix $(SIM_LOW_POWER_SOURCE)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck_low_power/xcheck.log) \
+	$(call sim_judge,$(1),$(SIM_POPPY) $(addprefix $(2)/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_CELLS) $(SIM_KIT) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(3)/xcheck.log) \
 	exit $$status
+endef
+
+sim-xcheck-low-power: $(SIM_CELLS) sim-low-power-source
+	$(call sim_xcheck_copy,xcheck-low-power,$(SIM_LOW_POWER_SOURCE),$(SIM_DIR)/xcheck_low_power)
+
+sim-xcheck-compact: $(SIM_CELLS) sim-compact-source
+	$(call sim_xcheck_copy,xcheck-compact,$(SIM_COMPACT_SOURCE),$(SIM_DIR)/xcheck_compact)
 
 # design in two states from random starts, against the four-state run
 sim-random: $(SIM_CELLS)
@@ -339,4 +357,4 @@ $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-macro-clock-shift sim-xcheck-low-power check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-compact sim-macro-clock-shift sim-xcheck-low-power sim-xcheck-compact check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
