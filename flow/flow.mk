@@ -222,7 +222,7 @@ clock-report-selftest: $(BLOCK)/$(CLOCK_STAGE).odb
 
 # floorplan and scan targets on the placed design
 PD_CHECK = $(PYTHON) scripts/check_floorplan.py --tech-setup $(TECH)/setup.mk --netlist $(NETLIST) \
-  --config flow/config.tcl
+  --config flow/config.tcl $(addprefix --config ,$(PD_CONFIG_EXTRA))
 check-floorplan: $(BLOCK)/place.def
 	$(PD_CHECK) $(BLOCK)/place.def
 

@@ -40,6 +40,42 @@ endif
 ifeq ($(GRADE),)
 grade-source:
 	$(MAKE) --no-print-directory GRADE=1ghz grade-source
+
+# The starting utilization is held to each level's own fp(utilization). The
+# compact derivative's layout at release 1.4's 52% and release 1.4's level's
+# layout at the compact's 60% must fail that line, and each must pass it on
+# its own settings.
+COMPACT_FINAL_DEF := $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def
+LOW_POWER_LEVEL_DEF := $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def
+UTILIZATION_SELFTEST := $(BUILD)/selftest/utilization
+$(COMPACT_FINAL_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=compact $@
+$(LOW_POWER_LEVEL_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=low_power $@
+
+# $(1) level, $(2) the level's settings, $(3) log
+utilization_check = $(PYTHON) scripts/check_floorplan.py --tech-setup $(TECH)/setup.mk \
+  --netlist $(BUILD)/$(TOP)_$(1)/synth/$(TOP).v --config flow/config.tcl --config $(2) \
+  $(BUILD)/$(TOP)_$(1)/spares_final/$(TOP).def > $(3) 2>&1
+
+check-floorplan-utilization-selftest: $(COMPACT_FINAL_DEF) $(LOW_POWER_LEVEL_DEF)
+	mkdir -p $(UTILIZATION_SELFTEST)
+	sed 's/^set fp(utilization) .*/set fp(utilization) 0.52/' flow/config_compact.tcl > $(UTILIZATION_SELFTEST)/config_compact.tcl
+	grep -qx 'set fp(utilization) 0.52' $(UTILIZATION_SELFTEST)/config_compact.tcl
+	sed '/^# floorplan$$/a set fp(utilization) 0.60' flow/config_low_power.tcl > $(UTILIZATION_SELFTEST)/config_low_power.tcl
+	grep -qx 'set fp(utilization) 0.60' $(UTILIZATION_SELFTEST)/config_low_power.tcl
+	if $(call utilization_check,compact,$(UTILIZATION_SELFTEST)/config_compact.tcl,$(UTILIZATION_SELFTEST)/compact_52.log); then \
+	  cat $(UTILIZATION_SELFTEST)/compact_52.log; echo "check_floorplan passed the compact derivative at 52%"; exit 1; fi
+	grep "FAIL starting utilization" $(UTILIZATION_SELFTEST)/compact_52.log
+	if $(call utilization_check,low_power,$(UTILIZATION_SELFTEST)/config_low_power.tcl,$(UTILIZATION_SELFTEST)/low_power_60.log); then \
+	  cat $(UTILIZATION_SELFTEST)/low_power_60.log; echo "check_floorplan passed release 1.4's level at 60%"; exit 1; fi
+	grep "FAIL starting utilization" $(UTILIZATION_SELFTEST)/low_power_60.log
+	$(call utilization_check,compact,flow/config_compact.tcl,$(UTILIZATION_SELFTEST)/compact.log) || true
+	grep "PASS starting utilization" $(UTILIZATION_SELFTEST)/compact.log
+	$(call utilization_check,low_power,flow/config_low_power.tcl,$(UTILIZATION_SELFTEST)/low_power.log) || true
+	grep "PASS starting utilization" $(UTILIZATION_SELFTEST)/low_power.log
+	@echo "check-floorplan-utilization-selftest: each level passes at its own target and fails at the other's"
+.PHONY: check-floorplan-utilization-selftest
 endif
 
 # grade-TARGET makes TARGET of the flow in the speed grade's folder,

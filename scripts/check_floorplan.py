@@ -8,7 +8,6 @@ from collections import defaultdict
 from pathlib import Path
 
 # targets of the specification
-UTILIZATION = 0.52
 ASPECT = 1.6
 KEEPOUT_SIZE = 20.0
 KEEPOUT_CENTRE = (0.60, 0.45)
@@ -83,6 +82,16 @@ def read_tcl_settings(path):
     if not settings:
         raise Unreadable(f"{path} holds no settings")
     return settings
+
+
+def read_settings(paths):
+    settings = {}
+    origins = defaultdict(list)
+    for path in paths:
+        for name, value in read_tcl_settings(path).items():
+            settings[name] = value
+            origins[name].append((path, value))
+    return settings, origins
 
 
 class Lef:
@@ -327,14 +336,26 @@ def pin_centre(component, lef, pin_name):
     return x + centre_x, y + centre_y
 
 
-def check_settings(report, settings):
+def utilization_target(settings, origins):
+    if "fp(utilization)" not in settings:
+        raise Unreadable("the flow's settings have no fp(utilization)")
+    try:
+        target = float(settings["fp(utilization)"])
+    except ValueError as error:
+        raise Unreadable(f"fp(utilization) is no number: {settings['fp(utilization)']}") from error
+    return target, origins["fp(utilization)"][-1][0]
+
+
+def check_settings(report, settings, origins):
     def value(name):
         if name not in settings:
             raise Unreadable(f"the flow's settings have no {name}")
         return settings[name]
 
-    report.check(abs(float(value("fp(utilization)")) - UTILIZATION) < 1e-6,
-                 f"flow sets starting utilization {value('fp(utilization)')} (target {UTILIZATION})")
+    target, source = utilization_target(settings, origins)
+    earlier = "".join(f", over {setting} in {path}" for path, setting in origins["fp(utilization)"][:-1])
+    report.check(0.0 < target < 1.0, f"flow sets starting utilization {value('fp(utilization)')} in {source}{earlier}, "
+                 f"the level's target")
     report.check(abs(float(value("fp(aspect)")) - ASPECT) < 1e-6, f"flow sets aspect {value('fp(aspect)')} (target {ASPECT})")
     report.check(abs(float(value("fp(keepout_size)")) - KEEPOUT_SIZE) < 1e-6 and
                  abs(float(value("fp(keepout_x)")) - KEEPOUT_CENTRE[0]) < 1e-6 and
@@ -374,18 +395,19 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--tech-setup", required=True, help="make include of the technology set-up (LEF lists)")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--config", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the flow's settings (Tcl), then the level's own, each over those before it")
     args = parser.parse_args()
 
     report = Report()
     try:
         variables = read_make_variables(args.tech_setup)
         lef = Lef(variables["TECH_LEF"] + variables["CELL_LEFS"] + variables["MACRO_LEFS"])
-        settings = read_tcl_settings(args.config)
+        settings, origins = read_settings(args.config)
         design = Def(args.def_file)
         synthesized = netlist_area(args.netlist, lef)
-        check_settings(report, settings)
-        check_design(report, design, lef, settings, synthesized)
+        check_settings(report, settings, origins)
+        check_design(report, design, lef, settings, origins, synthesized)
     except Unreadable as error:
         print(f"FAIL unreadable input: {error}")
         return 1
@@ -393,7 +415,7 @@ def main():
     return 1 if report.failures else 0
 
 
-def check_design(report, design, lef, settings, synthesized):
+def check_design(report, design, lef, settings, origins, synthesized):
     die_llx, die_lly, die_urx, die_ury = design.die
     width = die_urx - die_llx
     height = die_ury - die_lly
@@ -423,8 +445,10 @@ def check_design(report, design, lef, settings, synthesized):
         core_size = frozen
     core_area = core_size[0] * core_size[1] - KEEPOUT_SIZE ** 2
     start = (synthesized["cells"] + synthesized["macros"]) / core_area
-    report.check(abs(start - UTILIZATION) <= 0.005,
-                 f"starting utilization {100 * start:.2f}% from the synthesized netlist (target {100 * UTILIZATION:.0f}%)")
+    target, source = utilization_target(settings, origins)
+    report.check(abs(start - target) <= 0.005,
+                 f"starting utilization {100 * start:.2f}% from the synthesized netlist "
+                 f"(target {100 * target:g}% from fp(utilization) in {source})")
     cells = macros = taps = 0.0
     unplaced = []
     inside = []
@@ -483,13 +507,13 @@ def check_design(report, design, lef, settings, synthesized):
     high = sorted({layer for kind, layer, _, _, _ in design.wires if kind != "via" and lef.index(layer) > top})
     report.check(not high, f"signal wires on {TOP_SIGNAL_LAYER} and below ({len(design.wires)} shapes, above: {high})")
 
-    band_top = check_macros(report, design, lef, core, keepout)
+    band_top = check_macros(report, design, lef, core, keepout, settings.get("fp(band)") == "split")
     check_clock_gates(report, design, lef)
     check_pins(report, design, lef, keepout, band_top)
     check_scan(report, design, lef, SCAN_ENABLE_FANOUT)
 
 
-def check_macros(report, design, lef, core, keepout):
+def check_macros(report, design, lef, core, keepout, split):
     hist = {name: item for name, item in design.components.items() if item["master"] == HIST_MACRO}
     acc = {name: item for name, item in design.components.items() if item["master"] == ACC_MACRO}
     report.check(len(hist) == 8 and len(acc) == 4, f"{len(hist)} history and {len(acc)} accumulator macros (8 and 4)")
@@ -498,6 +522,7 @@ def check_macros(report, design, lef, core, keepout):
 
     # history band: unrotated, rd_out north, facing pairs
     boxes = {name: placed_box(item, lef) for name, item in hist.items()}
+    hist_boxes = boxes
     band_top = max(box[3] for box in boxes.values())
     report.check(all(abs(box[1] - core[1]) < TOLERANCE for box in boxes.values()),
                  "history macros stand in one band on the south core edge")
@@ -507,24 +532,42 @@ def check_macros(report, design, lef, core, keepout):
         _, pin_y = pin_centre(item, lef, "rd_out[0]")
         north.append(item["location"][2] in ("S", "FS") and pin_y > boxes[name][1] + height / 2)
     report.check(all(north), "history macros are unrotated and flipped so rd_out faces north")
-    pairs = pair_up(report, "history", hist, boxes, lef, HIST_CHANNEL)
+    if split:
+        face_backs(report, hist, boxes, lef, HIST_CHANNEL)
+    else:
+        pairs = pair_up(report, "history", hist, boxes, lef, HIST_CHANNEL)
 
     lane = {name: re.match(r"^u_hist_l([01])\.", name) for name in hist}
     report.check(all(lane.values()), "history macros are named u_hist_l0.* and u_hist_l1.*")
     lane0 = [boxes[name] for name, match in lane.items() if match and match.group(1) == "0"]
     lane1 = [boxes[name] for name, match in lane.items() if match and match.group(1) == "1"]
-    report.check(all(box[2] <= keepout[0] + TOLERANCE for box in lane0), "lane 0 pairs stand west of the keep-out")
-    report.check(abs(max(box[2] for box in lane1) - core[2]) < TOLERANCE, "lane 1's east pair is flush with the east core edge")
-    pair_width = 2 * lef.macros[HIST_MACRO]["size"][0] + HIST_CHANNEL
-    fits = core[2] - keepout[2] - KEEPOUT_CLEARANCE >= 2 * pair_width - TOLERANCE
-    east_of = all(box[0] >= keepout[2] - TOLERANCE for box in lane1)
-    if fits:
-        report.check(east_of, "lane 1 pairs stand east of the keep-out")
+    if split:
+        banks = {}
+        for name in hist:
+            match = re.match(r"^u_hist_l([01])\.u_bank([0-3])\.", name)
+            if match:
+                banks[(int(match.group(1)), int(match.group(2)))] = boxes[name]
+        west = [banks.get((0, bank)) for bank in range(4)] + [banks.get((1, 0))]
+        east = [banks.get((1, bank)) for bank in range(1, 4)]
+        report.check(all(box is not None and box[2] <= keepout[0] + TOLERANCE for box in west),
+                     "lane 0's four macros and u_hist_l1.u_bank0 stand west of the keep-out")
     else:
-        west_pair = [box for box in lane1 if box[2] <= keepout[0] + TOLERANCE]
-        report.check(len(west_pair) == 2 and pairs == 4,
-                     f"outline too narrow for lane 1 east of the keep-out ({core[2] - keepout[2] - KEEPOUT_CLEARANCE:.2f} um "
-                     f"for {2 * pair_width:.2f}): lane 1 straddles it, one pair on each side")
+        report.check(all(box[2] <= keepout[0] + TOLERANCE for box in lane0), "lane 0 pairs stand west of the keep-out")
+    report.check(abs(max(box[2] for box in lane1) - core[2]) < TOLERANCE, "lane 1's east pair is flush with the east core edge")
+    if split:
+        report.check(all(box is not None and box[0] >= keepout[2] - TOLERANCE for box in east),
+                     "lane 1's banks 1 to 3 stand east of the keep-out")
+    else:
+        pair_width = 2 * lef.macros[HIST_MACRO]["size"][0] + HIST_CHANNEL
+        fits = core[2] - keepout[2] - KEEPOUT_CLEARANCE >= 2 * pair_width - TOLERANCE
+        east_of = all(box[0] >= keepout[2] - TOLERANCE for box in lane1)
+        if fits:
+            report.check(east_of, "lane 1 pairs stand east of the keep-out")
+        else:
+            west_pair = [box for box in lane1 if box[2] <= keepout[0] + TOLERANCE]
+            report.check(len(west_pair) == 2 and len(pairs) == 4,
+                         f"outline too narrow for lane 1 east of the keep-out ({core[2] - keepout[2] - KEEPOUT_CLEARANCE:.2f} um "
+                         f"for {2 * pair_width:.2f}): lane 1 straddles it, one pair on each side")
 
     # accumulators: north-east corner, facing pairs opening south
     boxes = {name: placed_box(item, lef) for name, item in acc.items()}
@@ -532,9 +575,22 @@ def check_macros(report, design, lef, core, keepout):
                  "accumulator macros are unrotated with rd_out at the south end")
     report.check(all(abs(box[3] - core[3]) < 0.1 for box in boxes.values()),
                  "accumulator macros are flush with the north core edge")
-    east = max(box[2] for box in boxes.values())
-    report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1, f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
-    pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
+    if not split:
+        east = max(box[2] for box in boxes.values())
+        report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1,
+                     f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
+    channels = pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
+
+    # Above a split band each accumulator channel opens over a history
+    # macro's back, never over the mouth of a history pin channel.
+    if split:
+        unders = [next((name for name, box in hist_boxes.items()
+                        if box[0] - TOLERANCE <= left and right <= box[2] + TOLERANCE), None)
+                  for left, right in channels]
+        spans = "; ".join(f"x {left:.3f}-{right:.3f} over {under or 'no macro back'}"
+                          for (left, right), under in zip(channels, unders))
+        report.check(len(channels) == len(acc) // 2 and all(unders),
+                     f"accumulator channels lie over history macro backs ({spans or 'no channel'})")
     return band_top
 
 
@@ -572,19 +628,50 @@ def check_clock_gates(report, design, lef):
                  f"within {POCKET_REACH} um of it" + (f" {strays[:3]}" if strays else ""))
 
 
+def clock_edges(items, boxes, lef):
+    edges = {}
+    for name, item in items.items():
+        pin_x, _ = pin_centre(item, lef, "clk")
+        edges[name] = "east" if abs(pin_x - boxes[name][2]) < 0.1 else "west" if abs(pin_x - boxes[name][0]) < 0.1 else None
+    return edges
+
+
 def pair_up(report, kind, items, boxes, lef, channel):
     order = sorted(items, key=lambda name: boxes[name][0])
-    pairs = 0
+    edges = clock_edges(items, boxes, lef)
+    channels = []
     for left, right in zip(order[0::2], order[1::2]):
         gap = boxes[right][0] - boxes[left][2]
-        left_pin, _ = pin_centre(items[left], lef, "clk")
-        right_pin, _ = pin_centre(items[right], lef, "clk")
-        facing = abs(left_pin - boxes[left][2]) < 0.1 and abs(right_pin - boxes[right][0]) < 0.1
+        facing = edges[left] == "east" and edges[right] == "west"
         if facing and abs(gap - channel) < TOLERANCE:
-            pairs += 1
-    report.check(pairs == len(items) // 2, f"{kind} macros form {pairs} facing pairs with {channel} um channels "
+            channels.append((boxes[left][2], boxes[right][0]))
+    report.check(len(channels) == len(items) // 2, f"{kind} macros form {len(channels)} facing pairs with {channel} um channels "
                  f"(of {len(items) // 2})")
-    return pairs
+    return channels
+
+
+def face_backs(report, items, boxes, lef, channel):
+    # A split band holds three facing pairs and two lone macros, each of which
+    # turns its pin edge to the pinless back of its neighbour.
+    order = sorted(items, key=lambda name: boxes[name][0])
+    edges = clock_edges(items, boxes, lef)
+    pairs = 0
+    lone = []
+    for index, name in enumerate(order):
+        step = {"east": 1, "west": -1}.get(edges[name], 0)
+        if step == 0 or not 0 <= index + step < len(order):
+            continue
+        neighbour = order[index + step]
+        gap = boxes[neighbour][0] - boxes[name][2] if step == 1 else boxes[name][0] - boxes[neighbour][2]
+        if abs(gap - channel) >= TOLERANCE:
+            continue
+        if edges[neighbour] == edges[name]:
+            lone.append(name)
+        elif step == 1 and edges[neighbour] == "west":
+            pairs += 1
+    report.check(pairs == 3 and len(lone) == 2,
+                 f"history macros form {pairs} facing pairs with {channel} um channels (of 3) and {len(lone)} lone macros "
+                 f"whose pin edge faces a neighbour's back across {channel} um (of 2): {lone}")
 
 
 def check_pins(report, design, lef, keepout, band_top):
