@@ -9,10 +9,11 @@ set fp(core_width) 214.110
 set fp(core_height) 132.840
 # The band holds only three facing pairs and two lone history macros: lane 0's
 # pairs and lane 1's bank 0 west of the keep-out, lane 1's bank 1 and its pair
-# of banks 2 and 3 east of it. Each lone macro faces the back of its neighbour
-# across a pin channel of its own, so that its spare gap joins the column
-# around the keep-out.
+# of banks 2 and 3 east of it.
 set fp(band) split
+# west edge of the accumulator group from the core's west edge: clear of lane
+# 1's lone west channel, with its channels over that bank and the keep-out
+set fp(acc_x) 93.74
 # pins by edge and order from release 1.4's level, set anew on this outline
 set fp(pins) reflow
 set fp(keepout_upper_layers) {M6 M7}
@@ -23,5 +24,11 @@ set fp(keepout_upper_layers) {M6 M7}
 set place(density) 0.64
 
 # clock tree: sizes of a macro clock gate in its pocket, tried side by side
-# with cts(buffers), smallest first
-set cts(pocket_gates) {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+# with cts(buffers), smallest first. An ICGx4 drives a macro clock pin with
+# about 83 ps of transition at SS, against the limit of 85 ps.
+set cts(pocket_gates) {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+# engineering change: the most transition at a macro clock gate's output on
+# the extracted parasitics at SS, 13 ps inside the limit of 85 ps, which keeps
+# about 48 ps at TT against 60 ps
+set eco(gate_slew) 72

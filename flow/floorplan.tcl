@@ -120,8 +120,8 @@ if {[info exists fp(band)] && $fp(band) eq "split"} {
   # Lane 0's two pairs and lane 1's bank 0 west of the keep-out, lane 1's bank 1
   # and its pair of banks 2 and 3 east of it, flush with the east core edge.
   # Each lone macro faces the back of its neighbour across a channel of its
-  # own (MX puts the pins west, R180 east), so that the spare gap lies between
-  # it and the keep-out and joins the column of rows around it.
+  # own (MX puts the pins west, R180 east), so that its spare gap lies toward
+  # the keep-out and joins the column of rows around it.
   set fp_style split
   set lane0_x $core_llx
   set lone_west_x [expr {$core_llx + $lane_width + $fp(hist_channel)}]
@@ -136,6 +136,14 @@ if {[info exists fp(band)] && $fp(band) eq "split"} {
   puts [format "floorplan: column of %.2f um between the lone macros, gaps of %.2f and %.2f um beside the keep-out" \
     [expr {$lone_east_x - $lone_west_x - $hist_width}] [expr {$keepout_llx - $lone_west_x - $hist_width}] \
     [expr {$lone_east_x - $keepout_urx}]]
+
+  # pin channels of the band, whose mouths open north at its top
+  set mouths [list]
+  foreach x [list $core_llx [expr {$core_llx + $pair_width}] [expr {$core_urx - $pair_width}]] {
+    lappend mouths [list [expr {$x + $hist_width}] [expr {$x + $hist_width + $fp(hist_channel)}]]
+  }
+  lappend mouths [list [expr {$lone_west_x - $fp(hist_channel)}] $lone_west_x]
+  lappend mouths [list [expr {$lone_east_x + $hist_width}] [expr {$lone_east_x + $hist_width + $fp(hist_channel)}]]
 } elseif {$east_room >= $lane_width} {
   set fp_style east
   set lane1_x [expr {$core_urx - $lane_width}]
@@ -171,19 +179,18 @@ if {[array size acc] != 4} {
 # (MY and R0) and the read data leaves the channel first.
 set acc_pair [expr {2.0 * $acc_width + $fp(acc_channel)}]
 if {$fp_style eq "split"} {
-  # Above the split band the group opens its channels over macro backs, not
-  # over a history channel's mouth: the first over lane 1's lone east bank, the
-  # second over the west macro of lane 1's east pair, a halo from its edge.
-  set east_pair_x [expr {$core_urx - $pair_width}]
-  set acc_x [expr {ceil(($east_pair_x + $fp(macro_halo) - $acc_pair - $acc_width) / $site_width) * $site_width}]
-  set first [list [expr {$acc_x + $acc_width}] [expr {$acc_x + $acc_width + $fp(acc_channel)}]]
-  set second [list [expr {$acc_x + $acc_pair + $acc_width}] [expr {$acc_x + $acc_pair + $acc_width + $fp(acc_channel)}]]
-  if {[lindex $first 0] < $lone_east_x || [lindex $first 1] > $lone_east_x + $hist_width ||
-      [lindex $second 0] < $east_pair_x || [lindex $second 1] > $east_pair_x + $hist_width} {
-    error "floorplan: the accumulator channels do not open over macro backs"
+  # Above the split band the group stands clear of every history channel's
+  # mouth, so that no history channel escapes under it. Its channels then open
+  # over lane 1's lone west bank and over the keep-out.
+  set acc_x [snap [expr {$core_llx + $fp(acc_x)}] $site_width]
+  set span [list $acc_x [expr {$acc_x + 2.0 * $acc_pair}]]
+  foreach mouth $mouths {
+    if {[lindex $mouth 0] < [lindex $span 1] && [lindex $mouth 1] > [lindex $span 0]} {
+      error "floorplan: the accumulator group at x [join $span -] um covers the history channel mouth at x [join $mouth -] um"
+    }
   }
-  puts [format "floorplan: accumulator channels over x %.3f-%.3f and %.3f-%.3f um, %.2f um from the east core edge" \
-    {*}$first {*}$second [expr {$core_urx - $acc_x - 2.0 * $acc_pair}]]
+  puts [format "floorplan: accumulator group at x %.3f-%.3f um, channels at x %.3f and %.3f um, %.2f um from the east core edge" \
+    {*}$span [expr {$acc_x + $acc_width}] [expr {$acc_x + $acc_pair + $acc_width}] [expr {$core_urx - [lindex $span 1]}]]
 } else {
   set acc_x [snap [expr {$core_urx - $fp(acc_east_gap) - 2.0 * $acc_pair}] $site_width]
 }

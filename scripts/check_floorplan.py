@@ -581,16 +581,34 @@ def check_macros(report, design, lef, core, keepout, split):
                      f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
     channels = pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
 
-    # Above a split band each accumulator channel opens over a history
-    # macro's back, never over the mouth of a history pin channel.
+    # Above a split band the accumulator group covers no history channel's
+    # mouth, and each of its channels opens over a history macro's back or
+    # over the keep-out.
     if split:
-        unders = [next((name for name, box in hist_boxes.items()
+        edges = clock_edges(hist, hist_boxes, lef)
+        mouths = set()
+        for name, box in hist_boxes.items():
+            if edges[name] == "east":
+                right = min((other[0] for other in hist_boxes.values() if other[0] >= box[2] - TOLERANCE), default=None)
+                if right is not None:
+                    mouths.add((box[2], right))
+            elif edges[name] == "west":
+                left = max((other[2] for other in hist_boxes.values() if other[2] <= box[0] + TOLERANCE), default=None)
+                if left is not None:
+                    mouths.add((left, box[0]))
+        group = (min(box[0] for box in boxes.values()), max(box[2] for box in boxes.values()))
+        covered = sorted(mouth for mouth in mouths if mouth[0] < group[1] - TOLERANCE and group[0] < mouth[1] - TOLERANCE)
+        report.check(len(mouths) == 5 and not covered,
+                     f"accumulator group at x {group[0]:.3f}-{group[1]:.3f} covers none of the {len(mouths)} history "
+                     f"channel mouths" + (f" (covers x {covered[0][0]:.3f}-{covered[0][1]:.3f})" if covered else ""))
+        backs = dict(hist_boxes, keepout=keepout)
+        unders = [next((name for name, box in backs.items()
                         if box[0] - TOLERANCE <= left and right <= box[2] + TOLERANCE), None)
                   for left, right in channels]
-        spans = "; ".join(f"x {left:.3f}-{right:.3f} over {under or 'no macro back'}"
+        spans = "; ".join(f"x {left:.3f}-{right:.3f} over {under or 'no macro back or keep-out'}"
                           for (left, right), under in zip(channels, unders))
         report.check(len(channels) == len(acc) // 2 and all(unders),
-                     f"accumulator channels lie over history macro backs ({spans or 'no channel'})")
+                     f"accumulator channels open over history macro backs or the keep-out ({spans or 'no channel'})")
     return band_top
 
 
