@@ -23,12 +23,10 @@ set fp(keepout_upper_layers) {M6 M7}
 # on release 1.4's outline at a density of 0.55
 set place(density) 0.64
 
-# clock tree: sizes of a macro clock gate in its pocket, tried side by side
-# with cts(buffers), smallest first. An ICGx4 drives a macro clock pin with
-# about 83 ps of transition at SS, against the limit of 85 ps.
-set cts(pocket_gates) {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# clock tree: the macro clock gate's size in its pocket. An ICGx4 drives a
+# macro clock pin with about 83 ps of transition at its output at SS, against
+# the limit of 85 ps, and an ICGx5 with about 70 ps. The gates with two clock
+# inputs (DC) are over twice as wide and do not fit beside the tap in an
+# accumulator pocket.
+set cts(pocket_gates) {ICGx5_ASAP7_75t_L}
 
-# engineering change: the most transition at a macro clock gate's output on
-# the extracted parasitics at SS, 13 ps inside the limit of 85 ps, which keeps
-# about 48 ps at TT against 60 ps
-set eco(gate_slew) 72

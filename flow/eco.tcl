@@ -46,56 +46,16 @@ set setup_before [worst_slack max ss]
 set hold_before [worst_slack min ff]
 puts [format "eco: worst setup %.1f ps (ss), worst hold %.1f ps (ff)" $setup_before $hold_before]
 lassign [layout_state $block] cells_before nets_before
-
-# macro clock gates on the extracted slew
-# A gate drives its macro's clock pin alone, so its output carries the worst
-# transition of the macro clock path. Where that exceeds eco(gate_slew), the
-# gate takes the next size of cts(pocket_gates) until it holds, in the same
-# pocket beside the pin.
-proc gate_output_slew {gate} {
-  set pin [get_pins "[$gate getName]/GCLK"]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-set gates_over [list]
-if {[info exists eco(gate_slew)]} {
-  source [file join [file dirname [info script]] pockets.tcl]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set gate [macro_clock_gate $inst]
-    if {$gate ne ""} {
-      set slew [gate_output_slew $gate]
-      puts [format "eco: clock gate %s (%s) output slew %.1f ps" [$gate getName] [[$gate getMaster] getName] $slew]
-      if {$slew > $eco(gate_slew)} {
-        lappend gates_over [list $gate $inst]
-      }
-    }
-  }
-}
 set added 0
 set removed 0
 set resized 0
 set moved 0
 set touched [list]
 
-if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) || [llength $gates_over] > 0} {
+if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin)} {
   # Fill comes out for the new cells and goes back in after them.
   remove_fillers
   global_route -start_incremental
-  foreach entry $gates_over {
-    lassign $entry gate inst
-    set sizes $cts(pocket_gates)
-    set index [lsearch -exact $sizes [[$gate getMaster] getName]]
-    while {$index >= 0 && $index + 1 < [llength $sizes] && [gate_output_slew $gate] > $eco(gate_slew)} {
-      incr index
-      replace_cell [get_cells [$gate getName]] [lindex $sizes $index]
-      lassign [pocket_place $inst [[$gate getMaster] getWidth] $cts(pocket_reach)] row x y
-      $gate setLocation $x $y
-      puts [format "eco: clock gate %s takes %s, output slew %.1f ps" [$gate getName] [lindex $sizes $index] \
-        [gate_output_slew $gate]]
-    }
-  }
   repair_timing -setup -setup_margin $eco(setup_margin) {*}$eco(tool_options)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$eco(tool_options)
 
