@@ -247,6 +247,10 @@ ci:
 	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
 	  "low-power-source=$(MAKE) low-power-grade-source" \
 	  "function-low-power=signoff run $(LOW_POWER_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_low_power" \
+	  "compact-design=$(MAKE) check-compact-design" \
+	  "compact-design-selftest=$(MAKE) check-compact-design-selftest" \
+	  "compact-source=$(MAKE) compact-grade-source" \
+	  "function-compact=signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_compact" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -262,8 +266,8 @@ ci:
 # 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
 # that (1.2), each signed off by the sign-off command under its own
 # configuration, then the project's own checks on the layout of 1.2, which the
-# hand-off takes, then the speed grade at 1 GHz and last garret_npd_low_power,
-# each with its own checks
+# hand-off takes, then the speed grade at 1 GHz, garret_npd_low_power and last
+# the compact derivative garret_npd_compact, each with its own checks
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
 THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
@@ -339,6 +343,27 @@ signoff:
 	  "low-power-spare-check=$(MAKE) low-power-check-spares" \
 	  "low-power-spare-check-selftest=$(MAKE) low-power-check-spares-selftest" \
 	  "low-power-clock-tree=$(MAKE) low-power-clock-report" \
-	  "low-power-clock-slew=$(MAKE) low-power-check-clock-slew"
+	  "low-power-clock-slew=$(MAKE) low-power-check-clock-slew" \
+	  "compact-design=$(MAKE) check-compact-design" \
+	  "compact-design-selftest=$(MAKE) check-compact-design-selftest" \
+	  "compact-bench-simulator=$(MAKE) sim-compact" \
+	  "compact-xcheck=$(MAKE) sim-xcheck-compact" \
+	  "compact-layout=$(MAKE) compact-final-spares" \
+	  "signoff-compact=signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS)" \
+	  "compact-classes=$(MAKE) compact-timing-classes CLASS_STAGE=spares" \
+	  "compact-handoff=$(MAKE) compact-handoff" \
+	  "compact-lef=$(MAKE) check-compact-lef" \
+	  "compact-lef-selftest=$(MAKE) check-compact-lef-selftest" \
+	  "compact-pin-table=$(MAKE) check-compact-pin-table" \
+	  "compact-equiv=$(MAKE) compact-equiv-spares" \
+	  "compact-scan-shift=$(MAKE) compact-scan-shift-grade" \
+	  "compact-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def" \
+	  "compact-floorplan=$(MAKE) compact-check-floorplan-final" \
+	  "floorplan-utilization-selftest=$(MAKE) check-floorplan-utilization-selftest" \
+	  "compact-gates-selftest=$(MAKE) compact-check-floorplan-gates-selftest" \
+	  "compact-spare-check=$(MAKE) compact-check-spares" \
+	  "compact-spare-check-selftest=$(MAKE) compact-check-spares-selftest" \
+	  "compact-clock-tree=$(MAKE) compact-clock-report" \
+	  "compact-clock-slew=$(MAKE) compact-check-clock-slew"
 
 .PHONY: signoff

@@ -3,6 +3,7 @@
 # grade garret_npd_1ghz (speed_grade/) and garret_npd_low_power (low_power/)
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 LOW_POWER_CONFIG := signoff/$(TOP)_low_power.toml
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 
 # the level's own copy of release 1.2's RTL, with the level's patches
 ifneq ($(GRADE),)
