@@ -138,7 +138,18 @@ insertion and 16.0 ps of skew at SS on clk_core over 7,961 registers and 12
 macros, the macros at 275.2 to 284.2 ps. ``make low-power-check-clock-slew``
 passes at every corner in both modes. Its worst pins are the gate outputs of
 the history macros, at 82.6 ps at SS (limit 85 ps) and 54.4 ps at TT (limit
-60 ps). That margin of 2.4 ps at SS is the thinnest of the level.
+60 ps). That margin of 2.4 ps at SS is the thinnest of the level, and the
+released layout keeps it.
+
+The macro clock pins on the same nets read 62.1 ps at SS, about 20 ps less
+than the gate outputs that drive them. The wire between them is a few
+micrometres long and adds almost nothing. The difference lies in the timing
+libraries. The standard cells measure a transition between 10% and 90% of the
+swing, and the macros' library between 20% and 80%, so the report gives each
+pin's slew in its own library's terms. On a linear ramp the 20% to 80% time
+is 0.75 of the 10% to 90% time, and 82.6 ps x 0.75 = 62.0 ps, the figure at
+the macro pins. The gate output is therefore the worst pin of each macro clock
+path, and its size decides the margin.
 
 Closure figures
 ---------------
