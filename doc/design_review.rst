@@ -15,7 +15,10 @@ mode, each carrier state and the THRESH clock gates. Rows SG1 to SG5 come from
 a review of the speed grade garret_npd_1ghz, its budget and its limits,
 against the budgets and at limits and mode changes. Rows LP1 to LP4 come from
 a review of the power-recovery level garret_npd_low_power, with its power
-budget recomputed and cases worked through the gated macros.
+budget recomputed and cases worked through the gated macros. Rows CP1 to CP6
+come from a review of the compact derivative garret_npd_compact, with its
+outline, keep-out, band widths, room above the band and pins per edge
+recomputed.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -459,6 +462,83 @@ Bench runs are named by their plusarg (+test=NAME).
        sim-low-power, sim-macro-clock-shift, the macro clock count of every
        netlist's scan shift and scan-shift-selftest; signoff run of
        garret_npd_low_power (power goal)
+   * - CP1
+     - The plan turned the lone history banks' pins toward the keep-out and
+       counted 15,400 um² of room for cells. The figure took in the five
+       8.5 um pin channels, the gaps beside the keep-out, which are narrower
+       than a row piece of 14 to 16 um, and the macro halos. Rows alone hold
+       about 9,600 um² in that arrangement and 10,345 um² with the lone banks
+       turned to face their neighbours' backs, against 15,591 um² in release
+       1.4's level. Release 1.4's placed cells fill 48 to 52% of these rows,
+       against 32 to 34% of its own, while the flow places at a density of
+       0.55 and release 1.4 already had 43 gcell edges of overflow.
+     - serious
+     - The budget counts rows alone. Each lone bank faces its neighbour's
+       back, so that its spare width joins the keep-out's column of rows.
+       The level has its own placement density of 0.64, derived from that
+       budget in the specification, and its overflow is read against release
+       1.4's trial.
+     - overflow, congestion map and density by region of the placement
+       trial (run notes of the derivative)
+   * - CP2
+     - The floorplan check and the specification held every level at 52%
+       starting utilization. The derivative is at 60.0%, so it fails that
+       check, or the check is loosened for every level.
+     - serious
+     - 60% is the derivative's own target, as 1 GHz is the speed grade's.
+       The floorplan check takes each level's target from that level's
+       settings, and garret_npd and the levels of releases 1.0 to 1.4 keep
+       52%.
+     - the floorplan check on every level, and make
+       check-floorplan-utilization-selftest (the derivative held to 52% and
+       release 1.4's level held to 60% must both fail)
+   * - CP3
+     - About 7 um lie between the accumulator group and the band. A group
+       placed as in release 1.4 opens an accumulator channel straight over
+       a lone bank's channel, where two mouth buffers and about 280 escaping
+       nets must turn within 17 rows.
+     - minor
+     - The group stands clear of every history channel mouth, with its
+       channels over lane 1's lone west bank and over the keep-out. This goes
+       further than the plan's fix and follows the placement trial.
+     - the placement trial (a first floorplan with the group over lane 1's
+       east mouths had 1,227 gcell edges of overflow, all horizontal, and
+       the chosen one 4), and the floorplan check's rule that the group
+       covers no history channel mouth, seen failing with the group moved
+       50 um east
+   * - CP4
+     - Release 1.4 took ICGx4, the largest size offered, and records 82.6 ps
+       at the gate outputs at SS against the limit of 85 ps, while the macro
+       pins they drive read about 62 ps. The difference is not wire. The
+       macros' timing views measure transition between 20% and 80% of the
+       swing and the standard cells between 10% and 90%, so the same ramp
+       reads 0.75 times as long at the macro pin (82.6 x 0.75 = 62.0 ps).
+     - minor
+     - The gate output is the worst pin of the macro clock path. Every gate
+       is an ICGx5, about 70 ps into the same load by its tables. The
+       two-input (DC) gates are over twice as wide and do not fit beside the
+       tap in a 7 um accumulator pocket.
+     - the clock slew report by pin at every corner on the derivative's
+       extracted layout (make compact-check-clock-slew)
+   * - CP5
+     - Spread over the new 127 um edge, the 83 west pins would move
+       tone_valid from y 139.9 to 130.2 um and change the pitch of every pin
+       that the abutting FFT engine meets.
+     - minor
+     - The west pins keep release 1.4's heights where they lie at least 4 um
+       below the north die edge, which is all but the top six (tone_valid
+       and tone_data[79:75]). The integration notes list the pins that
+       move.
+     - the pin comparison with release 1.4's abstract (make
+       check-compact-lef) and the pin table of the integration notes
+   * - CP6
+     - Release 1.4's level has 58.56 um above the band, not 68 um, and its
+       report pins span 51.6 um. Three pairs west of the keep-out need a
+       core of 228.0 um, not 228.7 um.
+     - minor
+     - Both figures are corrected in the specification.
+     - Garret-NPD specification, section Compact derivative
+       garret_npd_compact
 
 Fully configured 12-tone sets
 -----------------------------

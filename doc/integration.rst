@@ -413,6 +413,79 @@ To take the level, the chip team must:
 
 Reset minimum, port timing and cycle behaviour are release 1.2's.
 
+Compact derivative garret_npd_compact
+-------------------------------------
+
+Release 1.5 is garret_npd_compact, release 1.4's level on a 1.6:1 outline at
+60% starting utilization, for a chip that carries two detectors (Garret-NPD
+specification, section Compact derivative garret_npd_compact). Its die is
+13.0% smaller than release 1.4's. Its views are built by ``make
+compact-handoff`` into build/garret_npd_compact/handoff, with the same names
+and set as release 1.2's.
+
+Its abstract differs from release 1.4's level's in the outline, the
+keep-out's position and the pins' positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - garret_npd_low_power
+     - garret_npd_compact
+   * - Die
+     - 231.822 x 144.720 um
+     - 216.270 x 135.000 um
+   * - Keep-out
+     - x 129.093 to 149.093 um, y 55.124 to 75.124 um
+     - x 119.762 to 139.762 um, y 50.750 to 70.750 um
+   * - West pins
+     - y 4.812 to 139.884 um
+     - the same heights up to tone_data[74] at 129.996 um, the top six
+       moved to y 130.140 to 130.956 um
+   * - East pins
+     - y 89.484 to 140.364 um
+     - y 89.388 to 130.668 um, at a pitch of about 0.616 um
+   * - South pins
+     - x 129.372 to 148.812 um
+     - x 120.060 to 139.500 um, 9.312 um west with the keep-out
+   * - Supply pins on M9
+     - 11 VDD and 11 VSS straps, y 1.071 to 143.649 um
+     - 10 VDD and 10 VSS straps, y 1.071 to 133.929 um
+
+Every east and south pin moves, and of the west pins only the six that would
+lie less than 4 um below the new die top (tone_valid and tone_data[79:75]).
+The other 77 west pins meet the uplink FFT engine where they did. The table
+below gives each pin that moves, with its position in release 1.4's level and
+in the derivative, in um from the die's lower-left corner.
+
+.. include:: compact_pins.rst
+
+The pin names, each pin's edge, layer and shape, and the order of the pins
+along each edge are those of release 1.4's level. ``make check-compact-lef``
+compares the derivative's abstract with release 1.4's level's, pin by pin.
+The supply straps keep their 21.6 um pitch, with the first VSS strap at
+x 2.28 um. As in release 1.4's level, the block's signal wires stay off the
+keep-out on M6 and M7.
+
+To take the derivative, the chip team must:
+
+* take the derivative's abstract LEF and pin order in place of release
+  1.4's, and move the monitor to the new keep-out
+* take the derivative's Liberty views for func and shift at SS, TT and FF,
+  its netlist, SPEF, Vt report and GDS, and its standalone SDCs, whose
+  constraints are release 1.2's with reference pins chosen on the
+  derivative's layout
+* redo the chip's floorplan around the smaller block, with the six moved
+  west pins at the FFT engine and the new east and south pin positions
+* redo the chip's power figures on the derivative's own figures. The power
+  goals are release 1.4's (at most 32.0 mW of workload power and 1.70 mW of
+  leakage at SS), and the macro power for IR analysis stays 12.0 mW. For the
+  measured figures see the run notes of the derivative.
+* run chip-level timing, LVS and DRC with the derivative's views and GDS
+
+Reset minimum, port timing and cycle behaviour are release 1.2's.
+
 Estimates
 ---------
 

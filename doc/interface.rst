@@ -438,6 +438,8 @@ Release  Layout                                THRESH write to an enabled carrie
 1.3      garret_npd_1ghz, a layout of its own  accepted, no status
 1.4      garret_npd_low_power, a layout of     accepted, no status
          its own
+1.5      garret_npd_compact, a layout of its   accepted, no status
+         own
 =======  ====================================  =======================================
 
 Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
@@ -450,3 +452,8 @@ are.
 Release 1.4 is garret_npd_low_power, release 1.2 at 900 MHz with the macro
 clocks gated. Its cycle behaviour at every port is that of release 1.2, cycle
 for cycle, and every rule and time value of this document holds for it.
+
+Release 1.5 is garret_npd_compact, the compact derivative, which is release
+1.4's level on a smaller outline. Its cycle behaviour at every port is that
+of release 1.4's level, which is release 1.2's, cycle for cycle, and every
+rule and time value of this document holds for it.

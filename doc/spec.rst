@@ -834,6 +834,246 @@ macros must lie within the registers' arrival spread, so that the skew over
 registers and macros stays under 30 ps. A later macro clock costs hold into
 the macro's inputs, which is read after the tree.
 
+Compact derivative garret_npd_compact
+-------------------------------------
+
+The compact derivative garret_npd_compact is release 1.4's level on a
+smaller outline, for a chip that carries two detectors. It is synthesized
+from its own copy of release 1.2's RTL with release 1.4's gate patch and laid
+out anew in a build folder of its own, on an outline, floorplan and pin
+positions of its own. Its design description differs from release 1.4's
+level's only in the folder of the RTL copy. It keeps from release 1.4's level:
+
+* the function and cycle behaviour at every port, and every register
+* the clocks, uncertainties, modes and port budgets
+* the layers (signals on M1 to M7, supply on M8 and M9), the keep-out rule,
+  the Vt rules and the spare-cell rule
+* the static IR limit of 2% per rail, with the same macro power
+* the clock-tree limits (insertion under 350 ps and skew under 30 ps at SS)
+  and the clock-path transition limits (85 ps at SS, 60 ps at TT and FF)
+* the port names, each port's edge and the order of the pins along it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - garret_npd_low_power
+     - garret_npd_compact
+   * - Outline
+     - 1.6:1, 52% starting utilization, fixed at RTL freeze
+     - 1.6:1, 60% starting utilization, fixed on release 1.4's level's
+       netlist
+   * - Die area
+     - 33,540 to 33,560 um²
+     - 29,186 to 29,206 um²
+   * - Workload power at SS in func
+     - at most 32.0 mW
+     - at most 32.0 mW
+   * - Leakage at SS
+     - at most 1.70 mW
+     - at most 1.70 mW
+   * - Frozen
+     - ports, pins, pin order, outline (from release 1.2)
+     - ports, each port's edge and pin order (from release 1.4's level)
+
+Every other target of the section Targets applies as it stands.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The outline follows the derivation of the section Outline at 60%, from the
+4,183.2 um² of cells at the floorplan of release 1.4's level's netlist. The
+RTL is frozen, so the outline is fixed now. 60% is the derivative's own
+target, as 1 GHz is the speed grade's. garret_npd and the levels of releases
+1.0 to 1.4 keep 52%, and the floorplan check takes each level's target from
+that level's settings.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+Cells at the floorplan             4,183.2 um²
+Macros                             12,640.3 um²
+Core less keep-out                 (12,640.3 + 4,183.2) / 0.60 = 28,039 um²
+Core                               28,039 + 20 x 20 = 28,439 um²
+Core, on the site grid             214.110 x 132.840 um = 28,442 um²
+Die (1.08 um margin)               216.270 x 135.000 um = 29,196 um²
+Starting utilization               16,823.5 / 28,042 = 59.99%
+=================================  ==========================================
+
+The die is 1.6:1. Its core height is rounded to a whole row (492 rows) and
+the width to a whole site. The die is 13.0% smaller than release 1.4's
+33,549 um². Sign-off counts the keep-out as core area, over which the same
+cells and macros give 59.1%.
+
+The keep-out is centred at 60% of the die width and 45% of its height, at
+x 119.762 to 139.762 um and y 50.750 to 70.750 um.
+
+Macro band and keep-out column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's band of four facing pairs, three of them west of the keep-out,
+needs a core width of
+
+   0.6 W - 10 - 1 >= 3 x 41.94, so W >= 228.0 um
+
+At 214.110 um the core holds 117.7 um west of the keep-out and 74.4 um east
+of it, each with 1 um clearance. That is room for two pairs and one more
+macro west, and one pair and one more macro east. The band stands on the
+south core edge at y 1.08 to 85.08 um, with these parts from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Part
+     - x in um (channel)
+     - Pin edge faces
+   * - Lane 0, banks 0 and 1
+     - 1.08 to 43.02 (17.80 to 26.30)
+     - each other
+   * - Lane 0, banks 2 and 3
+     - 43.02 to 84.96 (59.74 to 68.24)
+     - each other
+   * - Lane 1, bank 0
+     - 93.46 to 110.18 (84.96 to 93.46)
+     - west, the back of lane 0's bank 3
+   * - Keep-out column
+     - 110.18 to 148.03
+     - no macro, holds the keep-out
+   * - Lane 1, bank 1
+     - 148.03 to 164.75 (164.75 to 173.25)
+     - east, the back of lane 1's bank 2
+   * - Lane 1, banks 2 and 3
+     - 173.25 to 215.19 (189.97 to 198.47)
+     - each other
+
+The history macros stay unrotated, with their pins on M4 along an 84 um
+edge and rd_out to the north. Lane 1's bank 0 is placed MX and bank 1 R180,
+so that each lone macro faces the pinless back of its neighbour across a
+channel of its own, and its spare width lies toward the keep-out. There it
+joins a column 37.85 um wide, with gaps of 9.58 and 8.27 um beside the
+keep-out. The gaps are too narrow for a row piece and hold wires only, and
+the column has rows north and south of the keep-out. M6 and M7 are kept clear
+over the keep-out, as in release 1.4's level, so lane 1's wires between bank
+0 and banks 1 to 3 cross the column north or south of it.
+
+The core has 132.84 - 84 = 48.84 um above the band. Release 1.4's level has
+142.56 - 84 = 58.56 um there, and the 68 um of the section History macros
+are those of the planned core.
+
+Accumulator group
+~~~~~~~~~~~~~~~~~
+
+The accumulator macros keep release 1.4's two facing pairs with 7 um
+channels that open south. The group is flush with the north core edge at
+y 91.872 to 133.872 um, 6.8 um above the band, which leaves 17 rows between
+the halos. An accumulator channel over a history channel's mouth would make
+the mouth buffers of both channels and about 280 escaping nets turn in these
+rows. The group therefore stands clear of all five history channel mouths,
+at x 94.824 to 142.264 um. Its channels open at x 103.184 to 110.184 um,
+over lane 1's bank 0, and at x 126.904 to 133.904 um, over the keep-out. The
+group ends 72.9 um from the east core edge. The floorplan check fails a
+group that covers a history channel mouth, and a channel that opens over
+neither a macro's back nor the keep-out.
+
+Clock pockets and gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the seven pin channels has a pocket of three rows at its closed end,
+as in release 1.4's level, and each macro's clock gate is fixed in its
+pocket row beside the clock pin (section Macro clock path). Every gate is an
+ICGx5 in LVT.
+
+In release 1.4's level the ICGx4, the largest size offered there, drives its
+macro pin with up to 82.6 ps at its output at SS, against the limit of
+85 ps. The macro pin reads about 62 ps only because the macros' timing views
+measure transition between 20% and 80% of the swing and the standard cells
+between 10% and 90%, and a ramp reads 0.75 times as long on the narrower
+band (82.6 x 0.75 = 62.0 ps). The gate output is therefore the worst pin of
+the macro clock path. An ICGx5 drives the same load with about 70 ps by its
+tables. The two-input (DC) gates are over twice as wide (2.592 um against
+1.188 um). An accumulator pocket row is 4.9 um long and holds the gates of
+both macros of its pair beside the tap, where two DC gates would not fit.
+
+Rows and placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells stand only in rows. The pin channels, the gaps beside the keep-out and
+the macro halos hold none, and the pocket rows hold only the fixed gates.
+The room for cells is therefore the area of the floorplan's rows, without
+the pocket rows. The hard placement blockages (the pin channels, the gaps
+beside the keep-out and the keep-out itself) cover no row in either
+floorplan, since the rows are cut clear of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Floorplan
+     - garret_npd_low_power
+     - garret_npd_compact
+   * - Rows above the band
+     - 11,116 um²
+     - 8,122 um²
+   * - Rows beside the band, around the keep-out
+     - 4,475 um²
+     - 2,223 um²
+   * - Rows in all
+     - 15,591 um²
+     - 10,345 um²
+   * - Release 1.4's placed cells (5,020 um²)
+     - 32.2%
+     - 48.5%
+   * - Release 1.4's final cells (5,367 um²)
+     - 34.4%
+     - 51.9%
+   * - Placement density
+     - 0.55
+     - 0.64
+
+The placer spreads the cells to its target density, so that they cover about
+their area over the density. At 0.55 release 1.4's placed cells would cover
+9,130 um², 88% of the derivative's rows. The derivative's density is set so
+that they cover about three quarters of the rows, 5,020 / 0.64 = 7,840 um²
+or 76%. Its placement overflow and congestion are read against those of
+release 1.4's level, which had 43 gcell edges of overflow. For the figures
+see the run notes of the derivative.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins keep release 1.4's level's names, edges, layers, shapes and order,
+and each lies on a track of its layer. Their positions are set anew on the
+outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Edge
+     - Pins
+     - Positions
+   * - west
+     - 83
+     - Release 1.4's heights where they lie at least 4 um below the north
+       die edge. The top six (tone_valid and tone_data[79:75]) are spread
+       evenly over y 130.140 to 130.956 um, between tone_data[74] at
+       129.996 um and 131.0 um.
+   * - east
+     - 68
+     - Spread over y 89.08 to 131.0 um (4 um above the band to 4 um below
+       the die top) at a pitch of 0.616 um.
+   * - south
+     - 34
+     - Release 1.4's places, moved 9.312 um west with the keep-out.
+
+The uplink FFT engine abuts the west edge. Spread over the new 127 um edge,
+the west pins would move tone_valid from 139.9 to 130.2 um and change every
+pin's pitch, so only the six pins above 131.0 um move. clk_core and
+rst_core_n stay at 74.028 and 72.348 um. The report pins span 41.9 um, where
+release 1.4's span 51.6 um. The integration notes list every pin that moves.
+
 Technology set-up and threshold voltage
 ---------------------------------------
 
