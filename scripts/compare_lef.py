@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Compare a block's abstract LEF and pin order with those of a reference abstract of the same outline and pins."""
+"""Compare a block's abstract LEF and pin order with those of a reference abstract of the same outline and pins,
+or with --derivative those of a reference on another outline, whose pins keep their edges and order."""
 
 import argparse
 import sys
-from decimal import Decimal, InvalidOperation
+from decimal import ROUND_HALF_UP, Decimal, InvalidOperation
 from pathlib import Path
 
 EDGES = ("west", "south", "east", "north")
@@ -255,6 +256,9 @@ class Report:
         self.items += 1
         self.failures += not passed
 
+    def note(self, text):
+        print("INFO " + text)
+
 
 def compare_macros(report, reference, candidate):
     def described(macro):
@@ -270,7 +274,7 @@ def compare_macros(report, reference, candidate):
                     else f" against {' x '.join(microns(value) for value in reference.size)} um"))
 
 
-def compare_pins(report, reference, candidate):
+def compare_pin_names(report, reference, candidate):
     only_reference = set(reference.pins) - set(candidate.pins)
     only_candidate = set(candidate.pins) - set(reference.pins)
     common = sorted(set(reference.pins) & set(candidate.pins))
@@ -285,7 +289,11 @@ def compare_pins(report, reference, candidate):
              if (reference.pins[name].direction, reference.pins[name].use)
              != (candidate.pins[name].direction, candidate.pins[name].use)]
     report.check(not wrong, f"pin directions and uses of {len(common)} pins" + (f": {short(wrong, 3)}" if wrong else ""))
+    return common
 
+
+def compare_pins(report, reference, candidate):
+    common = compare_pin_names(report, reference, candidate)
     moved = []
     largest = 0
     split = False
@@ -311,7 +319,10 @@ def compare_order(report, reference, candidate, candidate_macro):
     first = f": entry {differ[0][0] + 1} is '{' '.join(differ[0][1])}' against '{' '.join(differ[0][2])}'" if differ else ""
     report.check(not differ and len(candidate) == len(reference),
                  f"pin order: {len(candidate)} entries against {len(reference)}, {len(differ)} differ{first}")
+    order_on_shapes(report, candidate, candidate_macro)
 
+
+def order_on_shapes(report, candidate, candidate_macro):
     # Every signal pin must be listed once, at the centre of one of its own
     # shapes on the listed layer and edge. A centre on a half nm is printed
     # rounded, so the position may be off by that half.
@@ -365,14 +376,231 @@ def compare_obstructions(report, reference, candidate, keepout_layers):
                      f" reference {um2(area(outside(theirs, [])))} um2)")
 
 
+# comparison across outlines
+
+def keepout_at(macro, place):
+    """Return the keep-out square centred at the given fractions of the outline, rounded to the 1 nm grid."""
+    fraction_x, fraction_y, side = place
+    centre_x, centre_y = macro.size[0] * fraction_x, macro.size[1] * fraction_y
+    return tuple(int(value.quantize(Decimal(1), rounding=ROUND_HALF_UP)) for value in
+                 (centre_x - Decimal(side) / 2, centre_y - Decimal(side) / 2,
+                  centre_x + Decimal(side) / 2, centre_y + Decimal(side) / 2))
+
+
+def moved_to_origin(rects, origin):
+    return sorted((x1 - origin[0], y1 - origin[1], x2 - origin[0], y2 - origin[1]) for x1, y1, x2, y2 in rects)
+
+
+def edge_shapes(macro):
+    """Return {pin: (edge, layer, twice the centre x, twice the centre y)} of every signal pin with a shape on one edge."""
+    width, height = macro.size
+    placed = {}
+    for name, pin in macro.pins.items():
+        if pin.use in SUPPLY_USES:
+            continue
+        for layer in sorted(pin.shapes):
+            for x1, y1, x2, y2 in sorted(pin.shapes[layer]):
+                touching = [side for side, hit in zip(EDGES, (x1 <= 0, y1 <= 0, x2 >= width, y2 >= height)) if hit]
+                if len(touching) == 1 and name not in placed:
+                    placed[name] = (touching[0], layer, x1 + x2, y1 + y2)
+    return placed
+
+
+def edge_order(placed):
+    """Return [(edge, index, pin, layer)], west and east from bottom to top, south and north from left to right."""
+    order = []
+    for edge in EDGES:
+        along = sorted((y if edge in ("west", "east") else x, name, layer)
+                       for name, (side, layer, x, y) in placed.items() if side == edge)
+        order += [(edge, str(index), name, layer) for index, (_, name, layer) in enumerate(along)]
+    return order
+
+
+def half_microns(twice):
+    return f"{Decimal(twice) / 2000:.3f}"
+
+
+def compare_outlines(report, reference, candidate, size):
+    def described(macro):
+        properties = ", ".join(f"{key} {value}" for key, value in sorted(macro.properties.items()))
+        return f"MACRO {macro.name}, {properties}, DATABASE MICRONS {macro.units}"
+
+    passed = described(reference) == described(candidate)
+    report.check(passed, f"macro: {described(candidate)}" + ("" if passed else f" against {described(reference)}"))
+
+    def outline(value):
+        return " x ".join(microns(number) for number in value)
+
+    report.check(candidate.size == size, f"size {outline(candidate.size)} um"
+                 + (", as given" if candidate.size == size else f" against the given {outline(size)} um")
+                 + f", the reference's {outline(reference.size)} um")
+
+
+def compare_moved_pins(report, reference, candidate):
+    common = compare_pin_names(report, reference, candidate)
+    signals, supplies = [], []
+    for name in common:
+        (supplies if reference.pins[name].use in SUPPLY_USES else signals).append(name)
+
+    # A signal pin keeps its layers and the shapes among them, moved as one.
+    differ = []
+    for name in signals:
+        shapes, reference_shapes = candidate.pins[name].shapes, reference.pins[name].shapes
+        if set(shapes) != set(reference_shapes):
+            differ.append(f"{name} (layers {' '.join(sorted(shapes))} against {' '.join(sorted(reference_shapes))})")
+            continue
+        ours = [rect for rects in shapes.values() for rect in rects]
+        theirs = [rect for rects in reference_shapes.values() for rect in rects]
+        if not ours or not theirs:
+            differ.append(f"{name} (no shapes)")
+            continue
+        ours_origin = (min(rect[0] for rect in ours), min(rect[1] for rect in ours))
+        theirs_origin = (min(rect[0] for rect in theirs), min(rect[1] for rect in theirs))
+        if any(moved_to_origin(shapes[layer], ours_origin) != moved_to_origin(reference_shapes[layer], theirs_origin)
+               for layer in shapes):
+            differ.append(name)
+    report.check(not differ, f"signal pin layers and shapes of {len(signals)} pins, each as the reference's moved as one"
+                 + (f": {short(differ, 3)} differ" if differ else ""))
+
+    # Supply stripes run across the die, so their number and length follow the
+    # outline. Each must keep the reference's layer, direction, width and
+    # distance from the die's edges at its ends.
+    def stripes(macro, name):
+        width, height = macro.size
+        found = set()
+        for layer, rects in macro.pins[name].shapes.items():
+            for x1, y1, x2, y2 in rects:
+                if y2 - y1 >= x2 - x1:
+                    found.add((layer, "vertical", x2 - x1, y1, height - y2, x1 >= 0 and x2 <= width))
+                else:
+                    found.add((layer, "horizontal", y2 - y1, x1, width - x2, y1 >= 0 and y2 <= height))
+        return found
+
+    def counted(macro, name):
+        return sum(len(rects) for rects in macro.pins[name].shapes.values())
+
+    differ = []
+    for name in supplies:
+        ours, theirs = stripes(candidate, name), stripes(reference, name)
+        if ours != theirs or not all(inside for *_, inside in ours):
+            differ.append(name)
+    kinds = sorted({(layer, direction, across, start, end) for name in supplies
+                    for layer, direction, across, start, end, _ in stripes(reference, name)})
+    report.check(not differ, f"supply pin stripes of {len(supplies)} pins ("
+                 + ", ".join(f"{name} {counted(candidate, name)} against {counted(reference, name)}" for name in supplies)
+                 + "), each the reference's layer, direction, width and end distances ("
+                 + "; ".join(f"{layer} {direction} {microns(across)} um wide, {microns(start)} and {microns(end)} um"
+                             for layer, direction, across, start, end in kinds) + ")"
+                 + (f": {short(differ, 3)} differ" if differ else ""))
+
+
+def compare_derivative_order(report, reference_order, candidate_order, reference, candidate):
+    def entries(order):
+        return [tuple(entry[:4]) for entry in order]
+
+    differ = [(index, ours, theirs) for index, (ours, theirs)
+              in enumerate(zip(entries(candidate_order), entries(reference_order))) if ours != theirs]
+    first = f": entry {differ[0][0] + 1} is '{' '.join(differ[0][1])}' against '{' '.join(differ[0][2])}'" if differ else ""
+    report.check(not differ and len(candidate_order) == len(reference_order),
+                 f"pin order by edge, index, pin and layer: {len(candidate_order)} entries against"
+                 f" {len(reference_order)}, {len(differ)} differ{first}")
+
+    ours, theirs = edge_order(edge_shapes(candidate)), edge_order(edge_shapes(reference))
+    differ = [(index, mine, other) for index, (mine, other) in enumerate(zip(ours, theirs)) if mine != other]
+    first = f": entry {differ[0][0] + 1} is '{' '.join(differ[0][1])}' against '{' '.join(differ[0][2])}'" if differ else ""
+    counts = ", ".join(f"{edge} {sum(entry[0] == edge for entry in ours)}" for edge in EDGES)
+    report.check(not differ and len(ours) == len(theirs),
+                 f"pin order along the edges of the abstracts' shapes: {len(ours)} pins ({counts}) against"
+                 f" {len(theirs)}, {len(differ)} differ{first}")
+
+    order_on_shapes(report, candidate_order, candidate)
+
+
+def list_moved_pins(report, reference, candidate):
+    ours, theirs = edge_shapes(candidate), edge_shapes(reference)
+    kept = moved = 0
+    for edge, _, name, _ in edge_order(theirs):
+        if name not in ours:
+            continue
+        old, new = theirs[name][2:], ours[name][2:]
+        if old == new:
+            kept += 1
+            continue
+        moved += 1
+        report.note(f"pin {name} on the {edge} edge moved from {half_microns(old[0])} {half_microns(old[1])}"
+                    f" to {half_microns(new[0])} {half_microns(new[1])} um")
+    report.note(f"pin positions from the die's lower-left corner: {moved} moved,"
+                f" {kept} kept the reference's")
+
+
+def obstruction_coverage(macro, rects, keepout):
+    """Describe how a layer's obstructions cover the die outside the keep-out."""
+    die = (0, 0) + macro.size
+    beyond = area(outside(rects, [die]))
+    if not rects:
+        return "open"
+    uncovered = area(outside([die], rects + [keepout]))
+    if uncovered == 0 and beyond == 0:
+        return "closed"
+    return f"partly closed ({um2(uncovered)} um2 open, {um2(beyond)} um2 beyond the die)"
+
+
+def compare_moved_obstructions(report, reference, candidate, keepout_layers, place):
+    keepouts = {}
+    for role, macro in (("reference", reference), ("candidate", candidate)):
+        keepout = keepouts[role] = keepout_at(macro, place)
+        text = f"keep-out of the {role} at {' '.join(microns(value) for value in keepout)} um"
+        try:
+            hole = keepout_of(macro)
+        except Unreadable as error:
+            report.check(False, f"{text}: {error}")
+            continue
+        report.check(hole == keepout, text + (", the hole in its M1 obstructions" if hole == keepout else
+                                              f", against the hole in its M1 obstructions at"
+                                              f" {' '.join(microns(value) for value in hole)} um"))
+
+    shift = (keepouts["reference"][0] - keepouts["candidate"][0], keepouts["reference"][1] - keepouts["candidate"][1])
+    for layer in sorted(set(reference.obstructions) | set(candidate.obstructions) | set(keepout_layers)):
+        ours, theirs = candidate.obstructions.get(layer, []), reference.obstructions.get(layer, [])
+        ours_coverage = obstruction_coverage(candidate, ours, keepouts["candidate"])
+        theirs_coverage = obstruction_coverage(reference, theirs, keepouts["reference"])
+        report.check(ours_coverage == theirs_coverage and ours_coverage in ("open", "closed"),
+                     f"{layer} obstructions outside the keep-out: {ours_coverage} against the reference's {theirs_coverage}")
+
+        ours = outside(clip(ours, keepouts["candidate"]), [])
+        theirs = outside(clip(theirs, keepouts["reference"]), [])
+        if layer in keepout_layers:
+            report.check(area(ours) == area(theirs), f"{layer} obstructions over the keep-out: candidate {um2(area(ours))}"
+                         f" um2 over its own, reference {um2(area(theirs))} um2 over its own")
+            continue
+        ours = [(x1 + shift[0], y1 + shift[1], x2 + shift[0], y2 + shift[1]) for x1, y1, x2, y2 in ours]
+        extra, lacking = difference(theirs, ours)
+        report.check(extra == 0 and lacking == 0, f"{layer} obstructions over the keep-out equal, placed from its"
+                     f" corner: {um2(extra)} um2 in the candidate only, {um2(lacking)} um2 in the reference only")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", type=Path)
     parser.add_argument("candidate", type=Path)
     parser.add_argument("--pin-order", nargs=2, type=Path, required=True, metavar=("REFERENCE", "CANDIDATE"))
     parser.add_argument("--keepout-layers", nargs="+", required=True,
-                        help="layers whose obstructions over the keep-out may be smaller than the reference's")
+                        help="layers whose obstructions over the keep-out may be smaller than the reference's,"
+                             " or with --derivative must cover as much of it as the reference's")
+    parser.add_argument("--derivative", action="store_true",
+                        help="the candidate lies on another outline, with its pins moved along their edges")
+    parser.add_argument("--size", nargs=2, metavar=("WIDTH", "HEIGHT"), help="the candidate's outline in um")
+    parser.add_argument("--keepout", nargs=3, metavar=("X", "Y", "SIDE"),
+                        help="the keep-out's centre as fractions of the outline and its side in um")
     args = parser.parse_args()
+    if args.derivative != bool(args.size) or args.derivative != bool(args.keepout):
+        parser.error("--derivative goes with --size and --keepout")
+    try:
+        if args.derivative:
+            size = tuple(nanometres(value, "--size") for value in args.size)
+            place = (Decimal(args.keepout[0]), Decimal(args.keepout[1]), nanometres(args.keepout[2], "--keepout"))
+    except (Unreadable, InvalidOperation) as error:
+        parser.error(str(error))
 
     report = Report()
     try:
@@ -382,13 +610,24 @@ def main():
         print("compare_lef: the abstracts could not be read")
         sys.exit(1)
 
-    compare_macros(report, reference, candidate)
-    compare_pins(report, reference, candidate)
-    try:
-        compare_order(report, read_order(args.pin_order[0]), read_order(args.pin_order[1]), candidate)
-    except Unreadable as error:
-        report.check(False, f"pin order: {error}")
-    compare_obstructions(report, reference, candidate, args.keepout_layers)
+    if args.derivative:
+        compare_outlines(report, reference, candidate, size)
+        compare_moved_pins(report, reference, candidate)
+        try:
+            compare_derivative_order(report, read_order(args.pin_order[0]), read_order(args.pin_order[1]),
+                                     reference, candidate)
+        except Unreadable as error:
+            report.check(False, f"pin order: {error}")
+        list_moved_pins(report, reference, candidate)
+        compare_moved_obstructions(report, reference, candidate, args.keepout_layers, place)
+    else:
+        compare_macros(report, reference, candidate)
+        compare_pins(report, reference, candidate)
+        try:
+            compare_order(report, read_order(args.pin_order[0]), read_order(args.pin_order[1]), candidate)
+        except Unreadable as error:
+            report.check(False, f"pin order: {error}")
+        compare_obstructions(report, reference, candidate, args.keepout_layers)
 
     if report.failures:
         print(f"compare_lef: {report.failures} of {report.items} items failed for {args.candidate}")
