@@ -30,3 +30,8 @@ set place(density) 0.64
 # accumulator pocket.
 set cts(pocket_gates) {ICGx5_ASAP7_75t_L}
 
+
+# engineering change: the most slew at a clock buffer's loads on the
+# extracted parasitics at SS. The trunk's slew at TT is about 0.81 of that at
+# SS, so 70 ps keeps about 57 ps at TT against the limit of 60 ps.
+set eco(clock_slew) 70

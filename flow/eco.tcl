@@ -46,16 +46,53 @@ set setup_before [worst_slack max ss]
 set hold_before [worst_slack min ff]
 puts [format "eco: worst setup %.1f ps (ss), worst hold %.1f ps (ff)" $setup_before $hold_before]
 lassign [layout_state $block] cells_before nets_before
+
+# clock buffers on the extracted slew
+# The tree builder sizes the trunk on estimated wires. A clock buffer whose
+# extracted slew at any load exceeds eco(clock_slew) at SS takes the next size
+# of cts(buffers), so that the trunk keeps the clock-path transition limits at
+# every corner.
+proc load_slew {inst} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set slow_clock_buffers [list]
+if {[info exists eco(clock_slew)]} {
+  foreach inst [$block getInsts] {
+    set index [lsearch -exact $cts(buffers) [[$inst getMaster] getName]]
+    if {$index < 0 || $index + 1 >= [llength $cts(buffers)]} {
+      continue
+    }
+    set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    if {[llength [get_property $input clocks]] > 0 && [load_slew $inst] > $eco(clock_slew)} {
+      lappend slow_clock_buffers $inst
+    }
+  }
+}
 set added 0
 set removed 0
 set resized 0
 set moved 0
 set touched [list]
 
-if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin)} {
+if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) || [llength $slow_clock_buffers] > 0} {
   # Fill comes out for the new cells and goes back in after them.
   remove_fillers
   global_route -start_incremental
+  foreach inst $slow_clock_buffers {
+    set index [lsearch -exact $cts(buffers) [[$inst getMaster] getName]]
+    while {$index + 1 < [llength $cts(buffers)] && [load_slew $inst] > $eco(clock_slew)} {
+      set before [load_slew $inst]
+      incr index
+      replace_cell [get_cells [$inst getName]] [lindex $cts(buffers) $index]
+      puts [format "eco: clock buffer %s takes %s, slew at its loads %.1f to %.1f ps" [$inst getName] \
+        [lindex $cts(buffers) $index] $before [load_slew $inst]]
+    }
+  }
   repair_timing -setup -setup_margin $eco(setup_margin) {*}$eco(tool_options)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$eco(tool_options)
 
