@@ -127,7 +127,7 @@ check-compact-lef-selftest:
 	grep -q "^FAIL pin order along the edges of the abstracts' shapes: .*, 2 differ" $(COMPACT_LEF_SELFTEST)/pins_swapped.txt
 	grep -q "^FAIL pin order by edge, index, pin and layer: .*, 2 differ" $(COMPACT_LEF_SELFTEST)/order_swapped.txt
 	grep -q "^FAIL size .* against the given " $(COMPACT_LEF_SELFTEST)/size_off.txt
-	grep -q "^FAIL M6 obstructions over the keep-out: candidate 2.000000 um2 over its own" $(COMPACT_LEF_SELFTEST)/obstruction_extended.txt
+	grep -q "^FAIL M6 obstructions over the keep-out within the reference's: candidate 2.000000 um2 over its own" $(COMPACT_LEF_SELFTEST)/obstruction_extended.txt
 	test $$(grep -c '^FAIL' $(COMPACT_LEF_SELFTEST)/obstruction_extended.txt) -eq 1
 	grep -q "^FAIL $(COMPACT_LEF_SELFTEST)/unread_line.lef line [0-9]*: can't read 'ANTENNAGATEAREA " $(COMPACT_LEF_SELFTEST)/unread_line.txt
 	grep -q "^FAIL can't read $(COMPACT_LEF_SELFTEST)/missing.lef" $(COMPACT_LEF_SELFTEST)/missing.txt
