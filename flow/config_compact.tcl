@@ -32,6 +32,9 @@ set cts(pocket_gates) {ICGx5_ASAP7_75t_L}
 
 
 # engineering change: the most slew at a clock buffer's loads on the
-# extracted parasitics at SS. The trunk's slew at TT is about 0.81 of that at
-# SS, so 70 ps keeps about 57 ps at TT against the limit of 60 ps.
+# extracted parasitics at SS, and the longest clock wire of one load. The
+# trunk's slew at TT is about 0.81 of that at SS, so 70 ps keeps about 57 ps
+# at TT against the limit of 60 ps. The root's wire from the clock pin to the
+# tree runs about 137 um.
 set eco(clock_slew) 70
+set eco(clock_reach) 100

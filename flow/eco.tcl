@@ -3,6 +3,7 @@ set start_db $::env(PD_RESULTS)/route.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
@@ -50,8 +51,11 @@ lassign [layout_state $block] cells_before nets_before
 # clock buffers on the extracted slew
 # The tree builder sizes the trunk on estimated wires. A clock buffer whose
 # extracted slew at any load exceeds eco(clock_slew) at SS takes the next size
-# of cts(buffers), so that the trunk keeps the clock-path transition limits at
-# every corner.
+# of cts(buffers) until it holds. Its nets are routed again, so the extracted
+# figure does not tell what the wire to a larger buffer will be: a clock net
+# of one load farther than eco(clock_reach) um from its driver, such as the
+# root's wire from the clock pin to the tree, gets a repeater of the largest
+# size half way instead.
 proc load_slew {inst} {
   set net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
   set worst 0.0
@@ -60,26 +64,55 @@ proc load_slew {inst} {
   }
   return $worst
 }
-set slow_clock_buffers [list]
-if {[info exists eco(clock_slew)]} {
-  foreach inst [$block getInsts] {
-    set index [lsearch -exact $cts(buffers) [[$inst getMaster] getName]]
-    if {$index < 0 || $index + 1 >= [llength $cts(buffers)]} {
+proc slow_clock_buffers {limit} {
+  global cts
+  set slow [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $cts(buffers) [[$inst getMaster] getName]] < 0} {
       continue
     }
     set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-    if {[llength [get_property $input clocks]] > 0 && [load_slew $inst] > $eco(clock_slew)} {
-      lappend slow_clock_buffers $inst
+    if {[llength [get_property $input clocks]] > 0 && [load_slew $inst] > $limit} {
+      lappend slow $inst
     }
   }
+  return $slow
 }
+proc long_clock_nets {reach} {
+  global cts
+  set block [ord::get_db_block]
+  set long [list]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cts(buffers) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    if {[llength [get_property [get_pins -of_objects $cell -filter "direction == input"] clocks]] == 0} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+      -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $loads]]] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $reach * [$block getDefUnits]} {
+      lappend long [list $inst $loads $x0 $y0 $x1 $y1]
+    }
+  }
+  return $long
+}
+set slow_clock_buffers [expr {[info exists eco(clock_slew)] ? [slow_clock_buffers $eco(clock_slew)] : [list]}]
+set long_clock_nets [expr {[info exists eco(clock_reach)] ? [long_clock_nets $eco(clock_reach)] : [list]}]
 set added 0
 set removed 0
 set resized 0
 set moved 0
 set touched [list]
 
-if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) || [llength $slow_clock_buffers] > 0} {
+if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) || [llength $slow_clock_buffers] > 0 ||
+    [llength $long_clock_nets] > 0} {
   # Fill comes out for the new cells and goes back in after them.
   remove_fillers
   global_route -start_incremental
@@ -93,6 +126,16 @@ if {$setup_before < $eco(setup_margin) || $hold_before < $eco(hold_margin) || [l
         [lindex $cts(buffers) $index] $before [load_slew $inst]]
     }
   }
+  foreach entry $long_clock_nets {
+    lassign $entry inst loads x0 y0 x1 y1
+    set before [load_slew $inst]
+    set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    set repeater [insert_buffer -buffer_cell [lindex $cts(buffers) end] -load_pins $loads -location $location \
+      -buffer_name clkrepeat -net_name clkrepeat_net]
+    puts [format "eco: clock net of %s, %.1f um to its load, gets repeater %s at (%.1f, %.1f) um; extracted slew %.1f ps" \
+      [$inst getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}] [get_full_name $repeater] {*}$location $before]
+  }
+
   repair_timing -setup -setup_margin $eco(setup_margin) {*}$eco(tool_options)
   repair_timing -hold -hold_margin $eco(hold_margin) {*}$eco(tool_options)
 
