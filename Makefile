@@ -355,6 +355,7 @@ signoff:
 	  "compact-lef=$(MAKE) check-compact-lef" \
 	  "compact-lef-selftest=$(MAKE) check-compact-lef-selftest" \
 	  "compact-pin-table=$(MAKE) check-compact-pin-table" \
+	  "compact-pin-table-selftest=$(MAKE) check-compact-pin-table-selftest" \
 	  "compact-equiv=$(MAKE) compact-equiv-spares" \
 	  "compact-scan-shift=$(MAKE) compact-scan-shift-grade" \
 	  "compact-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def" \
