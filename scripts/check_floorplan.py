@@ -449,7 +449,7 @@ def check_design(report, design, lef, settings, origins, synthesized):
     report.check(abs(start - target) <= 0.005,
                  f"starting utilization {100 * start:.2f}% from the synthesized netlist "
                  f"(target {100 * target:g}% from fp(utilization) in {source})")
-    cells = macros = taps = 0.0
+    cells = macros = taps = fill = 0.0
     unplaced = []
     inside = []
     for name, component in design.components.items():
@@ -465,6 +465,8 @@ def check_design(report, design, lef, settings, origins, synthesized):
             macros += area
         elif "WELLTAP" in macro["class"] or "ENDCAP" in macro["class"]:
             taps += area
+        elif re.match(r"^(FILLER|DECAP)", component["master"]):
+            fill += area
         else:
             cells += area
         if overlaps(box, keepout):
@@ -472,7 +474,7 @@ def check_design(report, design, lef, settings, origins, synthesized):
     report.check(not unplaced, f"every instance is placed ({len(unplaced)} not: {unplaced[:3]})")
     report.note(f"placed utilization {100 * (cells + macros) / core_area:.2f}% "
                 f"({100 * (cells + taps + macros) / core_area:.2f}% with taps), "
-                f"{len(design.components)} instances")
+                f"{len(design.components)} instances, fill and decap apart ({fill:.1f} um2)")
     report.check(not inside, f"no instance inside the keep-out ({len(inside)} found: {inside[:3]})")
 
     layers_below = set(KEEPOUT_LAYERS)
