@@ -6,34 +6,40 @@ and hold WNS at FF, in ps, clk_core first and clk_noc second. Area is
 standard-cell area without fill and taps. Overflow is global-route gcell edges
 over capacity.
 
-===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
-Run  Name                           Stage     Setup WNS     TNS       Hold WNS    Overflow  DRC    Area um²   Record
-===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
-1    first placement                place     -214 / n.m.   -337      n.m.        n.m.      n.r.   n.m.       trial_netlist
-2    legalize before repair         place     +97.5/+239.1  0         +7.0/+16.1  22        n.r.   5,028.0    trial_netlist
-3    first routed layout            route     +86.4/+237.2  0         +8.9/+10.3  19        0      5,469.0    clock_tree_balance
-4    first full sign-off            sign-off  +100.2        0         +8.8        n.r.      0      5,469.0    first_signoff
-5    macro clock balance            route     +38.9/+174.5  0         +8.9/+10.2  26        0      5,300.5    clock_tree_balance
-6    full sign-off, recorded        sign-off  +53.0         0         +9.1        n.r.      0      5,300.5    first_signoff
-7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3  48        0      5,371.5    closure
-8    closure sign-off, recorded     sign-off  +73.4         0         +9.1        n.r.      0      5,371.5    closure
-9    channel wire spacing rule      sign-off  +60.4         0         +8.9        60        0      5,315.3    closure
-10   release rebuild of b4ab13e     sign-off  +60.4         0         +8.9        60        0      5,315.3    release
-11   spare cells on release 1.0     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
-12   release 1.1, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    spares
-13   release rebuild of 948b2d4     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
-14   threshold change on 1.1        sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
-15   release 1.2, recorded          sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    eco_threshold
-16   release rebuild of 8420b69     sign-off  +60.4         0         +8.9        n.m.      0      5,374.5    release
-17   speed grade placement trial    place     +59.7/+287.4  0         +4.1/+15.6  54        n.r.   5,041.7    speed_grade
-18   speed grade sign-off           sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
-19   release 1.3, recorded          sign-off  +60.3         0         +9.9        49        0      5,422.2    speed_grade
-20   release rebuild of 7f3b22e     sign-off  +60.3         0         +9.9        49        0      5,422.2    release
-21   low-power placement trial      place     +80.0/+305.9  0         +1.7/+17.3  43        n.r.   5,019.9    low_power
-22   low-power sign-off             sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
-23   release 1.4, recorded          sign-off  +92.4         0         +9.8        56        0      5,367.4    low_power
-24   release rebuild of 437aee8     sign-off  +92.4         0         +9.8        56        0      5,367.4    release
-===  =============================  ========  ============  ========  ==========  ========  =====  =========  =========================
+===  =============================  ========  ============  ========  ===========  ========  =====  =========  =========================
+Run  Name                           Stage     Setup WNS     TNS       Hold WNS     Overflow  DRC    Area um²   Record
+===  =============================  ========  ============  ========  ===========  ========  =====  =========  =========================
+1    first placement                place     -214 / n.m.   -337      n.m.         n.m.      n.r.   n.m.       trial_netlist
+2    legalize before repair         place     +97.5/+239.1  0         +7.0/+16.1   22        n.r.   5,028.0    trial_netlist
+3    first routed layout            route     +86.4/+237.2  0         +8.9/+10.3   19        0      5,469.0    clock_tree_balance
+4    first full sign-off            sign-off  +100.2        0         +8.8         n.r.      0      5,469.0    first_signoff
+5    macro clock balance            route     +38.9/+174.5  0         +8.9/+10.2   26        0      5,300.5    clock_tree_balance
+6    full sign-off, recorded        sign-off  +53.0         0         +9.1         n.r.      0      5,300.5    first_signoff
+7    macro clock pockets            route     +55.4/+231.9  0         +9.8/+10.3   48        0      5,371.5    closure
+8    closure sign-off, recorded     sign-off  +73.4         0         +9.1         n.r.      0      5,371.5    closure
+9    channel wire spacing rule      sign-off  +60.4         0         +8.9         60        0      5,315.3    closure
+10   release rebuild of b4ab13e     sign-off  +60.4         0         +8.9         60        0      5,315.3    release
+11   spare cells on release 1.0     sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    spares
+12   release 1.1, recorded          sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    spares
+13   release rebuild of 948b2d4     sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    release
+14   threshold change on 1.1        sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    eco_threshold
+15   release 1.2, recorded          sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    eco_threshold
+16   release rebuild of 8420b69     sign-off  +60.4         0         +8.9         n.m.      0      5,374.5    release
+17   speed grade placement trial    place     +59.7/+287.4  0         +4.1/+15.6   54        n.r.   5,041.7    speed_grade
+18   speed grade sign-off           sign-off  +60.3         0         +9.9         49        0      5,422.2    speed_grade
+19   release 1.3, recorded          sign-off  +60.3         0         +9.9         49        0      5,422.2    speed_grade
+20   release rebuild of 7f3b22e     sign-off  +60.3         0         +9.9         49        0      5,422.2    release
+21   low-power placement trial      place     +80.0/+305.9  0         +1.7/+17.3   43        n.r.   5,019.9    low_power
+22   low-power sign-off             sign-off  +92.4         0         +9.8         56        0      5,367.4    low_power
+23   release 1.4, recorded          sign-off  +92.4         0         +9.8         56        0      5,367.4    low_power
+24   release rebuild of 437aee8     sign-off  +92.4         0         +9.8         56        0      5,367.4    release
+25   compact floorplan 1            place     +67.5/+312.4  0         +3.0/+16.5   1,227     n.r.   5,060.9    compact
+26   compact floorplan 2            place     +75.3/+269.6  0         +1.5/+17.3   12        n.r.   5,030.4    compact
+27   compact floorplan 3            place     +87.9/+317.4  0         +3.5/+17.0   4         n.r.   5,040.1    compact
+28   compact, ICGx5 gates           sign-off  +78.8         0         +9.8         8         0      5,383.0    compact
+29   compact, trunk buffer sized    route     +69.2/+238.7  0         +10.7/+12.5  8         0      5,383.2    compact
+30   compact, root repeater         sign-off  +78.8         0         +9.8         8         0      5,383.3    compact
+===  =============================  ========  ============  ========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
 the command's worst slack over both modes and all corners. Runs 4, 6, 8, 9 and
