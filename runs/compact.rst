@@ -35,7 +35,8 @@ There it joins a column of 37.85 um with rows above and below the keep-out.
 The band is 84 um high, which leaves 48.84 um above it for the accumulator
 group (47.44 x 42 um) and most of the logic.
 
-Counted in rows only, the derivative has 10,380 um² for cells against
+Counted in rows only, the derivative has 10,380 um² for cells (10,345 um²
+without the pocket rows) against
 15,620 um² on release 1.4's outline (``scripts/density_map.py`` on the
 placed DEFs). Release 1.4's placed cells (5,020 um²) fill 48% of them
 against 32%. The level places at a density of 0.64 instead of 0.55, so that
