@@ -20,6 +20,9 @@ Version  Commit      Layout of    Runs        What changed
                                               macro clock gated, 28.6 mW against 51.5 mW,
                                               laid out anew on the same outline, pins and
                                               abstract
+1.5      this one    48634ee      31, 32      garret_npd_compact: release 1.4's level on a
+                                              1.6:1 outline at 60% starting utilization,
+                                              29,196 um² against 33,549 um²
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -257,6 +260,60 @@ in 49 min 38 s::
 
 The record check found every main figure of run 15 again in all three
 configurations.
+
+Release 1.5
+-----------
+
+Release 1.5 of Garret-NPD is the commit that holds this section. It adds
+garret_npd_compact, release 1.4's level on a 1.6:1 outline at 60% starting
+utilization, 13.0% smaller. It is synthesized from its own copy of release
+1.4's level's RTL and laid out anew in build/garret_npd_compact with a
+floorplan of its own, every pin set by edge and order from release 1.4's
+level's DEF and spare cells designed in, and signed off under
+signoff/garret_npd_compact.toml with the derivative's own limits. The layouts
+of releases 1.0 to 1.4 stay as they were, and make still rebuilds them byte
+for byte. Its layout and scripts are those of commit 48634ee, signed off in
+run 31 (runs/compact.rst). The later commits before the release change
+documents, the tools' README and a note line of the floorplan check, which
+leaves fill cells out of the placed utilization.
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit 48634ee
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 31. All 93 steps passed in 144 min 36 s::
+
+  PASS  signoff                   1116.3 s
+  PASS  signoff-spares             596.5 s
+  PASS  signoff-threshold          603.6 s
+  PASS  handoff                    529.8 s
+  PASS  signoff-grade              593.0 s
+  PASS  grade-handoff              562.7 s
+  PASS  low-power-layout            99.5 s
+  PASS  signoff-low-power          632.5 s
+  PASS  low-power-handoff          462.3 s
+  PASS  compact-layout             106.0 s
+  PASS  signoff-compact            624.3 s
+  PASS  compact-handoff            565.4 s
+  PASS  compact-lef                  0.3 s
+  PASS  compact-equiv               19.3 s
+  93 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0, 1.1 and 1.2 DEFs, the grade's and release 1.4's level's DEFs
+of run 31 equal run 23's byte for byte (md5 b719ed55, 414348eb, 7b019e09,
+58e82024 and fa46527e), and the derivative's DEF equals run 30's (5a5492ed).
+The record wrote the derivative's 15 figures to runs/signoff.csv. Its figures
+of the five earlier configurations equal run 23's, so their rows did not
+change. The first sign-off step took 1116 s against about 600 s in run 23,
+since a CI trial and a sign-off run shared the machine with it then.
 
 Release 1.4
 -----------

@@ -39,6 +39,7 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 28   compact, ICGx5 gates           sign-off  +78.8         0         +9.8         8         0      5,383.0    compact
 29   compact, trunk buffer sized    route     +69.2/+238.7  0         +10.7/+12.5  8         0      5,383.2    compact
 30   compact, root repeater         sign-off  +78.8         0         +9.8         8         0      5,383.3    compact
+31   release 1.5, recorded          sign-off  +78.8         0         +9.8         8         0      5,383.3    compact
 ===  =============================  ========  ============  ========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Sign-off rows give

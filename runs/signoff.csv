@@ -59,6 +59,21 @@ garret_npd_1ghz,setup_slack_ns,0.060322
 garret_npd_1ghz,synth_cells,26071
 garret_npd_1ghz,timed_endpoints,34534
 garret_npd_1ghz,wire_length_um,356356
+garret_npd_compact,bench_cycles,18432
+garret_npd_compact,bench_tones_per_cycle,2
+garret_npd_compact,cell_area_um2,5383.34
+garret_npd_compact,core_area_um2,28442.4
+garret_npd_compact,die_area_um2,29196.5
+garret_npd_compact,excepted_endpoints,312
+garret_npd_compact,exceptions,10
+garret_npd_compact,hold_slack_ns,0.009847
+garret_npd_compact,max_delays_ns,1.111
+garret_npd_compact,period_ns,1.111
+garret_npd_compact,power_mw,28.4917
+garret_npd_compact,setup_slack_ns,0.078804
+garret_npd_compact,synth_cells,26043
+garret_npd_compact,timed_endpoints,34558
+garret_npd_compact,wire_length_um,350273
 garret_npd_low_power,bench_cycles,18432
 garret_npd_low_power,bench_tones_per_cycle,2
 garret_npd_low_power,cell_area_um2,5367.42
