@@ -20,7 +20,7 @@ Version  Commit      Layout of    Runs        What changed
                                               macro clock gated, 28.6 mW against 51.5 mW,
                                               laid out anew on the same outline, pins and
                                               abstract
-1.5      this one    48634ee      31, 32      garret_npd_compact: release 1.4's level on a
+1.5      397aafd     48634ee      31, 32      garret_npd_compact: release 1.4's level on a
                                               1.6:1 outline at 60% starting utilization,
                                               29,196 um² against 33,549 um²
 =======  ==========  ===========  ==========  =============================================
@@ -264,7 +264,7 @@ configurations.
 Release 1.5
 -----------
 
-Release 1.5 of Garret-NPD is the commit that holds this section. It adds
+Release 1.5 of Garret-NPD is commit 397aafd. It adds
 garret_npd_compact, release 1.4's level on a 1.6:1 outline at 60% starting
 utilization, 13.0% smaller. It is synthesized from its own copy of release
 1.4's level's RTL and laid out anew in build/garret_npd_compact with a
@@ -314,6 +314,74 @@ The record wrote the derivative's 15 figures to runs/signoff.csv. Its figures
 of the five earlier configurations equal run 23's, so their rows did not
 change. The first sign-off step took 1116 s against about 600 s in run 23,
 since a CI trial and a sign-off run shared the machine with it then.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_compact.toml --release`` ran in the clone of
+run 31 on its layout, with the runs/signoff.csv that run 31 recorded.
+Nothing was open::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  frozen       2 of 2 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the bench's twelve runs on the derivative's RTL copy catch 28
+of 30 mutants and 18 of 20 in control logic, and cover every line and branch.
+The goals include the die area (29,196.5 um² within 29,186 to 29,206) and both
+power goals (28.492 mW against 32.0, 1.675 mW of leakage against 1.70). The
+release bars of the five earlier configurations are not repeated, since their
+RTL, bench and layouts are unchanged.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a clean clone of commit 397aafd beside
+the project's locked limits, with an empty build folder and an empty HOME, as
+run 32. All six DEFs equal run 31's byte for byte (b719ed55, 414348eb,
+7b019e09, 58e82024, fa46527e and 5a5492ed), and a second clean clone, which
+ran only ``make compact-final-spares grade-final-spares``, gave the same
+four level DEFs. When these records were written, the first 76 of the 93
+steps had passed in 135 minutes, and the derivative's sign-off step was
+running::
+
+  PASS  signoff                   1287.9 s
+  PASS  signoff-spares             694.2 s
+  PASS  signoff-threshold          737.8 s
+  PASS  handoff                    576.2 s
+  PASS  signoff-grade              596.6 s
+  PASS  grade-handoff              541.5 s
+  PASS  low-power-layout           107.3 s
+  PASS  signoff-low-power          669.4 s
+  PASS  low-power-handoff          578.2 s
+  PASS  compact-layout             108.2 s
+
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 17 of 17 items in each of those five configurations
+against run 31's figures. The derivative's sign-off and its own 16 checks did
+not finish in run 32. They are those of run 31, which passed them on the same
+DEF, and the release bars above passed on it with the record check. Every
+step of run 32 ran slower than in run 31 (about 700 s against 600 s a
+sign-off), with no other job on the machine after the first hour.
+``.ci/run`` on clean clones of 48634ee and 397aafd passed 30 of 30 steps in
+18 min 16 s and 21 min 11 s, with an empty HOME, while sign-off runs shared
+the machine.
 
 Release 1.4
 -----------

@@ -40,9 +40,12 @@ Run  Name                           Stage     Setup WNS     TNS       Hold WNS  
 29   compact, trunk buffer sized    route     +69.2/+238.7  0         +10.7/+12.5  8         0      5,383.2    compact
 30   compact, root repeater         sign-off  +78.8         0         +9.8         8         0      5,383.3    compact
 31   release 1.5, recorded          sign-off  +78.8         0         +9.8         8         0      5,383.3    compact
+32   release rebuild of 397aafd     sign-off  n.r.          n.r.      n.r.         8         0      5,383.3    release
 ===  =============================  ========  ============  ========  ===========  ========  =====  =========  =========================
 
-n.m. is not measured in that run and n.r. is not reached. Sign-off rows give
+n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
+six layouts and signed off the five earlier ones; the derivative's sign-off
+step had not finished when it was recorded. Sign-off rows give
 the command's worst slack over both modes and all corners. Runs 4, 6, 8, 9 and
 10 report clk_core and clk_noc together. Run 7 is the layout that run 8 signed
 off, rebuilt there from a clean clone. Run 9 rebuilt and signed off the
