@@ -15,18 +15,27 @@ RTL_SOURCES := rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/
 
 # GRADE names a level built in a folder of its own from a copy of release
 # 1.2's RTL, with the level's patches: 1ghz, the speed grade garret_npd_1ghz
-# at 1 GHz, low_power, garret_npd_low_power with every macro clock gated, or
-# compact, garret_npd_compact, the low-power level on a smaller outline
+# at 1 GHz, low_power, garret_npd_low_power with every macro clock gated,
+# compact, garret_npd_compact, the low-power level on a smaller outline, or
+# hist256, garret_npd_hist256, the compact derivative with its history in
+# four 256x256 macros
 GRADE ?=
-LEVELS := 1ghz low_power compact
+LEVELS := 1ghz low_power compact hist256
 LEVEL_DIR_1ghz := speed_grade
 LEVEL_DIR_low_power := low_power
 LEVEL_DIR_compact := compact
+LEVEL_DIR_hist256 := hist256
 LEVEL_SDC_1ghz := constraints/$(TOP)_1ghz
 LEVEL_SDC_low_power := constraints/$(TOP)
 LEVEL_SDC_compact := constraints/$(TOP)
-# the folder whose patches a level's RTL copy takes, where not its own
+LEVEL_SDC_hist256 := constraints/$(TOP)
+# the folders whose patches a level's RTL copy takes in order, where not its
+# own
 LEVEL_PATCH_DIR_compact := low_power
+LEVEL_PATCH_DIR_hist256 := low_power hist256
+# files that a level's patches remove from its copy or add to it
+LEVEL_DROPS_hist256 := rtl/npd_sram_256x128.sv
+LEVEL_ADDS_hist256 := rtl/npd_sram_256x256.sv
 ifeq ($(GRADE),)
 BLOCK := $(BUILD)/$(TOP)
 RTL_FILES := $(RTL_SOURCES)
@@ -41,14 +50,18 @@ LEVEL_DIR := $(LEVEL_DIR_$(GRADE))
 LEVEL_PATCH_DIR := $(or $(LEVEL_PATCH_DIR_$(GRADE)),$(LEVEL_DIR))
 BLOCK := $(BUILD)/$(GRADE_NAME)
 GRADE_SOURCE := $(BLOCK)/source
-RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(RTL_SOURCES))
+RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(filter-out $(LEVEL_DROPS_$(GRADE)),$(RTL_SOURCES)) $(LEVEL_ADDS_$(GRADE)))
 SDC_FUNC := $(LEVEL_SDC_$(GRADE))_func.sdc
 SDC_SHIFT := $(LEVEL_SDC_$(GRADE))_shift.sdc
 PD_CONFIG_EXTRA := flow/config_$(GRADE).tcl
-# release 1.2's pins, and for the compact derivative release 1.4's level's,
-# set anew by edge and order on its outline
+# release 1.2's pins, for the compact derivative release 1.4's level's, set
+# anew by edge and order on its outline, and for the memory derivative the
+# compact derivative's
 LOW_POWER_FINAL_DEF := $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def
-PD_PIN_DEF := $(if $(filter compact,$(GRADE)),$(LOW_POWER_FINAL_DEF),$(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def)
+COMPACT_LEVEL_DEF := $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def
+PD_PIN_DEF_compact := $(LOW_POWER_FINAL_DEF)
+PD_PIN_DEF_hist256 := $(COMPACT_LEVEL_DEF)
+PD_PIN_DEF := $(or $(PD_PIN_DEF_$(GRADE)),$(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def)
 # the level's final layout is the one with spare cells designed in
 CLOCK_STAGE := spares
 CLOCK_SLEW_DEF := $(BLOCK)/spares_final/$(TOP).def

@@ -7,7 +7,7 @@ COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 
 # the level's own copy of release 1.2's RTL, with the level's patches
 ifneq ($(GRADE),)
-GRADE_PATCHES := $(sort $(wildcard $(LEVEL_PATCH_DIR)/*.patch))
+GRADE_PATCHES := $(foreach dir,$(LEVEL_PATCH_DIR),$(sort $(wildcard $(dir)/*.patch)))
 $(eval $(call stamp_rule,$(BLOCK)/source.sha256,$(ECO_SOURCE_STAMP) $(ECO_RTL_FILES) $(GRADE_PATCHES),fuzz=0))
 $(RTL_FILES): $(GRADE_SOURCE)/ready
 $(GRADE_SOURCE)/ready: $(BLOCK)/source.sha256
@@ -30,6 +30,9 @@ grade-source: $(GRADE_SOURCE)/ready
 layout-picture: $(BLOCK)/spares.png
 ifneq ($(filter low_power compact,$(GRADE)),)
 $(BLOCK)/spares.png: PICTURE_GATES = ^u_(hist_l[01]\.u_bank[0-3]|norm\.u_acc_b[01]_p[01])\.u_gate\.u_icg$$
+endif
+ifeq ($(GRADE),hist256)
+$(BLOCK)/spares.png: PICTURE_GATES = ^u_(hist\.u_bank[0-3]|norm\.u_acc_b[01]_p[01])\.u_gate\.u_icg$$
 endif
 
 # floorplan rules on the level's final layout
@@ -80,14 +83,16 @@ check-floorplan-utilization-selftest: $(COMPACT_FINAL_DEF) $(LOW_POWER_LEVEL_DEF
 endif
 
 # grade-TARGET makes TARGET of the flow in the speed grade's folder,
-# low-power-TARGET in garret_npd_low_power's and compact-TARGET in
-# garret_npd_compact's
+# low-power-TARGET in garret_npd_low_power's, compact-TARGET in
+# garret_npd_compact's and hist256-TARGET in garret_npd_hist256's
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1ghz $*
 low-power-%:
 	$(MAKE) --no-print-directory GRADE=low_power $*
 compact-%:
 	$(MAKE) --no-print-directory GRADE=compact $*
+hist256-%:
+	$(MAKE) --no-print-directory GRADE=hist256 $*
 
 # release 1.2's layout, whose pins the levels take
 ifneq ($(filter 1ghz low_power,$(GRADE)),)
@@ -97,4 +102,8 @@ endif
 ifeq ($(GRADE),compact)
 $(LOW_POWER_FINAL_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE=low_power final-spares
+endif
+ifeq ($(GRADE),hist256)
+$(COMPACT_LEVEL_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=compact final-spares
 endif

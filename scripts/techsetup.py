@@ -18,7 +18,7 @@ from pathlib import Path
 
 CORNERS = ("SS", "TT", "FF")
 FLAVOURS = (("RVT", "R"), ("LVT", "L"))
-MACROS = ("fakeram_256x128", "fakeram7_256x32")
+MACROS = ("fakeram_256x128", "fakeram7_256x256", "fakeram7_256x32")
 
 # liberty groups and the release of each that the kit's flow loads
 LIBERTY_GROUPS = (
