@@ -2,7 +2,7 @@
 """Build the SLVT-free ASAP7 technology set-up under build/tech.
 
 The set-up is a subset of the installed kit: RVT and LVT standard cells, the
-two SRAM macros of the design, and cell lists that bar what must not be used.
+SRAM macros of the design and its levels, and cell lists that bar what must not be used.
 Nothing is added or edited, so the kit's rule decks still apply.
 """
 
