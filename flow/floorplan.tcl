@@ -91,21 +91,6 @@ if {[info exists fp(keepout_upper_layers)]} {
 }
 
 # history macros in the south band
-set hist_width 0.0
-set hist_height 0.0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_hist_l([01])\.u_bank([0-3])\.u_mem$} [$inst getName] -> lane bank]} {
-    set hist($lane,$bank) $inst
-    set hist_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set hist_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  }
-}
-if {[array size hist] != 8} {
-  error "floorplan: expected 8 history macros, found [array size hist]"
-}
-set pair_width [expr {2.0 * $hist_width + $fp(hist_channel)}]
-set lane_width [expr {2.0 * $pair_width}]
-
 # Each pair puts its pin edges face to face across the channel. R180 and MX
 # both flip the macro in y, which brings rd_out to the north end.
 proc place_pair {left right x y width channel} {
@@ -114,54 +99,127 @@ proc place_pair {left right x y width channel} {
     -orientation MX -status FIRM
 }
 
-set east_room [expr {$core_urx - $keepout_urx - $fp(keepout_clearance)}]
-set band_y $core_lly
-if {[info exists fp(band)] && $fp(band) eq "split"} {
-  # Lane 0's two pairs and lane 1's bank 0 west of the keep-out, lane 1's bank 1
-  # and its pair of banks 2 and 3 east of it, flush with the east core edge.
-  # Each lone macro faces the back of its neighbour across a channel of its
-  # own (MX puts the pins west, R180 east), so that its spare gap lies toward
-  # the keep-out and joins the column of rows around it.
-  set fp_style split
-  set lane0_x $core_llx
-  set lone_west_x [expr {$core_llx + $lane_width + $fp(hist_channel)}]
-  set lone_east_x [expr {$core_urx - $pair_width - $fp(hist_channel) - $hist_width}]
-  if {$lone_west_x + $hist_width > $keepout_llx - $fp(keepout_clearance) + 1e-6 ||
-      $lone_east_x < $keepout_urx + $fp(keepout_clearance) - 1e-6} {
-    error "floorplan: the split band does not fit beside the keep-out"
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hist\.u_bank([0-3])\.u_mem$} [$inst getName] -> bank]} {
+    set wide_bank($bank) $inst
   }
-  place_inst -name [$hist(1,0) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
-  place_inst -name [$hist(1,1) getName] -location [list $lone_east_x $band_y] -orientation R180 -status FIRM
-  place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
-  puts [format "floorplan: column of %.2f um between the lone macros, gaps of %.2f and %.2f um beside the keep-out" \
-    [expr {$lone_east_x - $lone_west_x - $hist_width}] [expr {$keepout_llx - $lone_west_x - $hist_width}] \
-    [expr {$lone_east_x - $keepout_urx}]]
-
-  # pin channels of the band, whose mouths open north at its top
-  set mouths [list]
-  foreach x [list $core_llx [expr {$core_llx + $pair_width}] [expr {$core_urx - $pair_width}]] {
-    lappend mouths [list [expr {$x + $hist_width}] [expr {$x + $hist_width + $fp(hist_channel)}]]
-  }
-  lappend mouths [list [expr {$lone_west_x - $fp(hist_channel)}] $lone_west_x]
-  lappend mouths [list [expr {$lone_east_x + $hist_width}] [expr {$lone_east_x + $hist_width + $fp(hist_channel)}]]
-} elseif {$east_room >= $lane_width} {
-  set fp_style east
-  set lane1_x [expr {$core_urx - $lane_width}]
-  set lane0_x [expr {$keepout_llx - ($lane1_x - $keepout_urx) - $lane_width}]
-  place_pair $hist(1,2) $hist(1,3) [expr {$lane1_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
-  place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
-} else {
-  # lane 1 straddles the keep-out; its bank-mux and write-back wires cross it on M6 and M7
-  set fp_style straddle
-  set lane1_x [expr {$keepout_llx - $fp(keepout_clearance) - $pair_width}]
-  set lane0_x $core_llx
-  place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
-  place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
 }
-set lane0_x [expr {max($core_llx, [snap $lane0_x $site_width])}]
-place_pair $hist(0,0) $hist(0,1) $lane0_x $band_y $hist_width $fp(hist_channel)
-place_pair $hist(0,2) $hist(0,3) [expr {$lane0_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
-puts "floorplan: lane 1 placed $fp_style of the keep-out"
+if {[array size wide_bank] > 0} {
+  # The memory derivative's four 256x256 macros, each holding both lanes' rows
+  # of one bank. They split round the keep-out: a facing pair of banks 0 and 1
+  # at the west core edge, then either bank 2 alone facing the pair's back
+  # with bank 3 alone at the east core edge facing the keep-out column's rows
+  # (lone), or banks 2 and 3 as a second pair flush with the east core edge
+  # (pairs). Every macro keeps its pins clear of the keep-out.
+  if {[array size wide_bank] != 4} {
+    error "floorplan: expected 4 history macros, found [array size wide_bank]"
+  }
+  set hist_width [expr {[[$wide_bank(0) getMaster] getWidth] / double($dbu)}]
+  set hist_height [expr {[[$wide_bank(0) getMaster] getHeight] / double($dbu)}]
+  set band_y $core_lly
+  set fp_style $fp(band)
+  set pair_channel $fp(hist_channel)
+  set pair_width [expr {2.0 * $hist_width + $pair_channel}]
+  set west_limit [expr {$keepout_llx - $fp(keepout_clearance)}]
+  set east_limit [expr {$keepout_urx + $fp(keepout_clearance)}]
+  place_pair $wide_bank(0) $wide_bank(1) $core_llx $band_y $hist_width $pair_channel
+  set mouths [list [list [expr {$core_llx + $hist_width}] [expr {$core_llx + $hist_width + $pair_channel}]]]
+  switch -- $fp_style {
+    lone {
+      set lone_channel $fp(hist_lone_channel)
+      set lone_west_x [expr {$core_llx + $pair_width + $lone_channel}]
+      set lone_east_x [expr {$core_urx - $hist_width}]
+      if {$lone_west_x + $hist_width > $west_limit + 1e-6 || $lone_east_x - $lone_channel < $east_limit - 1e-6} {
+        error "floorplan: the lone history macros do not fit beside the keep-out"
+      }
+      place_inst -name [$wide_bank(2) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
+      place_inst -name [$wide_bank(3) getName] -location [list $lone_east_x $band_y] -orientation MX -status FIRM
+      lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] \
+        [list [expr {$lone_east_x - $lone_channel}] $lone_east_x]
+      puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows east of it" \
+        $lone_west_x $lone_east_x [expr {$west_limit - $lone_west_x - $hist_width}] [expr {$lone_east_x - $lone_channel - $east_limit}]]
+    }
+    pairs {
+      set east_channel $fp(hist_east_channel)
+      set east_x [expr {$core_urx - 2.0 * $hist_width - $east_channel}]
+      if {$core_llx + $pair_width > $west_limit + 1e-6 || $east_x < $east_limit - 1e-6} {
+        error "floorplan: the history pairs do not fit beside the keep-out"
+      }
+      place_pair $wide_bank(2) $wide_bank(3) $east_x $band_y $hist_width $east_channel
+      lappend mouths [list [expr {$east_x + $hist_width}] [expr {$east_x + $hist_width + $east_channel}]]
+      puts [format "floorplan: east pair at x %.3f um, %.2f um of rows between the west pair and the keep-out" \
+        $east_x [expr {$west_limit - $core_llx - $pair_width}]]
+    }
+    default {
+      error "floorplan: fp(band) $fp_style is no band of the 256x256 history"
+    }
+  }
+  set fp_style split
+} else {
+  set hist_width 0.0
+  set hist_height 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_hist_l([01])\.u_bank([0-3])\.u_mem$} [$inst getName] -> lane bank]} {
+      set hist($lane,$bank) $inst
+      set hist_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+      set hist_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    }
+  }
+  if {[array size hist] != 8} {
+    error "floorplan: expected 8 history macros, found [array size hist]"
+  }
+  set pair_width [expr {2.0 * $hist_width + $fp(hist_channel)}]
+  set lane_width [expr {2.0 * $pair_width}]
+
+  set east_room [expr {$core_urx - $keepout_urx - $fp(keepout_clearance)}]
+  set band_y $core_lly
+  if {[info exists fp(band)] && $fp(band) eq "split"} {
+    # Lane 0's two pairs and lane 1's bank 0 west of the keep-out, lane 1's bank 1
+    # and its pair of banks 2 and 3 east of it, flush with the east core edge.
+    # Each lone macro faces the back of its neighbour across a channel of its
+    # own (MX puts the pins west, R180 east), so that its spare gap lies toward
+    # the keep-out and joins the column of rows around it.
+    set fp_style split
+    set lane0_x $core_llx
+    set lone_west_x [expr {$core_llx + $lane_width + $fp(hist_channel)}]
+    set lone_east_x [expr {$core_urx - $pair_width - $fp(hist_channel) - $hist_width}]
+    if {$lone_west_x + $hist_width > $keepout_llx - $fp(keepout_clearance) + 1e-6 ||
+        $lone_east_x < $keepout_urx + $fp(keepout_clearance) - 1e-6} {
+      error "floorplan: the split band does not fit beside the keep-out"
+    }
+    place_inst -name [$hist(1,0) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
+    place_inst -name [$hist(1,1) getName] -location [list $lone_east_x $band_y] -orientation R180 -status FIRM
+    place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
+    puts [format "floorplan: column of %.2f um between the lone macros, gaps of %.2f and %.2f um beside the keep-out" \
+      [expr {$lone_east_x - $lone_west_x - $hist_width}] [expr {$keepout_llx - $lone_west_x - $hist_width}] \
+      [expr {$lone_east_x - $keepout_urx}]]
+
+    # pin channels of the band, whose mouths open north at its top
+    set mouths [list]
+    foreach x [list $core_llx [expr {$core_llx + $pair_width}] [expr {$core_urx - $pair_width}]] {
+      lappend mouths [list [expr {$x + $hist_width}] [expr {$x + $hist_width + $fp(hist_channel)}]]
+    }
+    lappend mouths [list [expr {$lone_west_x - $fp(hist_channel)}] $lone_west_x]
+    lappend mouths [list [expr {$lone_east_x + $hist_width}] [expr {$lone_east_x + $hist_width + $fp(hist_channel)}]]
+  } elseif {$east_room >= $lane_width} {
+    set fp_style east
+    set lane1_x [expr {$core_urx - $lane_width}]
+    set lane0_x [expr {$keepout_llx - ($lane1_x - $keepout_urx) - $lane_width}]
+    place_pair $hist(1,2) $hist(1,3) [expr {$lane1_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
+    place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
+  } else {
+    # lane 1 straddles the keep-out; its bank-mux and write-back wires cross it on M6 and M7
+    set fp_style straddle
+    set lane1_x [expr {$keepout_llx - $fp(keepout_clearance) - $pair_width}]
+    set lane0_x $core_llx
+    place_pair $hist(1,2) $hist(1,3) [expr {$core_urx - $pair_width}] $band_y $hist_width $fp(hist_channel)
+    place_pair $hist(1,0) $hist(1,1) $lane1_x $band_y $hist_width $fp(hist_channel)
+  }
+  set lane0_x [expr {max($core_llx, [snap $lane0_x $site_width])}]
+  place_pair $hist(0,0) $hist(0,1) $lane0_x $band_y $hist_width $fp(hist_channel)
+  place_pair $hist(0,2) $hist(0,3) [expr {$lane0_x + $pair_width}] $band_y $hist_width $fp(hist_channel)
+  puts "floorplan: lane 1 placed $fp_style of the keep-out"
+}
 
 # accumulator macros in the north-east corner
 foreach inst [$block getInsts] {
