@@ -264,6 +264,11 @@ ci:
 	  "compact-design-selftest=$(MAKE) check-compact-design-selftest" \
 	  "compact-source=$(MAKE) compact-grade-source" \
 	  "function-compact=signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_compact" \
+	  "hist256-design=$(MAKE) check-hist256-design" \
+	  "hist256-design-selftest=$(MAKE) check-hist256-design-selftest" \
+	  "hist256-source=$(MAKE) hist256-grade-source" \
+	  "hist256-lockstep=$(MAKE) check-lockstep" \
+	  "function-hist256=signoff run $(HIST256_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_hist256" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
@@ -279,8 +284,9 @@ ci:
 # 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
 # that (1.2), each signed off by the sign-off command under its own
 # configuration, then the project's own checks on the layout of 1.2, which the
-# hand-off takes, then the speed grade at 1 GHz, garret_npd_low_power and last
-# the compact derivative garret_npd_compact, each with its own checks
+# hand-off takes, then the speed grade at 1 GHz, garret_npd_low_power, the
+# compact derivative garret_npd_compact and last the memory derivative
+# garret_npd_hist256, each with its own checks
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
 THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
@@ -378,6 +384,30 @@ signoff:
 	  "compact-spare-check=$(MAKE) compact-check-spares" \
 	  "compact-spare-check-selftest=$(MAKE) compact-check-spares-selftest" \
 	  "compact-clock-tree=$(MAKE) compact-clock-report" \
-	  "compact-clock-slew=$(MAKE) compact-check-clock-slew"
+	  "compact-clock-slew=$(MAKE) compact-check-clock-slew" \
+	  "hist256-design=$(MAKE) check-hist256-design" \
+	  "hist256-design-selftest=$(MAKE) check-hist256-design-selftest" \
+	  "hist256-bench-simulator=$(MAKE) sim-hist256" \
+	  "hist256-xcheck=$(MAKE) sim-xcheck-hist256" \
+	  "hist256-lockstep=$(MAKE) check-lockstep" \
+	  "hist256-lockstep-selftest=$(MAKE) check-lockstep-selftest" \
+	  "hist256-gate-mutants=$(MAKE) check-hist256-gate-mutants" \
+	  "hist256-read-rule=$(MAKE) check-hist256-read-rule" \
+	  "hist256-layout=$(MAKE) hist256-final-spares" \
+	  "signoff-hist256=signoff run $(HIST256_CONFIG) $(SIGNOFF_ARGS)" \
+	  "hist256-classes=$(MAKE) hist256-timing-classes CLASS_STAGE=spares" \
+	  "hist256-handoff=$(MAKE) hist256-handoff" \
+	  "hist256-lef=$(MAKE) check-hist256-lef" \
+	  "hist256-lef-selftest=$(MAKE) check-hist256-lef-selftest" \
+	  "hist256-equiv=$(MAKE) hist256-equiv-spares" \
+	  "hist256-scan-shift=$(MAKE) hist256-scan-shift-grade" \
+	  "hist256-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_hist256/spares_final/$(TOP).def" \
+	  "hist256-floorplan=$(MAKE) hist256-check-floorplan-final" \
+	  "hist256-floorplan-selftest=$(MAKE) check-hist256-floorplan-selftest" \
+	  "hist256-gates-selftest=$(MAKE) hist256-check-floorplan-gates-selftest" \
+	  "hist256-spare-check=$(MAKE) hist256-check-spares" \
+	  "hist256-spare-check-selftest=$(MAKE) hist256-check-spares-selftest" \
+	  "hist256-clock-tree=$(MAKE) hist256-clock-report" \
+	  "hist256-clock-slew=$(MAKE) hist256-check-clock-slew"
 
 .PHONY: signoff

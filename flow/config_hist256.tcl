@@ -24,3 +24,6 @@ set cts(pocket_gates) {ICGx5_ASAP7_75t_L}
 # extracted parasitics at SS, and the longest clock wire of one load
 set eco(clock_slew) 70
 set eco(clock_reach) 100
+
+# spare cells: one history serves both lanes
+set spare(units) {sorter:u_sort_l0,u_sort_l1 history:u_hist norm_acc:u_norm cfar:u_cfar report:u_fifo,u_port ingress:u_ingress,u_hop}
