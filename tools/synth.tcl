@@ -29,7 +29,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-set rtl_options [list -top $top -blackbox fakeram_256x128 -blackbox fakeram7_256x32]
+set rtl_options [list -top $top -blackbox fakeram_256x128 -blackbox fakeram7_256x256 -blackbox fakeram7_256x32]
 foreach setting $env(SYNTH_PARAMETERS) {
   lappend rtl_options -parameter $setting
 }

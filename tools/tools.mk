@@ -26,7 +26,7 @@ endef
 define reference_run
 	mkdir -p $(1)
 	$(SYNTH) ref --top $(TOP) $(foreach port,$(4),--remove-port $(port)) --findings $(1)/findings.txt \
-	  --blackbox fakeram_256x128 --blackbox fakeram7_256x32 \
+	  --blackbox fakeram_256x128 --blackbox fakeram7_256x256 --blackbox fakeram7_256x32 \
 	  $$(grep -v '^#' $(TECH)/lib_SS.list | sed 's/^/--lib /') \
 	  $(foreach setting,$(3),-G $(setting)) \
 	  -o $(1)/$(TOP).ref.v $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
