@@ -101,6 +101,20 @@ sim-compact-source: $(SIM_ECO_SOURCE)/ready
 sim-compact: $(SIM_CELLS) sim-compact-source
 	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(call low_power_sources,$(SIM_COMPACT_SOURCE)),$(SIM_PERIOD),$(SIM_DIR)/poppy_compact)
 
+# garret_npd_hist256: the same runs on the memory derivative's RTL copy, its
+# history in 256x256 macros
+SIM_HIST256_SOURCE := build/garret_npd_hist256/source
+SIM_HIST256_RTL = $(filter-out $(LEVEL_DROPS_hist256),$(SIM_RTL)) $(LEVEL_ADDS_hist256)
+SIM_HIST256_MODELS := models/fakeram7_256x256.sv models/fakeram7_256x32.sv
+SIM_HIST256_SOURCES = $(addprefix $(SIM_HIST256_SOURCE)/,$(SIM_HIST256_RTL)) $(SIM_HIST256_MODELS) $(SIM_CELLS) $(SIM_KIT)
+
+.PHONY: sim-hist256-source
+sim-hist256-source: $(SIM_ECO_SOURCE)/ready
+	$(MAKE) --no-print-directory GRADE=hist256 grade-source
+
+sim-hist256: $(SIM_CELLS) sim-hist256-source
+	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(SIM_HIST256_SOURCES),$(SIM_PERIOD),$(SIM_DIR)/poppy_hist256)
+
 # every macro clock in shift at 10 ns, with the gates opened by test enable alone
 sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
 	@mkdir -p $(SIM_DIR)/macro_clock_shift
@@ -234,6 +248,12 @@ sim-xcheck-low-power: $(SIM_CELLS) sim-low-power-source
 sim-xcheck-compact: $(SIM_CELLS) sim-compact-source
 	$(call sim_xcheck_copy,xcheck-compact,$(SIM_COMPACT_SOURCE),$(SIM_DIR)/xcheck_compact)
 
+sim-xcheck-hist256: $(SIM_CELLS) sim-hist256-source
+	@mkdir -p $(SIM_DIR)/xcheck_hist256
+	@status=0; \
+	$(call sim_judge,xcheck-hist256,$(SIM_POPPY) $(SIM_HIST256_SOURCES) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck_hist256/xcheck.log) \
+	exit $$status
+
 # design in two states from random starts, against the four-state run
 sim-random: $(SIM_CELLS)
 	@mkdir -p $(SIM_DIR)/random
@@ -357,4 +377,4 @@ $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-compact sim-macro-clock-shift sim-xcheck-low-power sim-xcheck-compact check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-compact sim-hist256 sim-macro-clock-shift sim-xcheck-low-power sim-xcheck-compact sim-xcheck-hist256 check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
