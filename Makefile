@@ -235,6 +235,7 @@ FORCE:
 -include speed_grade/function.mk
 -include low_power/function.mk
 -include compact/function.mk
+-include hist256/function.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps

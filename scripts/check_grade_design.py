@@ -8,7 +8,10 @@ level that keeps the release's period or SDC gives the same value there.
 
 With --derivative the reference is the level that a derivative is built from,
 and only the folder of the RTL copy may differ. With --rtl-folder the level's
-RTL copy must lie in that folder.
+RTL copy must lie in that folder. Each --swap-file OLD=NEW lets the derivative
+name file NEW where the reference names OLD, and each --swap-macro OLD=NEW the
+same in the macro list. Every swap must take place, at the reference's own
+place in the list.
 """
 
 import argparse
@@ -68,12 +71,14 @@ def show(value):
 
 
 class Comparison:
-    def __init__(self, period, sdc, root, derivative=False, rtl_folder=None):
+    def __init__(self, period, sdc, root, derivative=False, rtl_folder=None, file_swaps=None, macro_swaps=None):
         self.period = period
         self.sdc = sdc
         self.root = root
         self.derivative = derivative
         self.rtl_folder = rtl_folder
+        self.file_swaps = file_swaps or {}
+        self.macro_swaps = macro_swaps or {}
         self.allowed = 0
         self.failures = 0
 
@@ -102,6 +107,8 @@ class Comparison:
                 self.files(reference[key], grade[key])
             elif child == "flow.sdc":
                 self.functional_sdc(reference[key], grade[key])
+            elif child == "macros" and self.macro_swaps:
+                self.macros(reference[key], grade[key])
             elif self.grade_clock_key(reference, key, path):
                 self.clock_period(reference[key], grade[key], child)
             else:
@@ -160,10 +167,21 @@ class Comparison:
             return
 
         ok = True
-        for index, (left, right) in enumerate(zip(reference, grade)):
-            if PurePosixPath(left).name != PurePosixPath(right).name:
-                self.fail(f"files[{index}]", f"{show(right)} in the level, {show(left)} in the reference")
+        swapped = []
+        names = [PurePosixPath(name).name for name in reference]
+        for old in self.file_swaps:
+            if old not in names:
+                self.fail("files", f"the reference names no {old} for the level to replace")
                 ok = False
+        for index, (left, right) in enumerate(zip(reference, grade)):
+            name = PurePosixPath(left).name
+            expected = self.file_swaps.get(name, name)
+            if PurePosixPath(right).name != expected:
+                self.fail(f"files[{index}]", f"{show(right)} in the level, {show(left)} in the reference"
+                          + (f", which the level must replace by {expected}" if expected != name else ""))
+                ok = False
+            elif expected != name:
+                swapped.append((index, name, expected))
         folders = sorted({str(PurePosixPath(name).parent) for name in grade})
         reference_folders = sorted({str(PurePosixPath(name).parent) for name in reference})
         if len(folders) > 1:
@@ -186,6 +204,27 @@ class Comparison:
         if ok:
             note = "" if built else f", not looked at as {folder} is not built"
             self.allow("files", f"{len(grade)} files from {', '.join(reference_folders)} -> {folder}{note}")
+            for index, old, new in swapped:
+                self.allow(f"files[{index}]", f"{old} -> {new}")
+
+    def macros(self, reference, grade):
+        if not (isinstance(reference, list) and isinstance(grade, list)
+                and all(isinstance(name, str) for name in reference + grade)):
+            self.fail("macros", "must be a list of macro names in both descriptions")
+            return
+        for old in self.macro_swaps:
+            if old not in reference:
+                self.fail("macros", f"the reference names no {old} for the level to replace")
+        if len(reference) != len(grade):
+            self.fail("macros", f"{len(reference)} macros in the reference, {len(grade)} in the level")
+            return
+        for index, (left, right) in enumerate(zip(reference, grade)):
+            expected = self.macro_swaps.get(left, left)
+            if right != expected:
+                self.fail(f"macros[{index}]", f"{show(right)} in the level, {show(left)} in the reference"
+                          + (f", which the level must replace by {show(expected)}" if expected != left else ""))
+            elif expected != left:
+                self.allow(f"macros[{index}]", f"{left} -> {right}")
 
 
 def main():
@@ -199,7 +238,20 @@ def main():
     parser.add_argument("--derivative", action="store_true",
                         help="the reference is a level: its clk_core period and SDC stay, only the RTL folder differs")
     parser.add_argument("--rtl-folder", help="folder that the level's RTL copy must lie in")
+    parser.add_argument("--swap-file", action="append", default=[], metavar="OLD=NEW",
+                        help="file name that the level names in place of the reference's")
+    parser.add_argument("--swap-macro", action="append", default=[], metavar="OLD=NEW",
+                        help="macro that the level names in place of the reference's")
     args = parser.parse_args()
+
+    swaps = {}
+    for option, pairs in (("--swap-file", args.swap_file), ("--swap-macro", args.swap_macro)):
+        swaps[option] = {}
+        for pair in pairs:
+            old, _, new = pair.partition("=")
+            if not old or not new or old == new or old in swaps[option]:
+                parser.error(f"{option} {pair}: give OLD=NEW with two different names, each OLD once")
+            swaps[option][old] = new
 
     try:
         period = func_period(args.limits)
@@ -215,7 +267,8 @@ def main():
         return 2
 
     rtl_folder = None if args.rtl_folder is None else str(PurePosixPath(args.rtl_folder))
-    comparison = Comparison(period, args.sdc, args.root, args.derivative, rtl_folder)
+    comparison = Comparison(period, args.sdc, args.root, args.derivative, rtl_folder,
+                            swaps["--swap-file"], swaps["--swap-macro"])
     comparison.walk(reference, grade, "")
     if comparison.failures:
         print(f"{args.label} design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
