@@ -91,6 +91,8 @@ if {[info exists fp(keepout_upper_layers)]} {
 }
 
 # history macros in the south band
+# where a macro's pins face open rows, the line that bounds its pin channel
+set channel_walls [list]
 # Each pair puts its pin edges face to face across the channel. R180 and MX
 # both flip the macro in y, which brings rd_out to the north end.
 proc place_pair {left right x y width channel} {
@@ -134,6 +136,9 @@ if {[array size wide_bank] > 0} {
       }
       place_inst -name [$wide_bank(2) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
       place_inst -name [$wide_bank(3) getName] -location [list $lone_east_x $band_y] -orientation MX -status FIRM
+      # bank 3 faces open rows, so its channel's far side is a wall of its own
+      lappend channel_walls [list [expr {$lone_east_x - $lone_channel}] $band_y \
+        [expr {$lone_east_x - $lone_channel}] [expr {$band_y + $hist_height}]]
       lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] \
         [list [expr {$lone_east_x - $lone_channel}] $lone_east_x]
       puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows east of it" \
@@ -266,8 +271,8 @@ foreach half {0 1} {
 # keep-out.
 set band_top [expr {$band_y + $hist_height}]
 create_blockage -region $keepout
-set obstacles [list $keepout [list $core_llx $core_lly $core_llx $core_ury] \
-  [list $core_urx $core_lly $core_urx $core_ury]]
+set obstacles [concat [list $keepout [list $core_llx $core_lly $core_llx $core_ury] \
+  [list $core_urx $core_lly $core_urx $core_ury]] $channel_walls]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -567,6 +572,11 @@ set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
 set halo_dbu [um $fp(macro_halo)]
 set pockets [dict create]
+set other_boxes [lmap wall $channel_walls {lmap value $wall {um $value}}]
+foreach entry $macro_boxes {
+  set macro_box [lindex $entry 1]
+  lappend other_boxes [list [$macro_box xMin] [$macro_box yMin] [$macro_box xMax] [$macro_box yMax]]
+}
 foreach entry $macro_boxes {
   lassign $entry inst box
   set pin_box [[$inst findITerm clk] getBBox]
@@ -574,15 +584,15 @@ foreach entry $macro_boxes {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set west_side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
   set channel ""
-  foreach other $macro_boxes {
-    set other_box [lindex $other 1]
-    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+  foreach other $other_boxes {
+    lassign $other other_llx other_lly other_urx other_ury
+    if {$other_ury <= [$box yMin] || $other_lly >= [$box yMax]} {
       continue
     }
-    if {$west_side && [$other_box xMax] <= [$box xMin]} {
-      set gap [list [$other_box xMax] [$box xMin]]
-    } elseif {!$west_side && [$other_box xMin] >= [$box xMax]} {
-      set gap [list [$box xMax] [$other_box xMin]]
+    if {$west_side && $other_urx <= [$box xMin]} {
+      set gap [list $other_urx [$box xMin]]
+    } elseif {!$west_side && $other_llx >= [$box xMax]} {
+      set gap [list [$box xMax] $other_llx]
     } else {
       continue
     }
