@@ -18,6 +18,11 @@ CHAINS = {"clk_core": 15, "clk_noc": 1}
 HIST_MACRO = "fakeram_256x128"
 ACC_MACRO = "fakeram7_256x32"
 HIST_CHANNEL = 8.5
+# the memory derivative's history, four 256x256 banks in a band of its own
+WIDE_HIST_MACRO = "fakeram7_256x256"
+WIDE_CHANNEL = (7.0, 8.5)
+WIDE_EAST_CHANNEL = 7.9
+WIDE_BANDS = ("lone", "pairs")
 ACC_CHANNEL = 7.0
 ACC_EAST_GAP = 30.0
 KEEPOUT_CLEARANCE = 1.0
@@ -346,7 +351,7 @@ def utilization_target(settings, origins):
     return target, origins["fp(utilization)"][-1][0]
 
 
-def check_settings(report, settings, origins):
+def check_settings(report, settings, origins, wide):
     def value(name):
         if name not in settings:
             raise Unreadable(f"the flow's settings have no {name}")
@@ -363,15 +368,46 @@ def check_settings(report, settings, origins):
                  "flow sets the keep-out to 20 x 20 um at 60% and 45% of the outline")
     report.check(value("fp(keepout_layers)").split() == KEEPOUT_LAYERS,
                  f"flow blocks routing in the keep-out on {value('fp(keepout_layers)')}")
-    report.check(abs(float(value("fp(hist_channel)")) - HIST_CHANNEL) < 1e-6 and
-                 abs(float(value("fp(acc_channel)")) - ACC_CHANNEL) < 1e-6,
-                 "flow sets pin channels of 8.5 um (history) and 7 um (accumulators)")
+    if wide:
+        check_wide_settings(report, settings, value)
+    else:
+        report.check(abs(float(value("fp(hist_channel)")) - HIST_CHANNEL) < 1e-6 and
+                     abs(float(value("fp(acc_channel)")) - ACC_CHANNEL) < 1e-6,
+                     "flow sets pin channels of 8.5 um (history) and 7 um (accumulators)")
     report.check(int(value("scan(chains)")) == sum(CHAINS.values()) and int(value("scan(noc_chains)")) == CHAINS["clk_noc"],
                  f"flow stitches {value('scan(chains)')} chains, {value('scan(noc_chains)')} on clk_noc")
     for name in ("route(signal_layers)", "route(clock_layers)"):
         top = value(name).split("-")[-1]
         report.check(top == TOP_SIGNAL_LAYER, f"flow routes {name} on {value(name)}, at most up to {TOP_SIGNAL_LAYER}")
     report.check(value("pdn(pin_layer)") == SUPPLY_PIN_LAYER, f"flow puts supply pins on {value('pdn(pin_layer)')}")
+
+
+def number(settings, name):
+    if name not in settings:
+        raise Unreadable(f"the flow's settings have no {name}")
+    try:
+        return float(settings[name])
+    except ValueError as error:
+        raise Unreadable(f"{name} is no number: {settings[name]}") from error
+
+
+def check_wide_settings(report, settings, value):
+    band = value("fp(band)")
+    report.check(band in WIDE_BANDS, f"flow sets band {band} for the 256x256 history (one of {', '.join(WIDE_BANDS)})")
+    low, high = WIDE_CHANNEL
+    pair = number(settings, "fp(hist_channel)")
+    accumulator = number(settings, "fp(acc_channel)")
+    if band == "pairs":
+        east = number(settings, "fp(hist_east_channel)")
+        report.check(low <= pair <= high and 0.0 < east <= WIDE_EAST_CHANNEL and abs(accumulator - ACC_CHANNEL) < 1e-6,
+                     f"flow sets pin channels of {pair:g} um (west history pair, {low:g}-{high:g} um), {east:g} um "
+                     f"(east history pair, at most {WIDE_EAST_CHANNEL:g} um) and {accumulator:g} um "
+                     f"(accumulators, target {ACC_CHANNEL:g} um)")
+    else:
+        lone = number(settings, "fp(hist_lone_channel)")
+        report.check(low <= pair <= high and low <= lone <= high and abs(accumulator - ACC_CHANNEL) < 1e-6,
+                     f"flow sets pin channels of {pair:g} um (history pair) and {lone:g} um (lone history banks), "
+                     f"each {low:g}-{high:g} um, and {accumulator:g} um (accumulators, target {ACC_CHANNEL:g} um)")
 
 
 def netlist_area(path, lef):
@@ -406,8 +442,9 @@ def main():
         settings, origins = read_settings(args.config)
         design = Def(args.def_file)
         synthesized = netlist_area(args.netlist, lef)
-        check_settings(report, settings, origins)
-        check_design(report, design, lef, settings, origins, synthesized)
+        wide = any(item["master"] == WIDE_HIST_MACRO for item in design.components.values())
+        check_settings(report, settings, origins, wide)
+        check_design(report, design, lef, settings, origins, synthesized, wide)
     except Unreadable as error:
         print(f"FAIL unreadable input: {error}")
         return 1
@@ -415,7 +452,7 @@ def main():
     return 1 if report.failures else 0
 
 
-def check_design(report, design, lef, settings, origins, synthesized):
+def check_design(report, design, lef, settings, origins, synthesized, wide):
     die_llx, die_lly, die_urx, die_ury = design.die
     width = die_urx - die_llx
     height = die_ury - die_lly
@@ -509,9 +546,12 @@ def check_design(report, design, lef, settings, origins, synthesized):
     high = sorted({layer for kind, layer, _, _, _ in design.wires if kind != "via" and lef.index(layer) > top})
     report.check(not high, f"signal wires on {TOP_SIGNAL_LAYER} and below ({len(design.wires)} shapes, above: {high})")
 
-    band_top = check_macros(report, design, lef, core, keepout, settings.get("fp(band)") == "split")
+    if wide:
+        band_top = check_wide_band(report, design, lef, core, keepout, settings)
+    else:
+        band_top = check_macros(report, design, lef, core, keepout, settings.get("fp(band)") == "split")
     check_clock_gates(report, design, lef)
-    check_pins(report, design, lef, keepout, band_top)
+    check_pins(report, design, lef, keepout, band_top, wide)
     check_scan(report, design, lef, SCAN_ENABLE_FANOUT)
 
 
@@ -572,16 +612,7 @@ def check_macros(report, design, lef, core, keepout, split):
                          f"for {2 * pair_width:.2f}): lane 1 straddles it, one pair on each side")
 
     # accumulators: north-east corner, facing pairs opening south
-    boxes = {name: placed_box(item, lef) for name, item in acc.items()}
-    report.check(all(item["location"][2] in ("N", "FN") for item in acc.values()),
-                 "accumulator macros are unrotated with rd_out at the south end")
-    report.check(all(abs(box[3] - core[3]) < 0.1 for box in boxes.values()),
-                 "accumulator macros are flush with the north core edge")
-    if not split:
-        east = max(box[2] for box in boxes.values())
-        report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1,
-                     f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
-    channels = pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
+    boxes, channels = check_accumulators(report, acc, lef, core, not split)
 
     # Above a split band the accumulator group covers no history channel's
     # mouth, and each of its channels opens over a history macro's back or
@@ -598,24 +629,116 @@ def check_macros(report, design, lef, core, keepout, split):
                 left = max((other[2] for other in hist_boxes.values() if other[2] <= box[0] + TOLERANCE), default=None)
                 if left is not None:
                     mouths.add((left, box[0]))
-        group = (min(box[0] for box in boxes.values()), max(box[2] for box in boxes.values()))
-        covered = sorted(mouth for mouth in mouths if mouth[0] < group[1] - TOLERANCE and group[0] < mouth[1] - TOLERANCE)
-        report.check(len(mouths) == 5 and not covered,
-                     f"accumulator group at x {group[0]:.3f}-{group[1]:.3f} covers none of the {len(mouths)} history "
-                     f"channel mouths" + (f" (covers x {covered[0][0]:.3f}-{covered[0][1]:.3f})" if covered else ""))
-        backs = dict(hist_boxes, keepout=keepout)
-        unders = [next((name for name, box in backs.items()
-                        if box[0] - TOLERANCE <= left and right <= box[2] + TOLERANCE), None)
-                  for left, right in channels]
-        spans = "; ".join(f"x {left:.3f}-{right:.3f} over {under or 'no macro back or keep-out'}"
-                          for (left, right), under in zip(channels, unders))
-        report.check(len(channels) == len(acc) // 2 and all(unders),
-                     f"accumulator channels open over history macro backs or the keep-out ({spans or 'no channel'})")
+        check_mouths(report, boxes, channels, hist_boxes, keepout, mouths, 5)
     return band_top
 
 
+def check_wide_band(report, design, lef, core, keepout, settings):
+    hist = {name: item for name, item in design.components.items() if item["master"] == WIDE_HIST_MACRO}
+    acc = {name: item for name, item in design.components.items() if item["master"] == ACC_MACRO}
+    report.check(len(hist) == 4 and len(acc) == 4, f"{len(hist)} history and {len(acc)} accumulator macros (4 and 4)")
+    banks = {}
+    for name in hist:
+        match = re.match(r"^u_hist\.u_bank([0-3])\.u_mem$", name)
+        if match:
+            banks[int(match.group(1))] = name
+    report.check(len(banks) == len(hist) == 4, f"history macros are u_hist.u_bank0.u_mem to u_hist.u_bank3.u_mem "
+                 f"({sorted(set(hist) - set(banks.values()))[:3]} otherwise named)")
+    unplaced = [name for name, item in list(hist.items()) + list(acc.items()) if placed_box(item, lef) is None]
+    if unplaced:
+        report.check(False, f"history and accumulator macros are placed ({unplaced[:3]} not)")
+    if len(banks) != 4 or len(acc) != 4 or unplaced:
+        return core[1]
+
+    # history band: rd_out north, banks 0 and 1 a facing pair at the west core edge
+    boxes = {bank: placed_box(hist[name], lef) for bank, name in banks.items()}
+    hist_boxes = {name: boxes[bank] for bank, name in banks.items()}
+    band_top = max(box[3] for box in boxes.values())
+    report.check(all(abs(box[1] - core[1]) < TOLERANCE for box in boxes.values()),
+                 "history macros stand in one band on the south core edge")
+    height = lef.macros[WIDE_HIST_MACRO]["size"][1]
+    north = [hist[name]["location"][2] in ("S", "FS") and pin_centre(hist[name], lef, "rd_out[0]")[1] > boxes[bank][1] + height / 2
+             for bank, name in banks.items()]
+    report.check(all(north), "history macros are unrotated and flipped so rd_out faces north")
+    band = settings.get("fp(band)")
+    orients = {0: "S", 1: "FS", 2: "S" if band == "pairs" else "FS", 3: "FS"}
+    edges = clock_edges({bank: hist[name] for bank, name in banks.items()}, boxes, lef)
+    placed = {bank: hist[name]["location"][2] for bank, name in banks.items()}
+    wanted_edges = {bank: "east" if orient == "S" else "west" for bank, orient in orients.items()}
+    report.check(placed == orients and edges == wanted_edges,
+                 "history banks 0 to 3 placed " + " ".join(f"{placed[bank]} (pins {edges[bank]})" for bank in range(4)) +
+                 ", for " + " ".join(orients[bank] for bank in range(4)))
+    pair = float(settings["fp(hist_channel)"])
+    gap = boxes[1][0] - boxes[0][2]
+    report.check(abs(boxes[0][0] - core[0]) < TOLERANCE and abs(gap - pair) < TOLERANCE,
+                 f"history banks 0 and 1 stand at the west core edge, {gap:.3f} um apart (channel {pair:g} um)")
+    mouths = {(boxes[0][2], boxes[1][0])}
+
+    # lone: bank 2 facing bank 1's back, bank 3 at the east core edge facing the keep-out's column
+    if band == "lone":
+        lone = float(settings["fp(hist_lone_channel)"])
+        gap = boxes[2][0] - boxes[1][2]
+        report.check(abs(gap - lone) < TOLERANCE and boxes[2][2] <= keepout[0] + TOLERANCE,
+                     f"history bank 2 faces bank 1's back {gap:.3f} um away (channel {lone:g} um), west of the keep-out")
+        report.check(abs(boxes[3][2] - core[2]) < TOLERANCE, f"history bank 3 is flush with the east core edge "
+                     f"({core[2] - boxes[3][2]:.3f} um from it)")
+        gap = boxes[3][0] - keepout[2]
+        report.check(gap >= lone - TOLERANCE, f"history bank 3 stands {gap:.3f} um east of the keep-out, "
+                     f"clear of its {lone:g} um channel")
+        mouths |= {(boxes[1][2], boxes[2][0]), (boxes[3][0] - lone, boxes[3][0])}
+
+    # pairs: banks 2 and 3 a facing pair flush with the east core edge
+    elif band == "pairs":
+        east = float(settings["fp(hist_east_channel)"])
+        report.check(boxes[1][2] <= keepout[0] + TOLERANCE, "history banks 0 and 1 stand west of the keep-out")
+        gap = boxes[3][0] - boxes[2][2]
+        report.check(abs(gap - east) < TOLERANCE and abs(boxes[3][2] - core[2]) < TOLERANCE and
+                     boxes[2][0] >= keepout[2] - TOLERANCE,
+                     f"history banks 2 and 3 stand {gap:.3f} um apart (channel {east:g} um), flush with the east "
+                     f"core edge ({core[2] - boxes[3][2]:.3f} um from it) and east of the keep-out")
+        mouths.add((boxes[2][2], boxes[3][0]))
+    else:
+        report.check(False, f"fp(band) {band} is no band of the 256x256 history")
+
+    # accumulators: clear of the history channel mouths, as above a split band
+    acc_boxes, channels = check_accumulators(report, acc, lef, core, False)
+    check_mouths(report, acc_boxes, channels, hist_boxes, keepout, mouths, 3 if band == "lone" else 2)
+    return band_top
+
+
+def check_accumulators(report, acc, lef, core, east_gap):
+    boxes = {name: placed_box(item, lef) for name, item in acc.items()}
+    report.check(all(item["location"][2] in ("N", "FN") for item in acc.values()),
+                 "accumulator macros are unrotated with rd_out at the south end")
+    report.check(all(abs(box[3] - core[3]) < 0.1 for box in boxes.values()),
+                 "accumulator macros are flush with the north core edge")
+    if east_gap:
+        east = max(box[2] for box in boxes.values())
+        report.check(abs(core[2] - east - ACC_EAST_GAP) < 0.1,
+                     f"accumulator block ends {core[2] - east:.2f} um from the east core edge")
+    channels = pair_up(report, "accumulator", acc, boxes, lef, ACC_CHANNEL)
+    return boxes, channels
+
+
+def check_mouths(report, boxes, channels, hist_boxes, keepout, mouths, count):
+    group = (min(box[0] for box in boxes.values()), max(box[2] for box in boxes.values()))
+    covered = sorted(mouth for mouth in mouths if mouth[0] < group[1] - TOLERANCE and group[0] < mouth[1] - TOLERANCE)
+    report.check(len(mouths) == count and not covered,
+                 f"accumulator group at x {group[0]:.3f}-{group[1]:.3f} covers none of the {len(mouths)} history "
+                 f"channel mouths" + (f" (covers x {covered[0][0]:.3f}-{covered[0][1]:.3f})" if covered else ""))
+    backs = dict(hist_boxes, keepout=keepout)
+    unders = [next((name for name, box in backs.items()
+                    if box[0] - TOLERANCE <= left and right <= box[2] + TOLERANCE), None)
+              for left, right in channels]
+    spans = "; ".join(f"x {left:.3f}-{right:.3f} over {under or 'no macro back or keep-out'}"
+                      for (left, right), under in zip(channels, unders))
+    report.check(len(channels) == len(boxes) // 2 and all(unders),
+                 f"accumulator channels open over history macro backs or the keep-out ({spans or 'no channel'})")
+
+
 def check_clock_gates(report, design, lef):
-    macros = {name: item for name, item in design.components.items() if item["master"] in (HIST_MACRO, ACC_MACRO)}
+    macros = {name: item for name, item in design.components.items()
+              if item["master"] in (HIST_MACRO, WIDE_HIST_MACRO, ACC_MACRO)}
     members = defaultdict(list)
     for net, pins in design.nets.items():
         for instance, pin in pins:
@@ -694,7 +817,7 @@ def face_backs(report, items, boxes, lef, channel):
                  f"whose pin edge faces a neighbour's back across {channel} um (of 2): {lone}")
 
 
-def check_pins(report, design, lef, keepout, band_top):
+def check_pins(report, design, lef, keepout, band_top, wide):
     die_llx, die_lly, die_urx, die_ury = design.die
     wrong = []
     signal_layers = []
@@ -733,11 +856,12 @@ def check_pins(report, design, lef, keepout, band_top):
     groups = [group(name) for name in tone]
     report.check(len(tone) == 81 and groups == sorted(groups), "tone pins run north to south in tag, then lane order")
 
-    # scan pins between the macro pairs of the band
-    hist = [placed_box(item, lef) for item in design.components.values() if item["master"] == HIST_MACRO]
+    # scan pins clear of the history macros
+    hist = [placed_box(item, lef) for item in design.components.values() if item["master"] in (HIST_MACRO, WIDE_HIST_MACRO)]
     blocked = [name for name in design.pins if name.startswith("scan_") and
                any(box[0] < design.pins[name]["box"][0] < box[2] for box in hist)]
-    report.check(not blocked, f"scan pins lie between macro pairs ({len(blocked)} under a macro: {blocked[:3]})")
+    where = "clear of the history macros" if wide else "between macro pairs"
+    report.check(not blocked, f"scan pins lie {where} ({len(blocked)} under a macro: {blocked[:3]})")
 
 
 def check_scan(report, design, lef, enable_fanout):
