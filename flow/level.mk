@@ -83,6 +83,47 @@ check-floorplan-utilization-selftest: $(COMPACT_FINAL_DEF) $(LOW_POWER_LEVEL_DEF
 .PHONY: check-floorplan-utilization-selftest
 endif
 
+# The 256x256 band rules on the memory derivative's placed DEF: the DEF must
+# pass every macro line, and fail with the accumulator group moved over the
+# west pair's channel mouth, bank 3 moved 10 um west off the east core edge,
+# bank 3 unflipped (N for FS), and the level held to release 1.4's 52%.
+ifeq ($(GRADE),hist256)
+HIST256_SELFTEST := $(BLOCK)/selftest/hist256
+MACRO_LINES := ^(PASS|FAIL) (flow sets (band|pin channels)|starting utilization|4 history and 4 accumulator macros|history |accumulator |[0-9]+ of [0-9]+ macro clocks|every macro clock gate)
+
+# $(1) DEF, $(2) log, then the settings after flow/config.tcl
+hist256_check = $(PYTHON) scripts/check_floorplan.py --tech-setup $(TECH)/setup.mk --netlist $(NETLIST) \
+  --config flow/config.tcl --config $(or $(3),flow/config_hist256.tcl) $(1) > $(2) 2>&1
+
+# $(1) case, $(2) DEF, $(3) line that must fail, then the settings
+hist256_must_fail = if $(call hist256_check,$(2),$(HIST256_SELFTEST)/$(1).log,$(4)); then \
+    cat $(HIST256_SELFTEST)/$(1).log; echo "check_floorplan passed $(1)"; exit 1; fi; \
+  grep "^FAIL $(3)" $(HIST256_SELFTEST)/$(1).log
+
+check-hist256-floorplan-selftest: $(BLOCK)/place.def
+	mkdir -p $(HIST256_SELFTEST)
+	$(call hist256_check,$<,$(HIST256_SELFTEST)/placed.log) || true
+	grep -E '$(MACRO_LINES)' $(HIST256_SELFTEST)/placed.log > $(HIST256_SELFTEST)/placed_macros.log
+	if grep '^FAIL' $(HIST256_SELFTEST)/placed_macros.log; then echo "check_floorplan failed the placed DEF's macros"; exit 1; fi
+	test $$(grep -c '^PASS' $(HIST256_SELFTEST)/placed_macros.log) -ge 18
+	$(PYTHON) scripts/move_macros.py $< $(HIST256_SELFTEST)/accumulators_over_mouth.def \
+	  --name 'u_norm\.u_acc_b[01]_p[01]\.u_mem' --count 4 --shift -60
+	$(call hist256_must_fail,accumulators_over_mouth,$(HIST256_SELFTEST)/accumulators_over_mouth.def,accumulator group .* covers none)
+	$(PYTHON) scripts/move_macros.py $< $(HIST256_SELFTEST)/bank3_west.def --name 'u_hist\.u_bank3\.u_mem' --count 1 --shift -10
+	$(call hist256_must_fail,bank3_west,$(HIST256_SELFTEST)/bank3_west.def,history bank)
+	$(PYTHON) scripts/move_macros.py $< $(HIST256_SELFTEST)/bank3_unflipped.def --name 'u_hist\.u_bank3\.u_mem' --count 1 --orient N
+	$(call hist256_must_fail,bank3_unflipped,$(HIST256_SELFTEST)/bank3_unflipped.def,history macros are unrotated and flipped so rd_out faces north)
+	sed 's/^set fp(utilization) .*/set fp(utilization) 0.52/' flow/config_hist256.tcl > $(HIST256_SELFTEST)/config_52.tcl
+	grep -qx 'set fp(utilization) 0.52' $(HIST256_SELFTEST)/config_52.tcl
+	$(call hist256_must_fail,utilization_52,$<,starting utilization,$(HIST256_SELFTEST)/config_52.tcl)
+	@echo "check-hist256-floorplan-selftest: the placed DEF passes the macro lines and the four bad inputs fail"
+.PHONY: check-hist256-floorplan-selftest
+else
+check-hist256-floorplan-selftest:
+	$(MAKE) --no-print-directory GRADE=hist256 $@
+.PHONY: check-hist256-floorplan-selftest
+endif
+
 # grade-TARGET makes TARGET of the flow in the speed grade's folder,
 # low-power-TARGET in garret_npd_low_power's, compact-TARGET in
 # garret_npd_compact's and hist256-TARGET in garret_npd_hist256's
