@@ -84,6 +84,7 @@ SDC_MODE_shift = $(SDC_SHIFT)
 include tools/tools.mk
 include tools/sim.mk
 include tools/read_rule.mk
+include tools/lockstep.mk
 
 .PHONY: all tech synth sta equiv equiv-placed equiv-spares equiv-eco-threshold equiv-eco-threshold-unpatched eco-threshold-synth vt check-vt-selftest clean FORCE
 all: synth equiv vt
