@@ -8,10 +8,11 @@ set fp(utilization) 0.597
 set fp(core_width) 214.110
 set fp(core_height) 132.840
 set fp(band) lone
+set fp(column_rows) none
 set fp(hist_channel) 8.5
 set fp(hist_lone_channel) 8.5
 set fp(hist_east_channel) 7.9
-set fp(acc_x) 93.74
+set fp(acc_x) 116.92
 set fp(keepout_upper_layers) {M6 M7}
 
 # placement

@@ -91,8 +91,10 @@ if {[info exists fp(keepout_upper_layers)]} {
 }
 
 # history macros in the south band
-# where a macro's pins face open rows, the line that bounds its pin channel
+# where a macro's pins face open rows, the line that bounds its pin channel,
+# and the channel, which holds no row
 set channel_walls [list]
+set channel_cuts [list]
 # Each pair puts its pin edges face to face across the channel. R180 and MX
 # both flip the macro in y, which brings rd_out to the north end.
 proc place_pair {left right x y width channel} {
@@ -109,10 +111,10 @@ foreach inst [$block getInsts] {
 if {[array size wide_bank] > 0} {
   # The memory derivative's four 256x256 macros, each holding both lanes' rows
   # of one bank. They split round the keep-out: a facing pair of banks 0 and 1
-  # at the west core edge, then either bank 2 alone facing the pair's back
-  # with bank 3 alone at the east core edge facing the keep-out column's rows
-  # (lone), or banks 2 and 3 as a second pair flush with the east core edge
-  # (pairs). Every macro keeps its pins clear of the keep-out.
+  # at the west core edge, then either bank 2 alone facing the pair's back and
+  # bank 3 alone east of the keep-out (lone, or lone_flush with bank 3 at the
+  # east core edge), or banks 2 and 3 as a second pair flush with the east
+  # core edge (pairs). Every macro keeps its pins clear of the keep-out.
   if {[array size wide_bank] != 4} {
     error "floorplan: expected 4 history macros, found [array size wide_bank]"
   }
@@ -127,22 +129,42 @@ if {[array size wide_bank] > 0} {
   place_pair $wide_bank(0) $wide_bank(1) $core_llx $band_y $hist_width $pair_channel
   set mouths [list [list [expr {$core_llx + $hist_width}] [expr {$core_llx + $hist_width + $pair_channel}]]]
   switch -- $fp_style {
-    lone {
+    lone - lone_flush {
       set lone_channel $fp(hist_lone_channel)
       set lone_west_x [expr {$core_llx + $pair_width + $lone_channel}]
-      set lone_east_x [expr {$core_urx - $hist_width}]
-      if {$lone_west_x + $hist_width > $west_limit + 1e-6 || $lone_east_x - $lone_channel < $east_limit - 1e-6} {
+      if {$fp_style eq "lone"} {
+        # bank 3 against the keep-out's clearance, its pins facing the rows
+        # east of it
+        set lone_east_x $east_limit
+        set wall_x [expr {$lone_east_x + $hist_width + $lone_channel}]
+        set mouth [list [expr {$lone_east_x + $hist_width}] $wall_x]
+        set east_orient R180
+        set east_rows [expr {$core_urx - $wall_x}]
+      } else {
+        # bank 3 flush with the east core edge, its pins facing the keep-out
+        # column's rows
+        set lone_east_x [expr {$core_urx - $hist_width}]
+        set wall_x [expr {$lone_east_x - $lone_channel}]
+        set mouth [list $wall_x $lone_east_x]
+        set east_orient MX
+        set east_rows [expr {$wall_x - $east_limit}]
+      }
+      if {$lone_west_x + $hist_width > $west_limit + 1e-6 || $east_rows < -1e-6} {
         error "floorplan: the lone history macros do not fit beside the keep-out"
       }
       place_inst -name [$wide_bank(2) getName] -location [list $lone_west_x $band_y] -orientation MX -status FIRM
-      place_inst -name [$wide_bank(3) getName] -location [list $lone_east_x $band_y] -orientation MX -status FIRM
+      place_inst -name [$wide_bank(3) getName] -location [list $lone_east_x $band_y] -orientation $east_orient -status FIRM
       # bank 3 faces open rows, so its channel's far side is a wall of its own
-      lappend channel_walls [list [expr {$lone_east_x - $lone_channel}] $band_y \
-        [expr {$lone_east_x - $lone_channel}] [expr {$band_y + $hist_height}]]
-      lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] \
-        [list [expr {$lone_east_x - $lone_channel}] $lone_east_x]
-      puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows east of it" \
-        $lone_west_x $lone_east_x [expr {$west_limit - $lone_west_x - $hist_width}] [expr {$lone_east_x - $lone_channel - $east_limit}]]
+      lappend channel_walls [list $wall_x $band_y $wall_x [expr {$band_y + $hist_height}]]
+      lappend channel_cuts [list {*}[lsort -real $mouth] $band_y [expr {$band_y + $hist_height}]]
+      lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] $mouth
+      # The rows of the keep-out's column in the band draw logic between
+      # banks 2 and 3, whose wires then cross bank 2 on M6 alone.
+      if {[info exists fp(column_rows)] && $fp(column_rows) eq "none"} {
+        lappend channel_cuts [list $west_limit $east_limit $band_y [expr {$band_y + $hist_height}]]
+      }
+      puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows beside bank 3" \
+        $lone_west_x $lone_east_x [expr {$west_limit - $lone_west_x - $hist_width}] $east_rows]
     }
     pairs {
       set east_channel $fp(hist_east_channel)
@@ -299,30 +321,37 @@ foreach west $obstacles {
 }
 
 # Rows are cut clear of the keep-out, so the rails stop short of its edge
-# instead of being broken up by the routing blockage.
-set cut [list [expr {$keepout_llx - $fp(keepout_clearance)}] [expr {$keepout_lly - $fp(keepout_clearance)}] \
-  [expr {$keepout_urx + $fp(keepout_clearance)}] [expr {$keepout_ury + $fp(keepout_clearance)}]]
-lassign [lmap value $cut {um $value}] cut_llx cut_lly cut_urx cut_ury
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cut_lly || [$box yMin] >= $cut_ury || [$box xMax] <= $cut_llx || [$box xMin] >= $cut_urx} {
-    continue
-  }
-  set site [$row getSite]
-  set step [$row getSpacing]
-  set pieces [list [list [$box xMin] [expr {[$box xMin] + ($cut_llx - [$box xMin]) / $step * $step}]] \
-    [list [expr {[$box xMax] - ([$box xMax] - $cut_urx) / $step * $step}] [$box xMax]]]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  set part 0
-  foreach piece $pieces {
-    lassign $piece x0 x1
-    if {$x1 - $x0 >= [um $fp(min_row_piece)]} {
-      odb::dbRow_create $block ${name}_$part $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+# instead of being broken up by the routing blockage, and out of a pin
+# channel that faces open rows.
+set cuts [list [list [expr {$keepout_llx - $fp(keepout_clearance)}] [expr {$keepout_lly - $fp(keepout_clearance)}] \
+  [expr {$keepout_urx + $fp(keepout_clearance)}] [expr {$keepout_ury + $fp(keepout_clearance)}]]]
+foreach channel $channel_cuts {
+  lassign $channel x0 x1 y0 y1
+  lappend cuts [list $x0 $y0 $x1 $y1]
+}
+foreach cut $cuts {
+  lassign [lmap value $cut {um $value}] cut_llx cut_lly cut_urx cut_ury
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_lly || [$box yMin] >= $cut_ury || [$box xMax] <= $cut_llx || [$box xMin] >= $cut_urx} {
+      continue
     }
-    incr part
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set pieces [list [list [$box xMin] [expr {[$box xMin] + ($cut_llx - [$box xMin]) / $step * $step}]] \
+      [list [expr {[$box xMax] - ([$box xMax] - $cut_urx) / $step * $step}] [$box xMax]]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {$x1 - $x0 >= [um $fp(min_row_piece)]} {
+        odb::dbRow_create $block ${name}_$part $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+      }
+      incr part
+    }
   }
 }
 

@@ -29,8 +29,20 @@ if {[file exists $spef]} {
 set classes {
   {tone ports}                    {^tone_}                           {.}
   {lane 1 far bank clock gates}   {.}                                {^u_hist_l1\.u_bank[23]\.u_gate\.}
-  {macro clock gates}             {.}                                {^u_hist_l[01]\.u_bank\d\.u_gate\.|^u_norm\.u_acc_b\d_p\d\.u_gate\.}
-  {history to sorter}             {^u_hist_l[01]\.}                  {^u_sort_l[01]\.}
+  {macro clock gates}             {.}                                {^u_hist(_l[01])?\.u_bank\d\.u_gate\.|^u_norm\.u_acc_b\d_p\d\.u_gate\.}
+  {read of bank 0 into lane 0}   {^u_hist\.u_bank0\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
+  {read of bank 0 into lane 1}   {^u_hist\.u_bank0\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
+  {read of bank 1 into lane 0}   {^u_hist\.u_bank1\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
+  {read of bank 1 into lane 1}   {^u_hist\.u_bank1\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
+  {read of bank 2 into lane 0}   {^u_hist\.u_bank2\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
+  {read of bank 2 into lane 1}   {^u_hist\.u_bank2\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
+  {read of bank 3 into lane 0}   {^u_hist\.u_bank3\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
+  {read of bank 3 into lane 1}   {^u_hist\.u_bank3\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
+  {write-back to bank 0}          {.}                                {^u_hist\.u_bank0\.u_mem/}
+  {write-back to bank 1}          {.}                                {^u_hist\.u_bank1\.u_mem/}
+  {write-back to bank 2}          {.}                                {^u_hist\.u_bank2\.u_mem/}
+  {write-back to bank 3}          {.}                                {^u_hist\.u_bank3\.u_mem/}
+  {history to sorter}             {^u_hist(_l[01])?\.}               {^u_sort_l[01]\.}
   {lane 0 sorter}                 {.}                                {^u_sort_l0\.}
   {lane 1 sorter}                 {.}                                {^u_sort_l1\.}
   {CFAR to gate enables, FIFO full} {^u_cfar\.}                      {^u_cfar\.g_slot\[\d+\]\.u_gate\.|^u_fifo\.g_row\[\d+\]\.u_gate\.|^u_fifo\.full}
@@ -40,7 +52,7 @@ set classes {
   {write-back to lane 1 far bank} {.}                                {^u_hist_l1\.u_bank[23]\.u_mem/}
   {history write-back to macros}  {.}                                {^u_hist_l[01]\.u_bank\d\.u_mem/}
   {ingress lanes}                 {^u_ingress\.}                     {^u_ingress\.}
-  {history}                       {.}                                {^u_hist_l[01]\.}
+  {history}                       {.}                                {^u_hist(_l[01])?\.}
   {CFAR}                          {.}                                {^u_cfar\.}
   {report FIFO and port}          {.}                                {^u_fifo\.|^u_port\.|^rpt_}
   {other}                         {.}                                {.}
