@@ -158,10 +158,12 @@ if {[array size wide_bank] > 0} {
       lappend channel_walls [list $wall_x $band_y $wall_x [expr {$band_y + $hist_height}]]
       lappend channel_cuts [list {*}[lsort -real $mouth] $band_y [expr {$band_y + $hist_height}]]
       lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] $mouth
-      # The rows of the keep-out's column in the band draw logic between
-      # banks 2 and 3, whose wires then cross bank 2 on M6 alone.
-      if {[info exists fp(column_rows)] && $fp(column_rows) eq "none"} {
-        lappend channel_cuts [list $west_limit $east_limit $band_y [expr {$band_y + $hist_height}]]
+      # Below the keep-out its column is closed on three sides, so logic
+      # placed there reaches the rest only across the macros on M6. Those rows
+      # are cut (under), or the column's rows in the band altogether (none).
+      if {[info exists fp(column_rows)] && $fp(column_rows) in {under none}} {
+        set column_top [expr {$fp(column_rows) eq "none" ? $band_y + $hist_height : $keepout_lly - $fp(keepout_clearance)}]
+        lappend channel_cuts [list $west_limit $east_limit $band_y $column_top]
       }
       puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows beside bank 3" \
         $lone_west_x $lone_east_x [expr {$west_limit - $lone_west_x - $hist_width}] $east_rows]
@@ -263,25 +265,41 @@ if {[array size acc] != 4} {
 # The channel opens south, so rd_out stays at the south end of each pin edge
 # (MY and R0) and the read data leaves the channel first.
 set acc_pair [expr {2.0 * $acc_width + $fp(acc_channel)}]
+set pair_x [list]
 if {$fp_style eq "split"} {
   # Above the split band the group stands clear of every history channel's
   # mouth, so that no history channel escapes under it. Its channels then open
-  # over lane 1's lone west bank and over the keep-out.
+  # over lane 1's lone west bank and over the keep-out. With fp(acc_x2) its
+  # two pairs stand apart, each over a macro of its own.
   set acc_x [snap [expr {$core_llx + $fp(acc_x)}] $site_width]
-  set span [list $acc_x [expr {$acc_x + 2.0 * $acc_pair}]]
-  foreach mouth $mouths {
-    if {[lindex $mouth 0] < [lindex $span 1] && [lindex $mouth 1] > [lindex $span 0]} {
-      error "floorplan: the accumulator group at x [join $span -] um covers the history channel mouth at x [join $mouth -] um"
+  if {[info exists fp(acc_x2)]} {
+    set pair_x [list $acc_x [snap [expr {$core_llx + $fp(acc_x2)}] $site_width]]
+  } else {
+    set pair_x [list $acc_x [expr {$acc_x + $acc_pair}]]
+  }
+  set spans [lmap x $pair_x {list $x [expr {$x + $acc_pair}]}]
+  foreach span $spans {
+    foreach mouth $mouths {
+      if {[lindex $mouth 0] < [lindex $span 1] && [lindex $mouth 1] > [lindex $span 0]} {
+        error "floorplan: the accumulator pair at x [join $span -] um covers the history channel mouth at x [join $mouth -] um"
+      }
     }
   }
-  puts [format "floorplan: accumulator group at x %.3f-%.3f um, channels at x %.3f and %.3f um, %.2f um from the east core edge" \
-    {*}$span [expr {$acc_x + $acc_width}] [expr {$acc_x + $acc_pair + $acc_width}] [expr {$core_urx - [lindex $span 1]}]]
+  if {[info exists fp(acc_x2)]} {
+    puts [format "floorplan: accumulator pairs at x %.3f-%.3f and %.3f-%.3f um, channels at x %.3f and %.3f um" \
+      {*}[join $spans] [expr {[lindex $pair_x 0] + $acc_width}] [expr {[lindex $pair_x 1] + $acc_width}]]
+  } else {
+    set span [list $acc_x [expr {$acc_x + 2.0 * $acc_pair}]]
+    puts [format "floorplan: accumulator group at x %.3f-%.3f um, channels at x %.3f and %.3f um, %.2f um from the east core edge" \
+      {*}$span [expr {$acc_x + $acc_width}] [expr {$acc_x + $acc_pair + $acc_width}] [expr {$core_urx - [lindex $span 1]}]]
+  }
 } else {
   set acc_x [snap [expr {$core_urx - $fp(acc_east_gap) - 2.0 * $acc_pair}] $site_width]
+  set pair_x [list $acc_x [expr {$acc_x + $acc_pair}]]
 }
 set acc_y [expr {floor(($core_ury - $acc_height) / $fp(macro_pin_pitch)) * $fp(macro_pin_pitch)}]
 foreach half {0 1} {
-  set x [expr {$acc_x + $half * $acc_pair}]
+  set x [lindex $pair_x $half]
   place_inst -name [$acc($half,0) getName] -location [list $x $acc_y] -orientation MY -status FIRM
   place_inst -name [$acc($half,1) getName] -location [list [expr {$x + $acc_width + $fp(acc_channel)}] $acc_y] \
     -orientation R0 -status FIRM

@@ -166,3 +166,18 @@ check-compact-pin-table-selftest:
 	  cat $(COMPACT_PIN_TABLE_SELFTEST)/missing.txt; echo "check-compact-pin-table passed without a reference LEF"; exit 1; fi
 	grep -q "^pin_moves: can't read $(COMPACT_PIN_TABLE_SELFTEST)/missing.lef" $(COMPACT_PIN_TABLE_SELFTEST)/missing.txt
 	@echo "check-compact-pin-table-selftest: a table cut short and a missing LEF failed as they should"
+
+# garret_npd_hist256's abstract against the compact derivative's, whose place
+# it takes: the same outline, pins and pin order, and the obstructions over
+# the keep-out within the compact's
+HIST256_LEF_REFERENCE ?= $(BUILD)/$(TOP)_compact/handoff/$(TOP).lef
+HIST256_LEF ?= $(BUILD)/$(TOP)_hist256/handoff/$(TOP).lef
+HIST256_LEF_WORK ?= $(BUILD)/$(TOP)_hist256/grade_lef
+.PHONY: check-hist256-lef check-hist256-lef-selftest
+check-hist256-lef:
+	$(MAKE) --no-print-directory check-grade-lef GRADE_LEF_REFERENCE=$(HIST256_LEF_REFERENCE) \
+	  GRADE_LEF=$(HIST256_LEF) GRADE_LEF_WORK=$(HIST256_LEF_WORK)
+
+check-hist256-lef-selftest:
+	$(MAKE) --no-print-directory check-grade-lef-selftest GRADE_LEF_REFERENCE=$(HIST256_LEF_REFERENCE) \
+	  GRADE_LEF_WORK=$(HIST256_LEF_WORK)
