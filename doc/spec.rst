@@ -796,8 +796,9 @@ follows a read of that macro (ce high and we low) in the cycle before: a
 history row written back or sent to the sorter, an accumulator word, a combine
 entry, a CFAR hold slot and a report. The macro contents and the ports are
 therefore equal to release 1.2's in every cycle. These registers load macro
-output without using it and may hold a stale word where release 1.2 has an
-unknown:
+output without using it. They may hold a stale word where release 1.2 has an
+unknown, and in garret_npd_hist256 an unknown where release 1.5 has a stale
+word:
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +813,11 @@ unknown:
      - at the first edge of a reset, which holds their gates open
    * - u_cfar.hold_sum
      - at the first edge of a reset
+   * - u_hist.update_data, u_hist.last_data (garret_npd_hist256)
+     - at the first edge of a reset, as above. After a write-back of one
+       lane the project's macro model drives the whole 256-bit output
+       unknown, where release 1.5's other lane holds a stale word behind
+       its closed gate.
 
 Macro clock path
 ~~~~~~~~~~~~~~~~
@@ -1073,6 +1079,294 @@ the west pins would move tone_valid from 139.9 to 130.2 um and change every
 pin's pitch, so only the six pins above 131.0 um move. clk_core and
 rst_core_n stay at 74.028 and 72.348 um. The report pins span 41.9 um, where
 release 1.4's span 51.6 um. The integration notes list every pin that moves.
+
+Memory derivative garret_npd_hist256
+------------------------------------
+
+The memory derivative garret_npd_hist256 is release 1.5's level with its
+history in four of the kit's fakeram7_256x256 macros instead of eight
+fakeram_256x128. One 256-bit word holds the rows of both lanes, so one read
+serves both lanes and the history's macro accesses halve. The level is
+synthesized from its own copy of release 1.5's RTL (release 1.2's with
+release 1.4's gate patch) with one more patch, and laid out anew in a build
+folder of its own on release 1.5's outline, with every pin copied from
+release 1.5's final DEF. Outside the history, its new wrapper and their
+wiring in the top, the RTL is release 1.5's. Its design description differs
+from release 1.5's only in the folder of the RTL copy, the history wrapper's
+file and the history macro. It keeps from release 1.5's level:
+
+* the function and cycle behaviour at every port, each carrier's arming
+  cycle included
+* the accumulator macros and their wrappers
+* the clocks, uncertainties, modes and port budgets
+* the layers, the keep-out rule, the Vt rules, the spare-cell rule, the
+  static IR limit of 2% per rail and the clock-tree and clock-path
+  transition limits
+* the outline, the keep-out's position, the ports, every pin's position and
+  the pin order, so that a chip can take the level in place of release 1.5's
+  abstract
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - garret_npd_compact
+     - garret_npd_hist256
+   * - History macros
+     - 8 fakeram_256x128
+     - 4 fakeram7_256x256
+   * - Macros and macro clock gates
+     - 12 and 12
+     - 8 and 8
+   * - Workload power at SS in func
+     - at most 32.0 mW (28.49 mW signed off)
+     - at most 26.5 mW
+   * - Leakage at SS
+     - at most 1.70 mW (1.675 mW signed off)
+     - at most 1.20 mW
+   * - Die area
+     - 29,186 to 29,206 um²
+     - 29,186 to 29,206 um²
+   * - Macro power for static IR
+     - 1.2 mW per fakeram_256x128 and 0.6 mW per fakeram7_256x32, 12.0 mW
+       in all
+     - 2.4 mW per fakeram7_256x256 and 0.6 mW per fakeram7_256x32,
+       12.0 mW in all
+   * - Frozen
+     - ports, each port's edge and pin order (from release 1.4's level)
+     - ports, pins, pin order, outline (from release 1.5)
+
+Every other target of the section Targets applies as it stands. The power
+and leakage goals rest on the kit's model of the 256x256 macro, which costs
+what a 256x128 does per access and in leakage (section History macro
+below). A compiler's 256x256 instance would spend more per access and leak
+about twice as much as a 256x128, so the power and leakage savings that
+sign-off reports against release 1.5 are the kit model's.
+
+Merged history rows
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 the two lanes' histories already read the same row of the
+same bank in the same cycle, row {carrier, antenna, pair[4:2]} of bank
+pair[1:0], for tones 2k and 2k+1 of one beat. They differ only in their
+codes, their write decisions and their seed progress. The derivative
+therefore keeps both rows in one macro word. One npd_history (u_hist)
+serves both lanes, and its banks u_hist.u_bank{0..3}.u_mem are
+fakeram7_256x256 macros behind the wrapper npd_sram_256x256, which carries
+the same clock gate and gate assertions as npd_sram_256x128.
+
+=========  ================================================================
+Bits       Contents
+=========  ================================================================
+[127:0]    lane 0's row, the HIST_DEPTH most recent noise codes of tone 2k
+           (8 x HIST_DEPTH bits used)
+[255:128]  lane 1's row of tone 2k+1, in the same format
+=========  ================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 8 26 24
+
+   * - Instances
+     - Macro
+     - Rows used
+     - Contents
+     - Access budget
+   * - u_hist.u_bank{0..3}.u_mem
+     - fakeram7_256x256
+     - 192
+     - the rows of both lanes at row {carrier, antenna, pair[4:2]}
+     - one read and at most one write in four cycles
+
+The history holds the same 1,536 rows as before, as 4 banks x 192 words of
+two rows. The loop of the section Pipeline runs once for both lanes, and
+each bank access serves both halves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 26 26
+
+   * - Access
+     - Made
+     - Bits [127:0]
+     - Bits [255:128]
+   * - Read
+     - at R, for every processed beat
+     - lane 0's row, through its bypass to lane 0's sorter
+     - lane 1's row, through its bypass to lane 1's sorter
+   * - Write-back
+     - at R+2, when either lane's tone is noise-only
+     - lane 0's row with its code shifted in if its tone is noise-only,
+       else its read data unchanged
+     - lane 1's row, by the same rule
+   * - Seed write
+     - in a cycle with neither a read nor a write-back of the bank, while
+       either lane still needs it
+     - the SEED code in every entry
+     - the SEED code in every entry
+
+The macro has no write mask, so the write-back writes both halves. A lane
+whose tone is occupied gets its own read data back, taken after the
+same-row bypass, so every row holds what release 1.5 stores in that lane's
+macro. The bypass compares the bank and row once and replaces both halves.
+A bank clash at R+2 drops the write-back of both lanes, as in release 1.5.
+The update and last-write data registers (u_hist.update_data and
+u_hist.last_data) hold both lanes' rows, and one row_valid feeds both
+sorters. Where no row is used, these registers may differ from release
+1.5's (section Read data).
+
+At the full tone rate a beat makes one read and at most one write-back,
+where release 1.5 makes two reads and up to two write-backs. The history's
+macro accesses therefore halve, from up to four a beat to up to two, and
+the block contains 8 macros and 8 macro clock gates instead of 12.
+
+Seeding and arming
+~~~~~~~~~~~~~~~~~~
+
+Seeding keeps its order and its row steps, and every carrier is armed in
+the cycle in which release 1.5 arms it. In release 1.5 each lane seeds a
+bank in that lane's first free cycle, one without a read and without the
+lane's own write-back. A seed row ends when both lanes have written all four
+banks. The derivative seeds a bank for both lanes at once, in its first
+cycle with neither a read nor a write-back of either lane.
+
+That cycle is the later of the two lanes' own first free cycles. Both lanes
+read a bank in the same cycles, and decoded reads of one bank are at least
+two cycles apart. A lane writes back only at R+2, and a read that lands at
+R+2 drops the write-back (the bank clash). A cycle that is free for the
+later lane is therefore free for the earlier one too. A row step needs every
+bank written for both lanes, so it ends in the same cycle as in release 1.5.
+The cases below were worked through the RTL of both designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - garret_npd_compact
+     - garret_npd_hist256
+   * - One lane alone writes back at R+2, the first cycle of a seed row
+     - the other lane seeds the bank at R+2, the writing lane at R+3
+     - both halves at R+3
+   * - Beat A at T, an order-breaking beat at T+1, no beat at T+2 and a
+       flagged beat at antenna 0, pair 0 at T+3, which reads A's bank at
+       R+3 when A's pair is a multiple of 4. Lane 1 alone writes back at
+       R+2.
+     - lane 0 seeds the bank at R+2 and lane 1 at R+4
+     - both halves at R+4
+   * - A read that lands at R+2 (bank clash)
+     - both lanes' write-backs dropped, both lanes seed at R+3
+     - both halves at R+3
+
+In each case the row ends in the same cycle in both designs. The lockstep
+check (make check-lockstep) runs the derivative's RTL beside release 1.5's
+on release 1.2's twelve bench runs and on a case of its own that holds all
+three patterns. In every cycle it compares the ports, each lane's row into
+its sorter while row_valid is set, and each carrier's state and seed
+progress.
+
+History macro
+~~~~~~~~~~~~~
+
+The figures below are from the kit's LEF and Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - fakeram_256x128
+     - fakeram7_256x256
+   * - Size
+     - 16.72 x 84 um, 1,404.5 um²
+     - 33.25 x 84.0 um, 2,793 um²
+   * - Signal pins
+     - 267 on one 84 um edge on M4, at 0.288 um pitch
+     - 523 on one 84 um edge on M4, at 0.144 um pitch
+   * - Obstructions
+     - M1 to M4
+     - M1 to M4
+   * - Clock pin
+     - 25 fF
+     - 25 fF
+   * - Leakage
+     - 128.9 uW
+     - 128.9 uW
+   * - Timing and clock energy per access
+     - the kit's Liberty
+     - equal to the 256x128's
+
+Unrotated, rd_out lies at y 0.05 to 36.8 um, wd_in at y 39.7 to 76.5 um
+and the address, we, ce and clk at y 79.4 to 83.7 um. One 256x256 macro
+takes 2,793 um² where two 256x128 take 2 x 1,404.5 um². The macros of the
+block take 4 x 2,793 + 1,404.5 = 12,576.5 um², against
+12,640.3 um² in release 1.5.
+
+The 256x256 macro's Liberty differs from the 256x128's only in its bus
+widths and area. A compiler's 256x256 instance would spend more energy per
+access and leak about twice as much as a 256x128, so every power and
+leakage saving of the derivative that rests on the macros is a saving of
+the kit's model. The project's own simulation model of the macro behaves as
+the other macros' models (section Memories), and it is the macro's model
+in the sign-off simulations.
+
+Power and leakage estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 a history macro is clocked in about 28% of the workload's
+cycles (27.4 to 28.4%), about 25% for reads and 3% for its lane's
+write-backs. A merged bank is clocked for the read, for the union of both
+lanes' write-backs and for seeds, so it runs at about 26 to 31% rather than
+at one lane's rate. With r the bank's enable rate, the history macros' own
+power is
+
+   4 x (2.429 x r + 0.06 + 0.129) = 3.3 to 3.8 mW for r = 0.26 to 0.31
+
+where 2.429 mW is a macro's clock power at full rate, 0.06 mW a 256x256
+macro's switching power (twice a 256x128's, for twice the data pins) and
+0.129 mW its leakage. The accumulator macros and the logic keep release
+1.5's enable rates and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - garret_npd_compact
+     - garret_npd_hist256, estimate
+   * - History macro enable rate
+     - 27.4 to 28.4% per macro
+     - 26 to 31% per bank
+   * - History macros' own power
+     - about 6.9 mW
+     - about 3.6 mW (3.3 to 3.8 mW)
+   * - Workload power at SS in func
+     - 28.49 mW
+     - about 25.3 mW (25.0 to 25.5 mW)
+   * - Leakage at SS
+     - 1.675 mW
+     - about 1.16 mW
+
+The leakage estimate is 8 x 128.9 uW = 1.031 mW of macros and release 1.5's
+0.128 mW of logic. The goals of 26.5 mW and 1.20 mW leave room for repair.
+The leakage goal also keeps the saving from being spent on LVT cells,
+which a goal of 1.70 mW would allow for every netlist that keeps the Vt
+rule. Both goals are the kit model's figures, with the caveat of the
+section History macro.
+
+The read-rule trace of the workload (make check-hist256-read-rule) counts
+the union of both lanes' write-backs and prints each macro's enable rate.
+Measured on the level's RTL, the history banks are enabled in
+[figure: enable rate of each history bank u_hist.u_bank{0..3} in the
+workload, from the read-rule trace] of the cycles. For the measured power
+and leakage see the run notes of the memory derivative.
+
+Memory derivative floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+[floorplan: band arrangement, channel widths from pin escape, row room,
+placement density, accumulator group, clock pockets and gates]
 
 Technology set-up and threshold voltage
 ---------------------------------------
