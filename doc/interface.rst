@@ -440,6 +440,8 @@ Release  Layout                                THRESH write to an enabled carrie
          its own
 1.5      garret_npd_compact, a layout of its   accepted, no status
          own
+1.6      garret_npd_hist256, a layout of its   accepted, no status
+         own
 =======  ====================================  =======================================
 
 Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
@@ -457,3 +459,9 @@ Release 1.5 is garret_npd_compact, the compact derivative, which is release
 1.4's level on a smaller outline. Its cycle behaviour at every port is that
 of release 1.4's level, which is release 1.2's, cycle for cycle, and every
 rule and time value of this document holds for it.
+
+Release 1.6 (commit [commit]) is garret_npd_hist256, the memory derivative,
+which is release 1.5's level with the history of both lanes in four
+256x256 macros. Its cycle behaviour at every port is that of release 1.5's
+level, which is release 1.2's, cycle for cycle, each carrier's arming cycle
+included, and every rule and time value of this document holds for it.
