@@ -486,6 +486,70 @@ To take the derivative, the chip team must:
 
 Reset minimum, port timing and cycle behaviour are release 1.2's.
 
+Memory derivative garret_npd_hist256
+------------------------------------
+
+Release 1.6 is garret_npd_hist256, release 1.5's level with the history of
+both lanes in four fakeram7_256x256 macros instead of eight fakeram_256x128
+(Garret-NPD specification, section Memory derivative garret_npd_hist256).
+Its function and cycle behaviour at every port are release 1.5's. It is a
+layout of its own on release 1.5's outline, with the ports, every pin's
+position and the pin order of release 1.5's final DEF, so that a chip can
+take it in place of release 1.5's abstract. Its views are built by ``make
+hist256-handoff`` into build/garret_npd_hist256/handoff, with the same names
+and set as release 1.2's.
+
+The block contains 8 macros, where release 1.5 contains 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 34
+
+   * - Instances
+     - Macro
+     - Count
+     - Macro power for IR analysis
+   * - u_hist.u_bank{0..3}.u_mem
+     - fakeram7_256x256
+     - 4
+     - 2.4 mW each, 9.6 mW
+   * - u_norm.u_acc_b{0,1}_p{0,1}.u_mem
+     - fakeram7_256x32
+     - 4
+     - 0.6 mW each, 2.4 mW
+   * - All macros
+     -
+     - 8
+     - 12.0 mW
+
+The chip's power plan must use these figures. A 256x256 macro draws 2.4 mW,
+twice a 256x128's 1.2 mW for twice the bits, so the 12.0 mW in all is
+release 1.5's. The figures are the specification's, and the kit's model of
+the 256x256 macro costs what a 256x128 does per access and in leakage. A
+compiler's 256x256 instance draws more per access and leaks about twice as
+much as a 256x128. The power and leakage savings that the level's sign-off
+reports against release 1.5 are therefore the kit model's, and a chip built
+with a compiler's macros must redo them with that compiler's figures.
+
+``make check-hist256-lef`` compares the level's abstract with release
+1.5's, pin by pin: [result].
+
+To take the level, the chip team must:
+
+* keep release 1.5's abstract LEF and pin order, and the monitor in release
+  1.5's keep-out
+* take the level's Liberty views for func and shift at SS, TT and FF, its
+  netlist, SPEF, Vt report and GDS, and its standalone SDCs, whose
+  constraints are release 1.2's with reference pins chosen on the level's
+  layout
+* redo the chip's power figures on the level's own figures. The power goals
+  are at most 26.5 mW of workload power and 1.20 mW of leakage at SS, and
+  the macro power for IR analysis stays 12.0 mW. For the measured figures
+  see the run notes of the memory derivative.
+* run chip-level timing, LVS and DRC with the level's views and GDS
+
+Reset minimum, port timing and cycle behaviour are release 1.2's.
+
 Estimates
 ---------
 
@@ -495,8 +559,9 @@ them as estimates.
 * The SRAM macros have typical-only timing views, which the constraints derate
   by 10%. Every slack, arc and insertion through a macro is an estimate.
 * The macros' power is the specification's figure (1.2 mW per 256x128 macro
-  and 0.6 mW per 256x32 macro, 1.34 and 0.67 mW in the speed grade), not a
-  characterized one, in power and IR drop.
+  and 0.6 mW per 256x32 macro, 1.34 and 0.67 mW in the speed grade and
+  2.4 mW per 256x256 macro in the memory derivative), not a characterized
+  one, in power and IR drop.
 * Sign-off's DRC runs the kit's deck on 72 of the die's 360 windows.
 * ASAP7 has no LVS deck, so LVS traces the GDS's metal and vias to the cells'
   pins without extracting devices. The macros are black boxes with their LEF
