@@ -18,7 +18,10 @@ a review of the power-recovery level garret_npd_low_power, with its power
 budget recomputed and cases worked through the gated macros. Rows CP1 to CP6
 come from a review of the compact derivative garret_npd_compact, with its
 outline, keep-out, band widths, room above the band and pins per edge
-recomputed.
+recomputed. Rows HW1 to HW6 come from a review of the memory derivative
+garret_npd_hist256, its history, top-level and seeding RTL and the kit's
+views of both history macros, with cases worked through the merged read,
+write-back and seeding, and its power and leakage estimated again.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -539,6 +542,74 @@ Bench runs are named by their plusarg (+test=NAME).
      - Both figures are corrected in the specification.
      - Garret-NPD specification, section Compact derivative
        garret_npd_compact
+   * - HW1
+     - Eight macros leak 8 x 128.9 uW = 1.031 mW and release 1.5's logic
+       0.128 mW, 1.16 mW in all. With the logic at the Vt rule's floor of
+       30% RVT the block leaks about 1.35 mW, and with all of it in LVT
+       about 1.45 mW. The plan's goal of 1.70 mW could not fail on any
+       netlist that keeps the Vt rule, and would let the saving be spent on
+       LVT cells.
+     - serious
+     - The specification's limits hold leakage to at most 1.20 mW. The
+       figure is stated as the kit model's, since a compiler's 256x256
+       macro leaks about twice as much as a 256x128.
+     - sign-off's leakage goal, the Vt report
+   * - HW2
+     - The expected workload power is 25.0 to 25.5 mW, against the plan's
+       goal of 28.5 mW. One history gate left open (about +1.7 mW), or ce raised in
+       an idle cycle for a read that nothing uses (about +2.4 mW), would
+       still pass, and only power sees the second.
+     - moderate
+     - The specification's limits hold workload power to at most 26.5 mW.
+       The wide macro's real access cost, which a compiler's instance would
+       raise, is stated as a caveat.
+     - sign-off's power goal, power by group with each macro's enable rate
+   * - HW3
+     - The estimate took one lane's enable rate for a merged bank. The bank
+       is clocked for the read, the union of both lanes' write-backs and the
+       seeds, about 26 to 31% of the cycles against 27.4 to 28.4%, which
+       gives about 3.3 to 3.8 mW for the history macros.
+     - minor
+     - The read-rule trace of the workload counts the union and prints each
+       macro's enable rate (make check-hist256-read-rule). The estimate is
+       restated in the specification.
+     - the measured enable rates in the run notes of the memory derivative,
+       against the estimate
+   * - HW4
+     - Beat A at T, an order-breaking beat at T+1, no beat at T+2 and a
+       flagged beat at antenna 0, pair 0 at T+3 read A's bank at R+3, so
+       R+3 is not free for a seed. Release 1.5 seeds lane 0 at R+2 and lane
+       1 at R+4, and the merged design both halves at R+4. The row still
+       ends in the same cycle, but not for the reason the plan gave.
+     - minor
+     - The reason is stated. Decoded reads of a bank are at least two
+       cycles apart, a lane writes back only at R+2, and a read at R+2
+       drops the write-back, so a bank's first cycle free for both lanes
+       is the later of the two lanes' own first free cycles.
+     - make check-lockstep, whose own case holds this pattern
+   * - HW5
+     - In the project's macro model a one-lane write-back drives the whole
+       256-bit output unknown, where release 1.5's other lane's macro holds
+       a stale word behind its closed gate. The update data loads macro
+       output at a reset's first edge, so a comparison of every register
+       would differ in reset_core, scan_reset and reset_both without a
+       fault.
+     - minor
+     - The lockstep comparison reads sorter rows only in cycles with
+       row_valid. u_hist.update_data and u_hist.last_data are listed among
+       the registers that may differ from release 1.2's.
+     - make check-lockstep on every bench run, and its self-test with
+       planted faults (make check-lockstep-selftest)
+   * - HW6
+     - The plan judged the placement trials against run 27, which was
+       placed with smaller clock gates than release 1.5's final ICGx5. The
+       placement of release 1.5's final floorplan with ICGx5 gates is run
+       30 (+66.4 ps of setup, +1.1 ps of hold, 1 gcell edge of overflow).
+       Judged against run 27's +87.9 ps, an arrangement as good as release
+       1.5's own would be rejected.
+     - minor
+     - The trials are compared with run 30.
+     - the placement trial table in the run notes of the memory derivative
 
 Fully configured 12-tone sets
 -----------------------------
@@ -564,3 +635,23 @@ The review also recomputed the following and found them sound:
 * the read path (about 0.52 ns) and the update cycle (about 0.85 ns with hold
   buffers)
 * the port budgets and the scan chain split
+
+The review of the memory derivative found the following sound:
+
+* both lanes get the same request, row and bank, and differ only in code,
+  write decision and seed need
+* the merged write-back, which leaves each row as release 1.5 stores it,
+  and the bank clash, which drops both lanes' write-backs
+* seeding and arming, which keep their cycles in the three cases worked (a
+  one-lane write-back at a seed row's start, a read at R+3 after an
+  order-breaking beat, a clash at R+2)
+* the macro figures (33.25 x 84 um, 523 pins at 0.144 um on M4, M1 to M4
+  obstructed, a 25 fF clock pin, and a Liberty equal to the 256x128's but
+  for widths and area)
+* the macro area of 12,576.5 um², about 59.7% starting utilization, and
+  the 117.7 and 74.4 um beside the keep-out
+* the 12.0 mW of macro power for IR analysis
+* the read path and the write-back to the far bank (+441 and +184 ps on
+  release 1.2) against the longer span of one history that serves both
+  lanes
+* the frozen scan and west pins
