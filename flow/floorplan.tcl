@@ -160,10 +160,14 @@ if {[array size wide_bank] > 0} {
       lappend mouths [list [expr {$lone_west_x - $lone_channel}] $lone_west_x] $mouth
       # Below the keep-out its column is closed on three sides, so logic
       # placed there reaches the rest only across the macros on M6. Those rows
-      # are cut (under), or the column's rows in the band altogether (none).
+      # can be cut (under), or the column's rows in the band altogether
+      # (none), and so can the rows east of bank 3's channel.
       if {[info exists fp(column_rows)] && $fp(column_rows) in {under none}} {
         set column_top [expr {$fp(column_rows) eq "none" ? $band_y + $hist_height : $keepout_lly - $fp(keepout_clearance)}]
         lappend channel_cuts [list $west_limit $east_limit $band_y $column_top]
+      }
+      if {[info exists fp(east_rows)] && $fp(east_rows) eq "none" && $fp_style eq "lone"} {
+        lappend channel_cuts [list $wall_x $core_urx $band_y [expr {$band_y + $hist_height}]]
       }
       puts [format "floorplan: lone banks at x %.3f and %.3f um, %.2f um west of the keep-out, %.2f um of rows beside bank 3" \
         $lone_west_x $lone_east_x [expr {$west_limit - $lone_west_x - $hist_width}] $east_rows]
@@ -690,14 +694,25 @@ dict for {span rows} $pockets {
     create_blockage -soft -region [lmap value $pocket_box {expr {$value / double($dbu)}}]
   }
   foreach y $rows {
-    set model [dict get $rows_by_y $y]
+    # a pocket row takes the orientation of the core row at its height, or
+    # where none is left there, of one an even number of rows away
+    if {[dict exists $rows_by_y $y]} {
+      set model [dict get $rows_by_y $y]
+      set orient [$model getOrient]
+    } else {
+      set model [lindex [dict values $rows_by_y] 0]
+      set orient [$model getOrient]
+      if {(([[$model getBBox] yMin] - $y) / $row_dbu) % 2 != 0} {
+        set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+      }
+    }
     set name "POCKET_${pocket_count}"
-    set row [odb::dbRow_create $block $name [$model getSite] $x0 $y [$model getOrient] HORIZONTAL \
+    set row [odb::dbRow_create $block $name [$model getSite] $x0 $y $orient HORIZONTAL \
       [expr {($x1 - $x0) / $site_dbu}] $site_dbu]
     set tap_x [expr {$x0 + (($x1 - $x0) / 2 / $site_dbu) * $site_dbu}]
     place_inst -name "TAP_POCKET_${pocket_count}" -cell $fp(tap_cell) \
       -location [list [expr {$tap_x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -orientation [$model getOrient] -status FIXED
+      -orientation $orient -status FIXED
     incr pocket_count
   }
 }

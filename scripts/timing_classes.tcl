@@ -30,14 +30,6 @@ set classes {
   {tone ports}                    {^tone_}                           {.}
   {lane 1 far bank clock gates}   {.}                                {^u_hist_l1\.u_bank[23]\.u_gate\.}
   {macro clock gates}             {.}                                {^u_hist(_l[01])?\.u_bank\d\.u_gate\.|^u_norm\.u_acc_b\d_p\d\.u_gate\.}
-  {read of bank 0 into lane 0}   {^u_hist\.u_bank0\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
-  {read of bank 0 into lane 1}   {^u_hist\.u_bank0\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
-  {read of bank 1 into lane 0}   {^u_hist\.u_bank1\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
-  {read of bank 1 into lane 1}   {^u_hist\.u_bank1\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
-  {read of bank 2 into lane 0}   {^u_hist\.u_bank2\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
-  {read of bank 2 into lane 1}   {^u_hist\.u_bank2\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
-  {read of bank 3 into lane 0}   {^u_hist\.u_bank3\.u_mem/}          {^u_hist\.update_data\[(\d|\d\d|1[01]\d|12[0-7])\]}
-  {read of bank 3 into lane 1}   {^u_hist\.u_bank3\.u_mem/}          {^u_hist\.update_data\[(1[3-9]\d|12[89]|2[0-4]\d|25[0-5])\]}
   {write-back to bank 0}          {.}                                {^u_hist\.u_bank0\.u_mem/}
   {write-back to bank 1}          {.}                                {^u_hist\.u_bank1\.u_mem/}
   {write-back to bank 2}          {.}                                {^u_hist\.u_bank2\.u_mem/}
@@ -128,6 +120,45 @@ if {$count == 0} {
   error "timing classes: no path from the [llength $macros] macros"
 }
 dict set rows "macro reads (from the macros)" [list $count $failing $close $worst $worst_start $worst_end]
+
+# The memory derivative's banks each feed both lanes: bits 0 to 127 of the
+# update data are lane 0's row, 128 to 255 lane 1's.
+foreach macro $macros {
+  if {![regexp {^u_hist\.u_bank(\d)\.u_mem$} $macro -> bank]} {
+    continue
+  }
+  foreach lane {0 1} {
+    dict set rows "read of bank $bank into lane $lane" [list 0 0 0 "" "" ""]
+  }
+  foreach path [find_timing_paths -path_delay max -corner ss -from [get_cells $macro] \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![regexp {^u_hist\.update_data\[(\d+)\]} $end -> bit]} {
+      continue
+    }
+    set name "read of bank $bank into lane [expr {$bit >= 128}]"
+    lassign [dict get $rows $name] count failing close worst worst_start worst_end
+    set slack [get_property $path slack]
+    incr count
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$slack < $threshold_ps} {
+      incr close
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_start [get_full_name [get_property $path startpoint]]
+      set worst_end $end
+    }
+    dict set rows $name [list $count $failing $close $worst $worst_start $worst_end]
+  }
+  foreach lane {0 1} {
+    if {[lindex [dict get $rows "read of bank $bank into lane $lane"] 0] == 0} {
+      error "timing classes: no path from $macro into lane $lane's update data"
+    }
+  }
+}
 
 # each macro: the clock-gating check at its gate, setup at SS and hold at FF,
 # and the worst hold into its input pins at FF
