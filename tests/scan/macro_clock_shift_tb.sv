@@ -7,7 +7,11 @@ module macro_clock_shift_tb;
   localparam int RESET_CYCLES = 20;
   localparam int SETTLE_CYCLES = 8;
   localparam int SHIFT_CYCLES = 400;
+`ifdef MERGED_HISTORY
+  localparam int MACROS = 8;
+`else
   localparam int MACROS = 12;
+`endif
 
   bit clk_core = 1'b0;
   bit clk_noc = 1'b0;
@@ -50,7 +54,20 @@ module macro_clock_shift_tb;
     end
   end
 
-  // clock pins of the twelve macros
+  // clock pins of the macros
+`ifdef MERGED_HISTORY
+  localparam string MACRO_NAMES [MACROS] = '{
+    "u_hist.u_bank0", "u_hist.u_bank1", "u_hist.u_bank2", "u_hist.u_bank3",
+    "u_norm.u_acc_b0_p0", "u_norm.u_acc_b0_p1", "u_norm.u_acc_b1_p0", "u_norm.u_acc_b1_p1"
+  };
+
+  wire [MACROS-1:0] macro_clock = {
+    dut.u_norm.u_acc_b1_p1.u_mem.clk, dut.u_norm.u_acc_b1_p0.u_mem.clk,
+    dut.u_norm.u_acc_b0_p1.u_mem.clk, dut.u_norm.u_acc_b0_p0.u_mem.clk,
+    dut.u_hist.u_bank3.u_mem.clk, dut.u_hist.u_bank2.u_mem.clk,
+    dut.u_hist.u_bank1.u_mem.clk, dut.u_hist.u_bank0.u_mem.clk
+  };
+`else
   localparam string MACRO_NAMES [MACROS] = '{
     "u_hist_l0.u_bank0", "u_hist_l0.u_bank1", "u_hist_l0.u_bank2", "u_hist_l0.u_bank3",
     "u_hist_l1.u_bank0", "u_hist_l1.u_bank1", "u_hist_l1.u_bank2", "u_hist_l1.u_bank3",
@@ -65,6 +82,7 @@ module macro_clock_shift_tb;
     dut.u_hist_l0.u_bank3.u_mem.clk, dut.u_hist_l0.u_bank2.u_mem.clk,
     dut.u_hist_l0.u_bank1.u_mem.clk, dut.u_hist_l0.u_bank0.u_mem.clk
   };
+`endif
 
   // A rise to unknown is no edge, so that a clock that goes unknown in shift
   // counts as missing.
