@@ -115,11 +115,20 @@ sim-hist256-source: $(SIM_ECO_SOURCE)/ready
 sim-hist256: $(SIM_CELLS) sim-hist256-source
 	$(call sim_described,$(SIM_ECO_SOURCE)/design.json,$(SIM_HIST256_SOURCES),$(SIM_PERIOD),$(SIM_DIR)/poppy_hist256)
 
+hist256_sources = $(addprefix $(1)/,$(SIM_HIST256_RTL)) $(SIM_HIST256_MODELS) $(SIM_CELLS) $(SIM_KIT)
+
 # every macro clock in shift at 10 ns, with the gates opened by test enable alone
 sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
 	@mkdir -p $(SIM_DIR)/macro_clock_shift
 	@status=0; \
 	$(call sim_judge,macro-clock-shift,$(SIM_POPPY) $(call low_power_sources,$(SIM_LOW_POWER_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift/shift.log) \
+	exit $$status
+
+# the same on garret_npd_hist256, whose eight macros the bench names under MERGED_HISTORY
+sim-hist256-macro-clock-shift: $(SIM_CELLS) sim-hist256-source
+	@mkdir -p $(SIM_DIR)/macro_clock_shift_hist256
+	@status=0; \
+	$(call sim_judge,macro-clock-shift-hist256,$(SIM_POPPY) +define+MERGED_HISTORY $(call hist256_sources,$(SIM_HIST256_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift_hist256/shift.log) \
 	exit $$status
 
 # Hand mutants of the macro clock gates, each applied to a copy of the level's
@@ -130,6 +139,8 @@ GATE_MUTANTS ?= $(sort $(wildcard low_power/mutants/*.patch))
 GATE_MUTANT_SOURCE ?= $(SIM_LOW_POWER_SOURCE)
 GATE_MUTANT_DIR ?= $(SIM_DIR)/gate_mutants
 GATE_MUTANT_BASELINE ?= none
+GATE_MUTANT_SOURCES ?= low_power_sources
+GATE_MUTANT_DEFINES ?=
 
 # A run with assertions stops at its 20th error, since a mutant can fail
 # every cycle and the first error is all that is judged.
@@ -158,18 +169,27 @@ check-gate-mutants: $(SIM_CELLS) sim-low-power-source
 	    while IFS= read -r arguments; do \
 	      name=$$(echo "$$arguments" | sed -e 's/ *+cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g' -e 's/=/_/g'); \
 	      log=$$copy/$$mode/$$name.log; \
-	      $(SIM_POPPY) $$options $(call low_power_sources,$$copy) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv \
+	      $(SIM_POPPY) $$options $(call $(GATE_MUTANT_SOURCES),$$copy) $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv \
 	        --top garret_npd_tb $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 && code=0 || code=$$?; \
 	      printf '%s\t%s\t%s\t%s\t%s\n' $$mutant $$mode $$name $$code $$log >> $(GATE_MUTANT_DIR)/results.tsv; \
 	    done < $(GATE_MUTANT_DIR)/runs.txt; \
 	    log=$$copy/$$mode/macro-clock-shift.log; \
-	    $(SIM_POPPY) $$options $(call low_power_sources,$$copy) tests/scan/macro_clock_shift_tb.sv \
+	    $(SIM_POPPY) $$options $(GATE_MUTANT_DEFINES) $(call $(GATE_MUTANT_SOURCES),$$copy) tests/scan/macro_clock_shift_tb.sv \
 	      --top macro_clock_shift_tb > $$log 2>&1 && code=0 || code=$$?; \
 	    printf '%s\t%s\t%s\t%s\t%s\n' $$mutant $$mode macro-clock-shift $$code $$log >> $(GATE_MUTANT_DIR)/results.tsv; \
 	  done; \
 	done
 	$(PYTHON) scripts/gate_mutants.py $(GATE_MUTANT_DIR)/results.tsv --runs $$(( $$(wc -l < $(GATE_MUTANT_DIR)/runs.txt) + 1 )) \
 	  $(if $(GATE_MUTANT_BASELINE),--baseline $(GATE_MUTANT_BASELINE))
+
+# garret_npd_hist256: its own history wrapper mutants and release 1.4's
+# accumulator ones, which apply to the level's copy as they are
+HIST256_GATE_MUTANTS := $(sort $(wildcard hist256/mutants/*.patch)) $(sort $(wildcard low_power/mutants/accumulator_*.patch))
+
+check-hist256-gate-mutants: $(SIM_CELLS) sim-hist256-source
+	$(MAKE) --no-print-directory check-gate-mutants GATE_MUTANTS='$(HIST256_GATE_MUTANTS)' \
+	  GATE_MUTANT_SOURCE=$(SIM_HIST256_SOURCE) GATE_MUTANT_DIR=$(SIM_DIR)/gate_mutants_hist256 \
+	  GATE_MUTANT_SOURCES=hist256_sources GATE_MUTANT_DEFINES=+define+MERGED_HISTORY
 
 # bad cases: a mutant that changes no behaviour must survive, runs that do not
 # compile are never judged caught, and a level copy that fails without a
@@ -377,4 +397,4 @@ $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/xcheck $(SIM_DIR)/random $(SIM_DIR)/cells
 
-.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-compact sim-hist256 sim-macro-clock-shift sim-xcheck-low-power sim-xcheck-compact sim-xcheck-hist256 check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
+.PHONY: sim sim-eco-threshold sim-grade sim-low-power sim-compact sim-hist256 sim-macro-clock-shift sim-hist256-macro-clock-shift check-hist256-gate-mutants sim-xcheck-low-power sim-xcheck-compact sim-xcheck-hist256 check-gate-mutants check-gate-mutants-selftest sim-verilator sim-xcheck sim-xcheck-grade sim-random sim-clean scan-shift scan-shift-spares scan-shift-eco-threshold scan-shift-placed scan-shift-grade scan-shift-selftest
