@@ -285,9 +285,13 @@ sim-random: $(SIM_CELLS)
 SCAN_SIM_DIR := $(if $(GRADE),$(BLOCK)/scan,build/scan)
 SCAN_SIM_CELLS := $(SCAN_SIM_DIR)/cells/asap7_lvt.v
 
+# the macro models that a level's netlist instantiates
+SCAN_SIM_MODELS_hist256 = $(SIM_HIST256_MODELS)
+SCAN_SIM_MODELS = $(or $(SCAN_SIM_MODELS_$(GRADE)),$(SIM_MODELS))
+
 # $(1) folder of scan_chains.svh, $(2) netlist, $(3) work folder
 scan_sim = $(SIM) sim --threads 1 --build-threads 2 --cache $(3)/cache -nospecify +incdir+$(1) \
-  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SIM_MODELS) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb
+  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SCAN_SIM_MODELS) $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb
 
 scan-shift: $(SCAN_SIM_DIR)/route/scan_chains.svh $(SCAN_SIM_CELLS)
 	@status=0; \
@@ -390,7 +394,7 @@ POWER_BENCH = $(if $(GRADE),$(ECO_SOURCE)/tb/garret_npd_tb.sv,tb/garret_npd_tb.s
 $(BLOCK)/power_%/workload.vcd: $(BLOCK)/%/$(TOP).v $(SCAN_SIM_CELLS)
 	mkdir -p $(@D)
 	$(SIM) sim --threads 1 --build-threads 2 --cache $(@D)/cache -nospecify -vcd $@ \
-	  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SIM_MODELS) $< $(POWER_BENCH) --top garret_npd_tb \
+	  $(SCAN_KIT_MODELS) $(SCAN_SIM_CELLS) $(SCAN_SIM_MODELS) $< $(POWER_BENCH) --top garret_npd_tb \
 	  +test=workload $(POWER_CASES) +period_ns=$(SIM_PERIOD) > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; exit 1; }
 	grep -v '^- ' $(@D)/workload.log | tail -n 1 | grep -x 'BENCH PASS'
 
