@@ -156,3 +156,123 @@ check-read-rule-survivors: read-rule-sources
 	  $(READ_RULE_SURVIVORS)/mutant_93.log | tee $(READ_RULE_SURVIVORS)/mutant_93_difference.log
 	grep -q -E 'u_norm\.u_acc_b1_p1 ce 1 ' $(READ_RULE_SURVIVORS)/mutant_93_difference.log
 	@echo "check-read-rule-survivors: mutant 93 passes the bench and fails the trace comparison"
+
+# read-data rule of garret_npd_hist256 (hist256/read_rule/README.rst): the
+# level's runs without poison and with each seed, against release 1.2's run
+# without poison
+HIST256_READ_RULE_TOP := hist256/read_rule/read_rule_top.sv
+HIST256_READ_RULE_LEVEL := $(SIM_HIST256_SOURCE)
+HIST256_READ_RULE_OUT := $(READ_RULE_DIR)/hist256
+HIST256_READ_RULE_ONLY :=
+HIST256_READ_RULE_RATES := $(READ_RULE_DIR)/hist256_enable_rates.txt
+
+hist256_read_rule_release = $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_RTL)) $(READ_RULE_MODELS) $(SIM_CELLS) $(SIM_KIT) \
+  $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv $(HIST256_READ_RULE_TOP)
+hist256_read_rule_level = +define+MERGED_HISTORY $(call hist256_sources,$(1)) \
+  $(SIM_ECO_SOURCE)/tb/garret_npd_tb.sv $(HIST256_READ_RULE_TOP)
+
+.PHONY: check-hist256-read-rule check-hist256-read-rule-selftest hist256-read-rule-runs
+
+check-hist256-read-rule: $(SIM_CELLS) sim-hist256-source
+	@$(MAKE) --no-print-directory hist256-read-rule-runs
+
+hist256-read-rule-runs: $(SIM_CELLS)
+	@rm -rf $(HIST256_READ_RULE_OUT)
+	@mkdir -p $(HIST256_READ_RULE_OUT)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(SIM_ECO_SOURCE)/design.json > $(HIST256_READ_RULE_OUT)/runs.txt
+	@while IFS= read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed -e 's/ *+cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g' -e 's/=/_/g'); \
+	  if [ -n "$(HIST256_READ_RULE_ONLY)" ] && ! echo "$$name" | grep -q -E '$(HIST256_READ_RULE_ONLY)'; then continue; fi; \
+	  echo "release_1_2 0 $$name $$arguments"; \
+	  for seed in 0 $(READ_RULE_SEEDS); do echo "hist256 $$seed $$name $$arguments"; done; \
+	done < $(HIST256_READ_RULE_OUT)/runs.txt > $(HIST256_READ_RULE_OUT)/jobs.txt
+	@test -s $(HIST256_READ_RULE_OUT)/jobs.txt || { echo "read rule hist256: no run from $(SIM_ECO_SOURCE)/design.json"; exit 1; }
+	@export READ_RULE_SOURCES_release_1_2='$(hist256_read_rule_release)' \
+	  READ_RULE_SOURCES_hist256='$(call hist256_read_rule_level,$(HIST256_READ_RULE_LEVEL))'; \
+	read_rule_run() { \
+	  variant=$$1; seed=$$2; name=$$3; shift 3; \
+	  sources=READ_RULE_SOURCES_$$variant; \
+	  stale=; if [ $$variant = release_1_2 ]; then stale=+stale_unknown; fi; \
+	  log=$(HIST256_READ_RULE_OUT)/$$variant-$$seed/$$name.log; \
+	  mkdir -p $$(dirname $$log); \
+	  start=$$(date +%s%N); \
+	  if timeout $(READ_RULE_TIMEOUT) $(SIM) sim --threads 1 --build-threads 1 $${!sources} --top read_rule_top "$$@" \
+	    +period_ns=$(SIM_PERIOD) +poison_seed=$$seed $$stale > $$log 2>&1; then code=0; else code=$$?; fi; \
+	  if [ $$code = 124 ]; then echo "read rule: run timed out after $(READ_RULE_TIMEOUT) s" >> $$log; fi; \
+	  echo "$$code $$(( ($$(date +%s%N) - start) / 1000000 ))" > $$log.status; \
+	}; \
+	export -f read_rule_run; \
+	xargs -P $(THREADS) -L 1 bash -c 'read_rule_run "$$@"' read_rule_run < $(HIST256_READ_RULE_OUT)/jobs.txt
+	@status=0; \
+	while read -r variant seed name arguments; do \
+	  log=$(HIST256_READ_RULE_OUT)/$$variant-$$seed/$$name.log; \
+	  code=none; ms=0; read -r code ms < $$log.status || true; \
+	  last=$$(grep -v -e '^- ' -e '^TRACE ' -e '^ENABLE ' $$log | tail -n 1 || true); \
+	  if [ "$$code" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-48s pass %7d ms\n' "$$variant seed $$seed $$name" $$ms; \
+	  else \
+	    printf '%-48s FAIL %7d ms  %s\n' "$$variant seed $$seed $$name" $$ms \
+	      "$$(grep -h -m 1 -e 'BENCH FAIL' -e 'read rule: ' $$log || tail -n 1 $$log)"; \
+	    status=1; \
+	  fi; \
+	done < $(HIST256_READ_RULE_OUT)/jobs.txt; \
+	for name in $$(cut -d ' ' -f 3 $(HIST256_READ_RULE_OUT)/jobs.txt | uniq); do \
+	  $(PYTHON) scripts/compare_read_trace.py --name $$name $(HIST256_READ_RULE_OUT)/hist256-0/$$name.log \
+	    $(foreach seed,$(READ_RULE_SEEDS),$(HIST256_READ_RULE_OUT)/hist256-$(seed)/$$name.log) || status=1; \
+	  rates=; if [ $$name = test_workload ]; then rates="--rates $(HIST256_READ_RULE_RATES)"; fi; \
+	  $(PYTHON) scripts/compare_hist256_trace.py --name $$name $$rates $(HIST256_READ_RULE_OUT)/release_1_2-0/$$name.log \
+	    $(HIST256_READ_RULE_OUT)/hist256-0/$$name.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "read rule hist256: PASS, $$(wc -l < $(HIST256_READ_RULE_OUT)/jobs.txt) runs"; \
+	else echo "read rule hist256: FAIL"; fi; \
+	exit $$status
+
+# bad inputs: the level's history keeping an occupied lane's half from the
+# macro output a cycle after its read, and broken level logs for the
+# comparison with release 1.2
+HIST256_READ_RULE_SELFTEST := $(READ_RULE_DIR)/hist256_selftest
+HIST256_READ_RULE_COMPARE = $(PYTHON) scripts/compare_hist256_trace.py --name selftest $(1) $(2) \
+  > $(HIST256_READ_RULE_SELFTEST)/$(3).log
+
+check-hist256-read-rule-selftest: $(SIM_CELLS) sim-hist256-source
+	rm -rf $(HIST256_READ_RULE_SELFTEST)
+	mkdir -p $(HIST256_READ_RULE_SELFTEST)/late_read
+	$(MAKE) --no-print-directory hist256-read-rule-runs HIST256_READ_RULE_ONLY=workload \
+	  HIST256_READ_RULE_OUT=$(HIST256_READ_RULE_SELFTEST)/good HIST256_READ_RULE_RATES=$(HIST256_READ_RULE_SELFTEST)/rates.txt \
+	  > $(HIST256_READ_RULE_SELFTEST)/good.log 2>&1 || { cat $(HIST256_READ_RULE_SELFTEST)/good.log; exit 1; }
+	grep -x 'read rule hist256: PASS, 4 runs' $(HIST256_READ_RULE_SELFTEST)/good.log
+	cp -r $(HIST256_READ_RULE_LEVEL)/rtl $(HIST256_READ_RULE_SELFTEST)/late_read/
+	patch -d $(HIST256_READ_RULE_SELFTEST)/late_read -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 \
+	  < hist256/read_rule/late_read.patch > /dev/null || { echo "the late read does not apply"; exit 1; }
+	if $(MAKE) --no-print-directory hist256-read-rule-runs HIST256_READ_RULE_ONLY=workload \
+	  HIST256_READ_RULE_OUT=$(HIST256_READ_RULE_SELFTEST)/planted HIST256_READ_RULE_LEVEL=$(HIST256_READ_RULE_SELFTEST)/late_read \
+	  HIST256_READ_RULE_RATES=$(HIST256_READ_RULE_SELFTEST)/planted_rates.txt > $(HIST256_READ_RULE_SELFTEST)/planted.log 2>&1; then \
+	  cat $(HIST256_READ_RULE_SELFTEST)/planted.log; echo "the read-rule check passed the late read"; exit 1; fi
+	grep -E '^(release_1_2|hist256) seed' $(HIST256_READ_RULE_SELFTEST)/planted.log
+	grep -A 2 -E '^read rule test_workload: FAIL, hist256-[12]/test_workload.log differs from hist256-0/test_workload.log' \
+	  $(HIST256_READ_RULE_SELFTEST)/planted.log > $(HIST256_READ_RULE_SELFTEST)/planted_differences.log
+	grep -m 1 -E '^  expected: [0-9]+ u_hist\.u_bank[0-3] ce 1 we 1 ' $(HIST256_READ_RULE_SELFTEST)/planted_differences.log
+	release=$(HIST256_READ_RULE_SELFTEST)/good/release_1_2-0/test_workload.log; \
+	good=$(HIST256_READ_RULE_SELFTEST)/good/hist256-0/test_workload.log; \
+	bad=$(HIST256_READ_RULE_SELFTEST)/level; \
+	grep -v '^TRACE END ' $$good > $$bad.short.log; \
+	awk '!done && / u_hist\.u_bank2 ce 1 we 1 [0-9a-f]+ [0-9a-f]+$$/ { $$NF = (substr($$NF, 1, 1) == "0" ? "1" : "0") substr($$NF, 2); done = 1 } 1' \
+	  $$good > $$bad.half.log; \
+	awk '!done && / u_hist\.u_bank1 read / { done = 1; next } 1' $$good | \
+	  awk '/^TRACE END / { $$3 = $$3 - 1 } 1' > $$bad.lost.log; \
+	awk '!done && / u_norm\.u_acc_b0_p1 ce 1 we 1 / { $$NF = ($$NF == "ffffffff" ? "00000000" : "ffffffff"); done = 1 } 1' \
+	  $$good > $$bad.accumulator.log; \
+	for case in half lost accumulator; do \
+	  if cmp -s $$good $$bad.$$case.log; then echo "the $$case log equals the good one"; exit 1; fi; \
+	done; \
+	for case in missing short half lost accumulator; do \
+	  if $(call HIST256_READ_RULE_COMPARE,$$release,$$bad.$$case.log,$$case); then \
+	    echo "the comparison with release 1.2 passed the $$case log"; exit 1; fi; \
+	done; \
+	grep -x "read rule hist256 selftest: FAIL, can't read $$bad.missing.log: No such file or directory" $(HIST256_READ_RULE_SELFTEST)/missing.log; \
+	grep -x "read rule hist256 selftest: FAIL, $$bad.short.log: no trace end line, so the run was cut short" $(HIST256_READ_RULE_SELFTEST)/short.log; \
+	grep -E "^read rule hist256 selftest: FAIL, history cycle [0-9]+ bank 2: the level writes lane 1's half of row" $(HIST256_READ_RULE_SELFTEST)/half.log; \
+	grep -E "^read rule hist256 selftest: FAIL, history cycle [0-9]+ bank 1: release 1.2 lane 0 reads, the level has no access" $(HIST256_READ_RULE_SELFTEST)/lost.log; \
+	grep -x "read rule hist256 selftest: FAIL, reports and accumulator accesses differ at line [0-9]*" $(HIST256_READ_RULE_SELFTEST)/accumulator.log
+	@echo "check-hist256-read-rule-selftest: the good runs passed and every bad input failed"
