@@ -393,8 +393,10 @@ signoff:
 	  "hist256-xcheck=$(MAKE) sim-xcheck-hist256" \
 	  "hist256-lockstep=$(MAKE) check-lockstep" \
 	  "hist256-lockstep-selftest=$(MAKE) check-lockstep-selftest" \
+	  "hist256-shift-rtl=$(MAKE) sim-hist256-macro-clock-shift" \
 	  "hist256-gate-mutants=$(MAKE) check-hist256-gate-mutants" \
 	  "hist256-read-rule=$(MAKE) check-hist256-read-rule" \
+	  "hist256-read-rule-selftest=$(MAKE) check-hist256-read-rule-selftest" \
 	  "hist256-layout=$(MAKE) hist256-final-spares" \
 	  "signoff-hist256=signoff run $(HIST256_CONFIG) $(SIGNOFF_ARGS)" \
 	  "hist256-classes=$(MAKE) hist256-timing-classes CLASS_STAGE=spares" \
