@@ -21,8 +21,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the fakeram macros have a typical view only, so their delays carry 10%
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256 */fakeram7_256x32}]
 
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -240,10 +240,11 @@ check-floorplan-selftest: $(BLOCK)/place.def
 
 # the gate rule must fail on a macro clock gate moved 10 um along its row,
 # out of its pocket
+GATE_SELFTEST_GATE := $(if $(filter hist256,$(GRADE)),u_hist\.u_bank2,u_hist_l1\.u_bank2)\.u_gate\.u_icg
 check-floorplan-gates-selftest: $(SPARE_FINAL)/$(TOP).def
 	mkdir -p $(BLOCK)/selftest
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  moved, count = re.subn(r"(- u_hist_l1\.u_bank2\.u_gate\.u_icg \S+ \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 10000), text); \
+	  moved, count = re.subn(r"(- $(GATE_SELFTEST_GATE) \S+ \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 10000), text); \
 	  sys.exit("no gate to move") if count != 1 else open(sys.argv[2], "w").write(moved)' $< $(BLOCK)/selftest/gate_moved.def
 	if $(PD_CHECK) $(BLOCK)/selftest/gate_moved.def > $(BLOCK)/selftest/gate_moved.log 2>&1; then \
 	  cat $(BLOCK)/selftest/gate_moved.log; echo "check_floorplan passed a macro clock gate out of its pocket"; exit 1; fi

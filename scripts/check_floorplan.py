@@ -22,7 +22,7 @@ HIST_CHANNEL = 8.5
 WIDE_HIST_MACRO = "fakeram7_256x256"
 WIDE_CHANNEL = (7.0, 8.5)
 WIDE_EAST_CHANNEL = 7.9
-WIDE_BANDS = ("lone", "pairs")
+WIDE_BANDS = ("lone", "lone_flush", "pairs")
 ACC_CHANNEL = 7.0
 ACC_EAST_GAP = 30.0
 KEEPOUT_CLEARANCE = 1.0
@@ -661,7 +661,7 @@ def check_wide_band(report, design, lef, core, keepout, settings):
              for bank, name in banks.items()]
     report.check(all(north), "history macros are unrotated and flipped so rd_out faces north")
     band = settings.get("fp(band)")
-    orients = {0: "S", 1: "FS", 2: "S" if band == "pairs" else "FS", 3: "FS"}
+    orients = {0: "S", 1: "FS", 2: "S" if band == "pairs" else "FS", 3: "S" if band == "lone" else "FS"}
     edges = clock_edges({bank: hist[name] for bank, name in banks.items()}, boxes, lef)
     placed = {bank: hist[name]["location"][2] for bank, name in banks.items()}
     wanted_edges = {bank: "east" if orient == "S" else "west" for bank, orient in orients.items()}
@@ -674,18 +674,28 @@ def check_wide_band(report, design, lef, core, keepout, settings):
                  f"history banks 0 and 1 stand at the west core edge, {gap:.3f} um apart (channel {pair:g} um)")
     mouths = {(boxes[0][2], boxes[1][0])}
 
-    # lone: bank 2 facing bank 1's back, bank 3 at the east core edge facing the keep-out's column
-    if band == "lone":
+    # lone: bank 2 facing bank 1's back, and bank 3 east of the keep-out with its pins toward the rows east of
+    # it (lone) or at the east core edge facing the keep-out's column (lone_flush)
+    if band in ("lone", "lone_flush"):
         lone = float(settings["fp(hist_lone_channel)"])
         gap = boxes[2][0] - boxes[1][2]
         report.check(abs(gap - lone) < TOLERANCE and boxes[2][2] <= keepout[0] + TOLERANCE,
                      f"history bank 2 faces bank 1's back {gap:.3f} um away (channel {lone:g} um), west of the keep-out")
-        report.check(abs(boxes[3][2] - core[2]) < TOLERANCE, f"history bank 3 is flush with the east core edge "
-                     f"({core[2] - boxes[3][2]:.3f} um from it)")
-        gap = boxes[3][0] - keepout[2]
-        report.check(gap >= lone - TOLERANCE, f"history bank 3 stands {gap:.3f} um east of the keep-out, "
-                     f"clear of its {lone:g} um channel")
-        mouths |= {(boxes[1][2], boxes[2][0]), (boxes[3][0] - lone, boxes[3][0])}
+        if band == "lone":
+            gap = boxes[3][0] - keepout[2]
+            report.check(abs(gap - KEEPOUT_CLEARANCE) < TOLERANCE,
+                         f"history bank 3 stands {gap:.3f} um east of the keep-out (clearance {KEEPOUT_CLEARANCE:g} um)")
+            room = core[2] - boxes[3][2]
+            report.check(room >= lone - TOLERANCE, f"history bank 3 has {room:.3f} um east of it, for its {lone:g} um "
+                         f"channel and rows")
+            mouths |= {(boxes[1][2], boxes[2][0]), (boxes[3][2], boxes[3][2] + lone)}
+        else:
+            report.check(abs(boxes[3][2] - core[2]) < TOLERANCE, f"history bank 3 is flush with the east core edge "
+                         f"({core[2] - boxes[3][2]:.3f} um from it)")
+            gap = boxes[3][0] - keepout[2]
+            report.check(gap >= lone - TOLERANCE, f"history bank 3 stands {gap:.3f} um east of the keep-out, "
+                         f"clear of its {lone:g} um channel")
+            mouths |= {(boxes[1][2], boxes[2][0]), (boxes[3][0] - lone, boxes[3][0])}
 
     # pairs: banks 2 and 3 a facing pair flush with the east core edge
     elif band == "pairs":
@@ -702,7 +712,7 @@ def check_wide_band(report, design, lef, core, keepout, settings):
 
     # accumulators: clear of the history channel mouths, as above a split band
     acc_boxes, channels = check_accumulators(report, acc, lef, core, False)
-    check_mouths(report, acc_boxes, channels, hist_boxes, keepout, mouths, 3 if band == "lone" else 2)
+    check_mouths(report, acc_boxes, channels, hist_boxes, keepout, mouths, 2 if band == "pairs" else 3)
     return band_top
 
 
