@@ -1318,14 +1318,9 @@ In release 1.5 a history macro is clocked in about 28% of the workload's
 cycles (27.4 to 28.4%), about 25% for reads and 3% for its lane's
 write-backs. A merged bank is clocked for the read, for the union of both
 lanes' write-backs and for seeds, so it runs at about 26 to 31% rather than
-at one lane's rate. With r the bank's enable rate, the history macros' own
-power is
-
-   4 x (2.429 x r + 0.06 + 0.129) = 3.3 to 3.8 mW for r = 0.26 to 0.31
-
-where 2.429 mW is a macro's clock power at full rate, 0.06 mW a 256x256
-macro's switching power (twice a 256x128's, for twice the data pins) and
-0.129 mW its leakage. The accumulator macros and the logic keep release
+at one lane's rate. At release 1.5's clock power of 2.429 mW per macro at
+full rate and 128.9 uW of leakage, four banks at 26 to 31% draw about 3.3 to
+3.8 mW against about 6.9 mW for release 1.5's eight history macros. The accumulator macros and the logic keep release
 1.5's enable rates and power.
 
 .. list-table::
@@ -1357,16 +1352,94 @@ section History macro.
 
 The read-rule trace of the workload (make check-hist256-read-rule) counts
 the union of both lanes' write-backs and prints each macro's enable rate.
-Measured on the level's RTL, the history banks are enabled in
-[figure: enable rate of each history bank u_hist.u_bank{0..3} in the
-workload, from the read-rule trace] of the cycles. For the measured power
-and leakage see the run notes of the memory derivative.
+On the level's RTL the workload enables banks 0 to 3 in 30.9, 30.5, 31.4
+and 31.7% of its 18,410 cycles after reset, at the top of the estimate,
+where release 1.2's history macros run at 27.4 to 28.5% and its
+accumulators at 9.3 to 13.4%, as the level's do. The measured power and
+leakage, with the power of each group, are in the run notes of the memory
+derivative.
 
 Memory derivative floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-[floorplan: band arrangement, channel widths from pin escape, row room,
-placement density, accumulator group, clock pockets and gates]
+The outline, keep-out and pins are release 1.5's. The four macros and the
+level's cells at the floorplan give the starting utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core
+     - 214.110 x 132.840 um, die 216.270 x 135.000 um
+   * - Core less the keep-out
+     - 28,042.4 um²
+   * - Macros
+     - 4 x 2,793.0 + 4 x 351.1 = 12,576.5 um²
+   * - Cells at the floorplan
+     - 4,190.1 um²
+   * - Starting utilization
+     - 16,766.6 / 28,042.4 = 59.79% (fp(utilization) 0.598)
+
+The band stands on the south core edge, 84 um high, with every macro
+unrotated and flipped in y so that rd_out faces north. West of the
+keep-out, banks 0 and 1 face each other across an 8.5 um channel at the
+west core edge, and bank 2 faces bank 1's pinless back across a channel of
+its own, 0.93 um short of the keep-out's clearance. East of the keep-out,
+bank 3 stands at the keep-out's 1 um clearance with its pins toward the
+east, where its 8.5 um channel and 32.7 um of rows lie between it and the
+east core edge. No macro's pins face the keep-out. The keep-out's column
+between banks 2 and 3 keeps its rows, 22 um wide, under and over the
+keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Channel
+     - x (um, die)
+     - Pins
+     - Use
+   * - Banks 0 and 1
+     - 34.33 to 42.83
+     - 1,046
+     - the pair's pins, escaping north on M5 in the channel and on M5 to
+       M7 over both macros
+   * - Bank 2
+     - 76.08 to 84.58
+     - 523
+     - bank 2's pins, over bank 1's back
+   * - Bank 3
+     - 174.01 to 182.51
+     - 523
+     - bank 3's pins, with rows east of the channel
+
+The channels stay at 8.5 um. Placed with 7.5 and 7.0 um channels, which
+would have widened the sliver beside the keep-out by 2 and 3 um, the pair's
+mouth overflowed (the level's run notes give the trials). A pair channel
+carries 1,046 pins here against 534 in release 1.5.
+
+Every rd_out feeds both lanes' bank multiplexers and every wd_in takes
+both lanes' update data, so the history's multiplexers, bypass and update
+registers sit above the band between the west mouths, with the sorters
+beside them. The read from bank 3 crosses the keep-out's column to them
+and still meets the budget of the section Timing budgets at SS, with at
+least 676 ps to spare at placement, and every bank's read into either lane
+with at least 467 ps. The accumulator group
+stands at the north core edge at x 124.31 to 171.75 um, clear of every
+history mouth, with its channels over the keep-out and over bank 3. West of
+it the rows above the band run unbroken from the west core edge to the
+keep-out's column, which carries the traffic between bank 3 and the
+history logic.
+
+Counted in rows only, the level has 12,216 um² for cells: 8,164 um² above
+the band, 1,293 um² in the keep-out's column and 2,744 um² east of bank 3,
+against release 1.5's 10,380 um². It places at a density of 0.64, as
+release 1.5. Each of the eight macro clock gates stands in its macro's
+clock pocket, the short rows beside the clock pin at the closed end of its
+channel, and every gate is an ICGx5, sized as in release 1.5 on the
+extracted transition at the macro pin.
 
 Technology set-up and threshold voltage
 ---------------------------------------
