@@ -24,11 +24,15 @@ check-grade-lef:
 	tail -1 $(GRADE_LEF_REPORT)
 
 # The comparison must fail on the reference with one pin moved by 1 nm along
-# its edge, with an M6 obstruction inside the keep-out grown by 0.1 um, with a
+# its edge, with an M6 obstruction inside the keep-out grown by 0.1 um (or,
+# for an abstract open there, extended into it by 0.1 um), with a
 # pin statement that it does not read, and on a missing LEF. The reference
 # against itself must pass.
 GRADE_LEF_SELFTEST = $(GRADE_LEF_WORK)/selftest
 GRADE_LEF_SELFTEST_PIN ?= scan_in[3]
+# an M6 obstruction inside the keep-out grown, or where the reference has
+# none there, one beside it extended into it
+GRADE_LEF_SELFTEST_OBSTRUCTION ?= --grow M6 100
 GRADE_LEF_CASES := pin_moved obstruction_grown unread_line missing
 check-grade-lef-selftest:
 	rm -rf $(GRADE_LEF_SELFTEST)
@@ -38,7 +42,7 @@ check-grade-lef-selftest:
 	echo "same: $$(tail -1 $(GRADE_LEF_SELFTEST)/same.txt)"
 	$(PYTHON) scripts/plant_lef_change.py $(GRADE_LEF_REFERENCE) $(GRADE_LEF_SELFTEST)/pin_moved.lef \
 	  --move-pin '$(GRADE_LEF_SELFTEST_PIN)' 1 0
-	$(PYTHON) scripts/plant_lef_change.py $(GRADE_LEF_REFERENCE) $(GRADE_LEF_SELFTEST)/obstruction_grown.lef --grow M6 100
+	$(PYTHON) scripts/plant_lef_change.py $(GRADE_LEF_REFERENCE) $(GRADE_LEF_SELFTEST)/obstruction_grown.lef $(GRADE_LEF_SELFTEST_OBSTRUCTION)
 	sed '0,/^    USE SIGNAL ;$$/s//&\n    ANTENNAGATEAREA 0.0125 LAYER M4 ;/' $(GRADE_LEF_REFERENCE) \
 	  > $(GRADE_LEF_SELFTEST)/unread_line.lef
 	for case in $(GRADE_LEF_CASES); do \
@@ -180,4 +184,4 @@ check-hist256-lef:
 
 check-hist256-lef-selftest:
 	$(MAKE) --no-print-directory check-grade-lef-selftest GRADE_LEF_REFERENCE=$(HIST256_LEF_REFERENCE) \
-	  GRADE_LEF_WORK=$(HIST256_LEF_WORK)
+	  GRADE_LEF_WORK=$(HIST256_LEF_WORK) GRADE_LEF_SELFTEST_OBSTRUCTION='--extend M6 100'
