@@ -403,3 +403,28 @@ check-read-rule-survivors`` applies it as low_power/read_rule/survivor_93.patch
 and runs the read-data rule check on the workload: the bench passes, and the
 trace of macro accesses differs from release 1.2's, so the check fails as it
 must.
+
+garret_npd_hist256
+~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the memory derivative's mutants from its own RTL copy (runs 48
+and 49), whose merged history changes the draw's numbering. Four survive, the
+same mutations at the same places as release 1.4's level's survivors:
+
+=======  ================================  ================================
+Mutant   Place                             Release 1.4's level's number
+=======  ================================  ================================
+11       npd_sync.sv:14, rd_gray reset     12
+17       npd_ingress.sv:348, need_l0       17
+95       npd_norm_acc.sv:320, macro_ce[3]  93
+104      npd_cfar.sv:271, hold_valid[2]    102
+=======  ================================  ================================
+
+None lies in the merged history, the new wrapper or their wiring. Mutant 95
+raises an accumulator's ce in every cycle, which costs about 2 mW on release
+1.4's level. On this level that would exceed the power goal, which holds by
+0.27 mW, but sign-off judges mutants by the bench alone. The level's
+read-data rule check (``make check-hist256-read-rule``) compares the
+accumulator accesses with release 1.2's line by line, which the mutant's
+extra reads would change. The mutant has not been applied to the level's
+copy and run there.
