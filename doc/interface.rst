@@ -460,7 +460,7 @@ Release 1.5 is garret_npd_compact, the compact derivative, which is release
 of release 1.4's level, which is release 1.2's, cycle for cycle, and every
 rule and time value of this document holds for it.
 
-Release 1.6 (commit [commit]) is garret_npd_hist256, the memory derivative,
+Release 1.6 is garret_npd_hist256, the memory derivative,
 which is release 1.5's level with the history of both lanes in four
 256x256 macros. Its cycle behaviour at every port is that of release 1.5's
 level, which is release 1.2's, cycle for cycle, each carrier's arming cycle
