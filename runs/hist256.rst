@@ -184,11 +184,36 @@ band (8,164 um² of rows), 55.0% in the keep-out's column (1,293 um²) and
 Clock tree
 ----------
 
-Every gate is an ICGx5 in its macro's pocket, as in release 1.5. On the
-extracted layout the gate outputs are the worst clock-path pins at SS and
-TT, 69.0 ps at u_hist.u_bank0.u_gate.u_icg/GCLK against 85 ps, and 45.9 ps
-against 60 ps. At FF the worst is the trunk buffer clkbuf_1_0__f_clk_core/A
-at 35.5 ps. The root's wire runs along the top of the band from
+Every gate is an ICGx5 in its macro's pocket, as in release 1.5. The worst
+transition by kind of clock-path pin on the extracted layout (``make
+hist256-check-clock-slew``), against 85 ps at SS and 60 ps at TT and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins of the macro clock path
+     - SS
+     - TT
+     - FF
+   * - Buffers, the gates' clock inputs among them
+     - 53.7 ps
+     - 37.0 ps
+     - 35.5 ps
+   * - Gate outputs (u_hist.u_bank0.u_gate.u_icg/GCLK worst)
+     - 69.0 ps
+     - 45.9 ps
+     - 33.7 ps
+   * - Macro clock pins
+     - 51.9 ps
+     - 34.7 ps
+     - 25.7 ps
+
+The eight gate outputs read 68.0 to 69.0 ps at SS, 16.0 ps under the
+limit. A macro pin reads less than the gate output that drives it, since the
+macros' Liberty measures transition from 20% to 80% and the cells from 10%
+to 90% (runs/low_power.rst). At FF the worst pin is the trunk buffer
+clkbuf_1_0__f_clk_core/A at 35.5 ps. The root's wire runs along the top of the band from
 clkbuf_0_clk_core at x 8.3 um, beside the clk_core pin, to the first tree
 buffer at x 124.8 um over the keep-out's column, 117.0 um, and the
 engineering-change stage puts its repeater halfway, at (66.6, 89.4) um, as
