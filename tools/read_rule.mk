@@ -276,3 +276,24 @@ check-hist256-read-rule-selftest: $(SIM_CELLS) sim-hist256-source
 	grep -E "^read rule hist256 selftest: FAIL, history cycle [0-9]+ bank 1: release 1.2 lane 0 reads, the level has no access" $(HIST256_READ_RULE_SELFTEST)/lost.log; \
 	grep -x "read rule hist256 selftest: FAIL, reports and accumulator accesses differ at line [0-9]*" $(HIST256_READ_RULE_SELFTEST)/accumulator.log
 	@echo "check-hist256-read-rule-selftest: the good runs passed and every bad input failed"
+
+# Sign-off's drawn mutant 95 of garret_npd_hist256 is release 1.4's level's
+# mutant 93, u_norm.macro_ce[3] stuck at 1. The bench passes it, and the
+# level's trace of accumulator accesses must differ from release 1.2's.
+HIST256_READ_RULE_SURVIVORS := $(READ_RULE_DIR)/hist256_survivors
+.PHONY: check-hist256-read-rule-survivors
+check-hist256-read-rule-survivors: $(SIM_CELLS) sim-hist256-source
+	rm -rf $(HIST256_READ_RULE_SURVIVORS)
+	mkdir -p $(HIST256_READ_RULE_SURVIVORS)/mutant_95
+	cp -r $(SIM_HIST256_SOURCE)/rtl $(HIST256_READ_RULE_SURVIVORS)/mutant_95/
+	patch -d $(HIST256_READ_RULE_SURVIVORS)/mutant_95 -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 \
+	  < low_power/read_rule/survivor_93.patch > /dev/null || { echo "mutant 95 does not apply"; exit 1; }
+	if $(MAKE) --no-print-directory hist256-read-rule-runs HIST256_READ_RULE_ONLY=workload \
+	  HIST256_READ_RULE_OUT=$(HIST256_READ_RULE_SURVIVORS)/runs HIST256_READ_RULE_RATES=$(HIST256_READ_RULE_SURVIVORS)/rates.txt \
+	  HIST256_READ_RULE_LEVEL=$(HIST256_READ_RULE_SURVIVORS)/mutant_95 > $(HIST256_READ_RULE_SURVIVORS)/mutant_95.log 2>&1; then \
+	  cat $(HIST256_READ_RULE_SURVIVORS)/mutant_95.log; echo "the read-rule check passed mutant 95"; exit 1; fi
+	grep -E '^hist256 seed 0 test_workload +pass ' $(HIST256_READ_RULE_SURVIVORS)/mutant_95.log
+	grep -A 2 -E '^read rule hist256 test_workload: FAIL, reports and accumulator accesses differ at line' \
+	  $(HIST256_READ_RULE_SURVIVORS)/mutant_95.log | tee $(HIST256_READ_RULE_SURVIVORS)/mutant_95_difference.log
+	grep -q -E 'level: +[0-9]+ u_norm\.u_acc_b1_p1 ce 1 ' $(HIST256_READ_RULE_SURVIVORS)/mutant_95_difference.log
+	@echo "check-hist256-read-rule-survivors: mutant 95 passes the bench and fails the trace comparison"
