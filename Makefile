@@ -397,6 +397,7 @@ signoff:
 	  "hist256-gate-mutants=$(MAKE) check-hist256-gate-mutants" \
 	  "hist256-read-rule=$(MAKE) check-hist256-read-rule" \
 	  "hist256-read-rule-selftest=$(MAKE) check-hist256-read-rule-selftest" \
+	  "hist256-read-rule-survivors=$(MAKE) check-hist256-read-rule-survivors" \
 	  "hist256-layout=$(MAKE) hist256-final-spares" \
 	  "signoff-hist256=signoff run $(HIST256_CONFIG) $(SIGNOFF_ARGS)" \
 	  "hist256-classes=$(MAKE) hist256-timing-classes CLASS_STAGE=spares" \

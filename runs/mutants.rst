@@ -423,8 +423,9 @@ Mutant   Place                             Release 1.4's level's number
 None lies in the merged history, the new wrapper or their wiring. Mutant 95
 raises an accumulator's ce in every cycle, which costs about 2 mW on release
 1.4's level. On this level that would exceed the power goal, which holds by
-0.27 mW, but sign-off judges mutants by the bench alone. The level's
-read-data rule check (``make check-hist256-read-rule``) compares the
-accumulator accesses with release 1.2's line by line, which the mutant's
-extra reads would change. The mutant has not been applied to the level's
-copy and run there.
+0.27 mW, but sign-off judges mutants by the bench alone. ``make
+check-hist256-read-rule-survivors`` applies it to the level's copy as
+low_power/read_rule/survivor_93.patch and runs the level's read-data rule
+check on the workload: the bench passes, and the trace of accumulator
+accesses differs from release 1.2's at its fourth line (u_acc_b1_p1 with ce
+1), so the check fails as it must.
