@@ -168,6 +168,21 @@ overflow. Channels of 7.5 and 7.0 um (runs 44 and 45) overflowed at the
 pair's mouth, 30 to 53 edges a 10 um bin against 10 at 8.5 um, so every
 channel stays at 8.5 um.
 
+In tracks over capacity by 10 um bin, run 47's 120 overflowing edges lie
+23 tracks at the west pair's mouth and over bank 1 (x 30 to 60 um, y 80 to
+90 um), none at the mouths of bank 2 (x 76 to 85 um) and bank 3 (x 174 to
+183 um), 81 along bank 2's back beside the keep-out and 40 round the
+keep-out's column and bank 3's back (x 130 to 150 um):
+
+.. code-block:: text
+
+      80    .   .   .   1   9  13   .   .   .   .   .   1   .   .   6   .
+      70    .   .   .   .   .   .   .   .   .   .   .   4   .   5  19   .
+      50    .   .   .   .   .   .   .   .   .   .   .  21   .   3   3   .
+      40    .   .   .   .   .   .   .   .   .   .   .  24   .   .   2   .
+      30    .   .   .   .   .   .   .   .   .   .   .  17   .   .   .   .
+             0  10  20  30  40  50  60  70  80  90 100 110 120 130 140 150
+
 Timing by path class at placement of run 47 (``make hist256-timing-classes
 CLASS_STAGE=place``) passed in every class. Each bank's read into each lane
 had at least +466.7 ps (bank 0 into lane 1) and bank 3's at least +676.1
