@@ -23,6 +23,10 @@ Version  Commit      Layout of    Runs        What changed
 1.5      397aafd     48634ee      31, 32      garret_npd_compact: release 1.4's level on a
                                               1.6:1 outline at 60% starting utilization,
                                               29,196 um² against 33,549 um²
+1.6      (this)      334d231      49, 50      garret_npd_hist256: release 1.5's level with
+                                              its history in four 256x256 macros shared by
+                                              both lanes, 26.2 mW and 1.18 mW of leakage by
+                                              the kit's model, a drop-in for 1.5's abstract
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -260,6 +264,102 @@ in 49 min 38 s::
 
 The record check found every main figure of run 15 again in all three
 configurations.
+
+Release 1.6
+-----------
+
+Release 1.6 of Garret-NPD is the commit that holds these records. It adds garret_npd_hist256,
+release 1.5's level with its history in four fakeram7_256x256 macros, each
+holding both lanes' rows of one bank, as a drop-in for release 1.5's
+abstract. It is synthesized from its own copy of release 1.5's RTL with one
+more patch and laid out anew in build/garret_npd_hist256 on release 1.5's
+outline, with every pin copied from release 1.5's final DEF and spare cells
+designed in, and signed off under signoff/garret_npd_hist256.toml with the
+level's own limits. The layouts of releases 1.0 to 1.5 stay as they were,
+and make still rebuilds them byte for byte. Its layout and scripts are those
+of commit 334d231, signed off in run 49 (runs/hist256.rst). The later commits
+before the release add ``make check-hist256-read-rule-survivors`` and its
+step in ``make signoff``, the tools' README rows and documents.
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit 334d231
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 49. All 119 steps passed in 180 min 57 s::
+
+  PASS  signoff                    715.8 s
+  PASS  signoff-spares             658.3 s
+  PASS  signoff-threshold          673.2 s
+  PASS  signoff-grade              668.4 s
+  PASS  signoff-low-power          690.8 s
+  PASS  compact-layout             105.7 s
+  PASS  signoff-compact            678.4 s
+  PASS  hist256-lockstep            63.3 s
+  PASS  hist256-lockstep-selftest   122.6 s
+  PASS  hist256-gate-mutants       420.4 s
+  PASS  hist256-read-rule           85.3 s
+  PASS  hist256-layout             129.9 s
+  PASS  signoff-hist256            614.4 s
+  PASS  hist256-handoff            533.6 s
+  PASS  hist256-lef                  0.3 s
+  PASS  hist256-equiv               21.9 s
+  PASS  hist256-clock-slew          33.8 s
+  119 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_hist256: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release 1.0, 1.1 and 1.2 DEFs, the grade's, release 1.4's level's and
+the compact derivative's DEFs of run 49 equal run 31's byte for byte (md5
+b719ed55, 414348eb, 7b019e09, 58e82024, fa46527e and 5a5492ed), and the
+level's DEF equals run 48's (cb238c7c). The record wrote the level's 15
+figures to runs/signoff.csv. Its figures of the six earlier configurations
+equal run 31's, so their rows did not change. The run replaces run 32's
+unfinished rebuild as the complete clean-clone record of releases 1.0 to
+1.5. A CI trial of 334d231 shared the machine for its first 14 minutes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_hist256.toml --release`` ran in the clone of
+run 49 on its layout, with the runs/signoff.csv that run 49 recorded.
+Nothing was open::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  power        4 of 4 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_hist256: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At the release the bench's twelve runs on the level's RTL copy catch 28 of 30
+mutants and 18 of 20 in control logic, and cover every line and branch. The
+goals include the die area (29,196.5 um² within 29,186 to 29,206) and both
+power goals (26.230 mW against 26.5, 1.176 mW of leakage against 1.20), the
+kit model's figures. The release bars of the six earlier configurations are
+not repeated, since their RTL, bench and layouts are unchanged.
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started once more in a clean clone of the release
+commit beside the project's locked limits, with an empty build folder and an
+empty HOME, as run 50. Its state when these records were written is in the
+commit that follows the release.
 
 Release 1.5
 -----------

@@ -57,8 +57,8 @@ Run  Name                           Stage     Setup WNS      TNS        Hold WNS
 46   run 37, rows cut twice         place     -269.9/+326.2  -12,408.2  +1.3/+13.2   891       n.r.   5,130.9    hist256
 47   run 37, macros derated 10%     place     +68.1/+290.6   0          +1.5/+16.7   120       n.r.   5,042.1    hist256
 48   memory derivative sign-off     sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
-49   release 1.6, recorded          sign-off  [49]           [49]       [49]         130       0      5,449.7    hist256
-50   release rebuild of [rel]       sign-off  [50]           [50]       [50]         130       0      5,449.7    release
+49   release 1.6, recorded          sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
+50   release rebuild of 1.6         sign-off  n.r.           n.r.       n.r.         130       0      5,449.7    release
 ===  =============================  ========  =============  =========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
@@ -126,7 +126,13 @@ is its layout and sign-off in the working checkout, whose only failed check
 was the record that a recorded run writes, and its overflow is that of
 global routing after the clock tree, which detailed routing cleared. The
 flow's own report of run 48 gave +87.8 / +221.7 ps of setup and +9.9 / +14.4
-ps of hold, and sign-off's workload power was 26.23 mW. [runs 49 and 50]
+ps of hold, and sign-off's workload power was 26.23 mW. Run 49 was ``make
+signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 334d231, which
+signed off all seven configurations in 119 steps. It rebuilt the six earlier
+DEFs byte for byte equal to run 31's, and its level DEF equals run 48's
+(cb238c7c). runs/signoff.csv holds run 49's figures of all seven
+configurations. Run 50 rebuilds the release 1.6 commit in a clean clone
+(runs/release.rst).
 
 Other records: runs/hist256.rst (garret_npd_hist256, its floorplans, the
 placement trial by path class, the clock tree and figures against run 31),

@@ -74,6 +74,21 @@ garret_npd_compact,setup_slack_ns,0.078804
 garret_npd_compact,synth_cells,26043
 garret_npd_compact,timed_endpoints,34558
 garret_npd_compact,wire_length_um,350273
+garret_npd_hist256,bench_cycles,18432
+garret_npd_hist256,bench_tones_per_cycle,2
+garret_npd_hist256,cell_area_um2,5449.68
+garret_npd_hist256,core_area_um2,28442.4
+garret_npd_hist256,die_area_um2,29196.5
+garret_npd_hist256,excepted_endpoints,312
+garret_npd_hist256,exceptions,10
+garret_npd_hist256,hold_slack_ns,0.006124
+garret_npd_hist256,max_delays_ns,1.111
+garret_npd_hist256,period_ns,1.111
+garret_npd_hist256,power_mw,26.2302
+garret_npd_hist256,setup_slack_ns,0.103755
+garret_npd_hist256,synth_cells,26082
+garret_npd_hist256,timed_endpoints,34334
+garret_npd_hist256,wire_length_um,409838
 garret_npd_low_power,bench_cycles,18432
 garret_npd_low_power,bench_tones_per_cycle,2
 garret_npd_low_power,cell_area_um2,5367.42
