@@ -23,7 +23,7 @@ Version  Commit      Layout of    Runs        What changed
 1.5      397aafd     48634ee      31, 32      garret_npd_compact: release 1.4's level on a
                                               1.6:1 outline at 60% starting utilization,
                                               29,196 um² against 33,549 um²
-1.6      (this)      334d231      49, 50      garret_npd_hist256: release 1.5's level with
+1.6      1679b97     334d231      49, 50      garret_npd_hist256: release 1.5's level with
                                               its history in four 256x256 macros shared by
                                               both lanes, 26.2 mW and 1.18 mW of leakage by
                                               the kit's model, a drop-in for 1.5's abstract
@@ -268,7 +268,7 @@ configurations.
 Release 1.6
 -----------
 
-Release 1.6 of Garret-NPD is the commit that holds these records. It adds garret_npd_hist256,
+Release 1.6 of Garret-NPD is commit 1679b97. It adds garret_npd_hist256,
 release 1.5's level with its history in four fakeram7_256x256 macros, each
 holding both lanes' rows of one bank, as a drop-in for release 1.5's
 abstract. It is synthesized from its own copy of release 1.5's RTL with one
@@ -356,10 +356,36 @@ not repeated, since their RTL, bench and layouts are unchanged.
 Rebuild of the release commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` was started once more in a clean clone of the release
-commit beside the project's locked limits, with an empty build folder and an
-empty HOME, as run 50. Its state when these records were written is in the
-commit that follows the release.
+``make signoff`` was run once more in a clean clone of the release commit
+1679b97 beside the project's locked limits, with an empty build folder and
+an empty HOME, as run 50. When these records were written, its first 8 of
+119 steps had passed in 39 minutes, and the speed grade's steps were
+running::
+
+  PASS  layout                      83.8 s
+  PASS  signoff                    717.4 s
+  PASS  spares                      27.5 s
+  PASS  signoff-spares             586.2 s
+  PASS  eco-source                  12.5 s
+  PASS  eco-synthesis                5.4 s
+  PASS  eco-layout                  16.2 s
+  PASS  signoff-threshold          634.1 s
+
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 17 of 17 items in each of those three configurations
+against run 49's figures, and their DEFs equal run 49's (b719ed55, 414348eb
+and 7b019e09). The other 111 steps, among them the sign-off of the speed
+grade, both power levels and the memory derivative, had not finished. A
+second clean clone of 1679b97 ran only the layouts (``make GRADE=hist256
+final-spares``, then ``make grade-final-spares final final-spares``, 13 min)
+and gave all seven DEFs byte for byte equal to run 49's (b719ed55, 414348eb,
+7b019e09, 58e82024, fa46527e, 5a5492ed and cb238c7c). ``.ci/run`` on clean
+clones of 334d231, e81a7ed and 1679b97 passed 35 of 35 steps in 13 min 40 s,
+13 min 46 s and 13 min 50 s, with an empty HOME, while sign-off runs shared
+the machine.
 
 Release 1.5
 -----------

@@ -58,7 +58,7 @@ Run  Name                           Stage     Setup WNS      TNS        Hold WNS
 47   run 37, macros derated 10%     place     +68.1/+290.6   0          +1.5/+16.7   120       n.r.   5,042.1    hist256
 48   memory derivative sign-off     sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
 49   release 1.6, recorded          sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
-50   release rebuild of 1.6         sign-off  n.r.           n.r.       n.r.         130       0      5,449.7    release
+50   release rebuild of 1679b97     sign-off  n.r.           n.r.       n.r.         130       0      5,449.7    release
 ===  =============================  ========  =============  =========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
@@ -131,8 +131,10 @@ signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 334d231, which
 signed off all seven configurations in 119 steps. It rebuilt the six earlier
 DEFs byte for byte equal to run 31's, and its level DEF equals run 48's
 (cb238c7c). runs/signoff.csv holds run 49's figures of all seven
-configurations. Run 50 rebuilds the release 1.6 commit in a clean clone
-(runs/release.rst).
+configurations. Run 50 rebuilt the release 1.6 commit 1679b97 in a clean
+clone and had passed 8 of its 119 steps, the first three sign-offs with the
+record check, when it was recorded; a layout-only clean clone of the same
+commit gave all seven DEFs byte for byte (runs/release.rst).
 
 Other records: runs/hist256.rst (garret_npd_hist256, its floorplans, the
 placement trial by path class, the clock tree and figures against run 31),
