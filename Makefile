@@ -18,24 +18,32 @@ RTL_SOURCES := rtl/npd_pkg.sv $(filter-out rtl/npd_pkg.sv,$(sort $(wildcard rtl/
 # at 1 GHz, low_power, garret_npd_low_power with every macro clock gated,
 # compact, garret_npd_compact, the low-power level on a smaller outline, or
 # hist256, garret_npd_hist256, the compact derivative with its history in
-# four 256x256 macros
+# four 256x256 macros, or hist256_1ghz, garret_npd_hist256_1ghz, that level
+# with clk_core at 1 GHz
 GRADE ?=
-LEVELS := 1ghz low_power compact hist256
+LEVELS := 1ghz low_power compact hist256 hist256_1ghz
 LEVEL_DIR_1ghz := speed_grade
 LEVEL_DIR_low_power := low_power
 LEVEL_DIR_compact := compact
 LEVEL_DIR_hist256 := hist256
+LEVEL_DIR_hist256_1ghz := hist256_1ghz
 LEVEL_SDC_1ghz := constraints/$(TOP)_1ghz
 LEVEL_SDC_low_power := constraints/$(TOP)
 LEVEL_SDC_compact := constraints/$(TOP)
 LEVEL_SDC_hist256 := constraints/$(TOP)
+LEVEL_SDC_hist256_1ghz := constraints/$(TOP)_1ghz
 # the folders whose patches a level's RTL copy takes in order, where not its
 # own
 LEVEL_PATCH_DIR_compact := low_power
 LEVEL_PATCH_DIR_hist256 := low_power hist256
+LEVEL_PATCH_DIR_hist256_1ghz := low_power hist256
 # files that a level's patches remove from its copy or add to it
 LEVEL_DROPS_hist256 := rtl/npd_sram_256x128.sv
 LEVEL_ADDS_hist256 := rtl/npd_sram_256x256.sv
+LEVEL_DROPS_hist256_1ghz := $(LEVEL_DROPS_hist256)
+LEVEL_ADDS_hist256_1ghz := $(LEVEL_ADDS_hist256)
+# the levels with the merged history in 256x256 macros
+HIST256_LEVELS := hist256 hist256_1ghz
 ifeq ($(GRADE),)
 BLOCK := $(BUILD)/$(TOP)
 RTL_FILES := $(RTL_SOURCES)
@@ -53,14 +61,19 @@ GRADE_SOURCE := $(BLOCK)/source
 RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(filter-out $(LEVEL_DROPS_$(GRADE)),$(RTL_SOURCES)) $(LEVEL_ADDS_$(GRADE)))
 SDC_FUNC := $(LEVEL_SDC_$(GRADE))_func.sdc
 SDC_SHIFT := $(LEVEL_SDC_$(GRADE))_shift.sdc
-PD_CONFIG_EXTRA := flow/config_$(GRADE).tcl
+# the grade's settings stand on its level's: the flow reads them as one file
+# that make writes, and the stamps read both
+PD_SETTINGS_FILES := $(if $(filter hist256_1ghz,$(GRADE)),flow/config_hist256.tcl) flow/config_$(GRADE).tcl
+PD_CONFIG_EXTRA := $(if $(filter hist256_1ghz,$(GRADE)),$(BUILD)/$(GRADE_NAME)/config.tcl,flow/config_$(GRADE).tcl)
 # release 1.2's pins, for the compact derivative release 1.4's level's, set
-# anew by edge and order on its outline, and for the memory derivative the
-# compact derivative's
+# anew by edge and order on its outline, for the memory derivative the
+# compact derivative's, and for its 1 GHz grade the memory derivative's
 LOW_POWER_FINAL_DEF := $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def
 COMPACT_LEVEL_DEF := $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def
+HIST256_LEVEL_DEF := $(BUILD)/$(TOP)_hist256/spares_final/$(TOP).def
 PD_PIN_DEF_compact := $(LOW_POWER_FINAL_DEF)
 PD_PIN_DEF_hist256 := $(COMPACT_LEVEL_DEF)
+PD_PIN_DEF_hist256_1ghz := $(HIST256_LEVEL_DEF)
 PD_PIN_DEF := $(or $(PD_PIN_DEF_$(GRADE)),$(BUILD)/$(TOP)/eco_threshold_final/$(TOP).def)
 # the level's final layout is the one with spare cells designed in
 CLOCK_STAGE := spares
@@ -237,6 +250,7 @@ FORCE:
 -include low_power/function.mk
 -include compact/function.mk
 -include hist256/function.mk
+-include hist256_1ghz/function.mk
 
 # continuous integration, every step judged and counted
 CI_DIR := $(BUILD)/ci_steps

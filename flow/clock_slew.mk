@@ -6,7 +6,7 @@ CLOCK_SLEW_MODES := func shift
 CLOCK_SLEW_LIMIT_SS ?= 85
 CLOCK_SLEW_LIMIT_TT ?= 60
 CLOCK_SLEW_LIMIT_FF ?= 60
-CLOCK_SLEW_MACROS ?= $(if $(filter hist256,$(GRADE)),8,12)
+CLOCK_SLEW_MACROS ?= $(if $(filter $(HIST256_LEVELS),$(GRADE)),8,12)
 CLOCK_SLEW_PLANT_CELL ?= HB1xp67_ASAP7_75t_R
 
 # Without a SPEF beside the DEF the parasitics are those that the layout stage

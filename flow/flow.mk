@@ -5,9 +5,11 @@ PD_REPORTS := $(BLOCK)/reports
 PD_HOOKS := $(wildcard tools/pnr_hooks.tcl)
 PD_COMMON := flow/setup.tcl $(PD_HOOKS) $(PD_CONFIG_EXTRA)
 
-# a stage's settings are the lines of flow/config.tcl in its groups
+# a stage's settings are the lines of flow/config.tcl and the level's files in
+# its groups
+PD_SETTINGS_FILES ?= $(PD_CONFIG_EXTRA)
 pd_open := (
-pd_settings = $(shell grep -hE '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl $(PD_CONFIG_EXTRA))
+pd_settings = $(shell grep -hE '^set ($(subst $(space),|,$(1)))\$(pd_open)' flow/config.tcl $(PD_SETTINGS_FILES))
 PD_PICTURE_WIDTH ?= 800
 
 .PHONY: floorplan pdn place cts route eco final spares final-spares eco-threshold final-eco-threshold check-spares-eco-threshold check-spares-eco-threshold-selftest check-spares check-spares-selftest spares-near picture check-floorplan check-floorplan-selftest check-scan-chains \
@@ -240,7 +242,7 @@ check-floorplan-selftest: $(BLOCK)/place.def
 
 # the gate rule must fail on a macro clock gate moved 10 um along its row,
 # out of its pocket
-GATE_SELFTEST_GATE := $(if $(filter hist256,$(GRADE)),u_hist\.u_bank2,u_hist_l1\.u_bank2)\.u_gate\.u_icg
+GATE_SELFTEST_GATE := $(if $(filter $(HIST256_LEVELS),$(GRADE)),u_hist\.u_bank2,u_hist_l1\.u_bank2)\.u_gate\.u_icg
 check-floorplan-gates-selftest: $(SPARE_FINAL)/$(TOP).def
 	mkdir -p $(BLOCK)/selftest
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \

@@ -185,3 +185,16 @@ check-hist256-lef:
 check-hist256-lef-selftest:
 	$(MAKE) --no-print-directory check-grade-lef-selftest GRADE_LEF_REFERENCE=$(HIST256_LEF_REFERENCE) \
 	  GRADE_LEF_WORK=$(HIST256_LEF_WORK) GRADE_LEF_SELFTEST_OBSTRUCTION='--extend M6 100'
+
+# garret_npd_hist256_1ghz's abstract against the memory derivative's, whose
+# place it takes
+HIST256_1GHZ_LEF ?= $(BUILD)/$(TOP)_hist256_1ghz/handoff/$(TOP).lef
+HIST256_1GHZ_LEF_WORK ?= $(BUILD)/$(TOP)_hist256_1ghz/grade_lef
+.PHONY: check-hist256-1ghz-lef check-hist256-1ghz-lef-selftest
+check-hist256-1ghz-lef:
+	$(MAKE) --no-print-directory check-grade-lef GRADE_LEF_REFERENCE=$(HIST256_LEF) \
+	  GRADE_LEF=$(HIST256_1GHZ_LEF) GRADE_LEF_WORK=$(HIST256_1GHZ_LEF_WORK)
+
+check-hist256-1ghz-lef-selftest:
+	$(MAKE) --no-print-directory check-grade-lef-selftest GRADE_LEF_REFERENCE=$(HIST256_LEF) \
+	  GRADE_LEF_WORK=$(HIST256_1GHZ_LEF_WORK) GRADE_LEF_SELFTEST_OBSTRUCTION='--extend M6 100'

@@ -12,11 +12,17 @@ RTL copy must lie in that folder. Each --swap-file OLD=NEW lets the derivative
 name file NEW where the reference names OLD, and each --swap-macro OLD=NEW the
 same in the macro list. Every swap must take place, at the reference's own
 place in the list.
+
+With --configs REFERENCE LEVEL the two sign-off configurations' modes are
+compared too, their included files followed: the modes must be the same, the
+level's func mode must name --sdc and its shift mode --shift-sdc, and each of
+the two SDCs must set func_core_period to the limits' period.
 """
 
 import argparse
 import difflib
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path, PurePosixPath
@@ -52,6 +58,50 @@ def func_period(path):
     if not is_number(period) or period <= 0:
         raise Unreadable(f"{path} gives {GRADE_CLOCK} a func period of {period!r}")
     return period
+
+
+def config_modes(path, seen=None):
+    """The [[mode]] entries of a sign-off configuration and the files it includes."""
+    seen = set() if seen is None else seen
+    if path in seen:
+        raise Unreadable(f"{path} is included twice")
+    seen.add(path)
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"can't read {path}: {error}") from error
+    includes = config.get("include", [])
+    includes = [includes] if isinstance(includes, str) else includes
+    modes = []
+    for included in includes:
+        modes += config_modes(Path(included), seen)
+    modes += config.get("mode", [])
+    return modes
+
+
+def mode_table(path):
+    table = {}
+    for mode in config_modes(path):
+        name = mode.get("name")
+        if name in table:
+            raise Unreadable(f"{path} names mode {name!r} twice")
+        table[name] = mode.get("sdc")
+    return table
+
+
+def sdc_period_ps(path):
+    try:
+        text = Path(path).read_text(encoding="utf-8")
+    except OSError as error:
+        raise Unreadable(f"can't read {path}: {error}") from error
+    values = re.findall(r"^\s*set\s+func_core_period\s+(\S+)\s*$", text, re.M)
+    if len(values) != 1:
+        return None
+    try:
+        return float(values[0])
+    except ValueError:
+        return None
 
 
 def is_number(value):
@@ -207,6 +257,31 @@ class Comparison:
             for index, old, new in swapped:
                 self.allow(f"files[{index}]", f"{old} -> {new}")
 
+    def modes(self, reference_path, level_path, shift_sdc):
+        reference = mode_table(reference_path)
+        level = mode_table(level_path)
+        if sorted(reference, key=str) != sorted(level, key=str):
+            self.fail("modes", f"{sorted(reference, key=str)} in the reference, {sorted(level, key=str)} in the level")
+            return
+        wanted = {"func": self.sdc, "shift": shift_sdc}
+        for name in sorted(reference, key=str):
+            path = f"modes.{name}.sdc"
+            if name not in wanted:
+                if not same(reference[name], level[name]):
+                    self.fail(path, f"{show(reference[name])} in the reference, {show(level[name])} in the level")
+                continue
+            if level[name] != [wanted[name]]:
+                self.fail(path, f"{show(level[name])} in the level, must be exactly [{show(wanted[name])}]")
+                continue
+            period = sdc_period_ps(self.root / wanted[name])
+            if period is None or abs(period - self.period * 1000) > 1e-6:
+                self.fail(path, f"{wanted[name]} sets func_core_period to {period}, "
+                          f"not the limits' {self.period * 1000:g} ps")
+            elif same(reference[name], level[name]):
+                continue
+            else:
+                self.allow(path, f"{show(reference[name])} -> {show(level[name])}")
+
     def macros(self, reference, grade):
         if not (isinstance(reference, list) and isinstance(grade, list)
                 and all(isinstance(name, str) for name in reference + grade)):
@@ -238,6 +313,9 @@ def main():
     parser.add_argument("--derivative", action="store_true",
                         help="the reference is a level: its clk_core period and SDC stay, only the RTL folder differs")
     parser.add_argument("--rtl-folder", help="folder that the level's RTL copy must lie in")
+    parser.add_argument("--configs", nargs=2, type=Path, metavar=("REFERENCE", "LEVEL"),
+                        help="sign-off configurations whose modes are compared")
+    parser.add_argument("--shift-sdc", help="level's scan shift SDC, with --configs")
     parser.add_argument("--swap-file", action="append", default=[], metavar="OLD=NEW",
                         help="file name that the level names in place of the reference's")
     parser.add_argument("--swap-macro", action="append", default=[], metavar="OLD=NEW",
@@ -270,6 +348,15 @@ def main():
     comparison = Comparison(period, args.sdc, args.root, args.derivative, rtl_folder,
                             swaps["--swap-file"], swaps["--swap-macro"])
     comparison.walk(reference, grade, "")
+    if args.configs:
+        if not args.shift_sdc:
+            parser.error("--configs needs --shift-sdc")
+        try:
+            comparison.modes(args.configs[0], args.configs[1], args.shift_sdc)
+        except Unreadable as error:
+            print(f"check_grade_design: {error}")
+            print(f"{args.label} design: FAIL, input unreadable")
+            return 2
     if comparison.failures:
         print(f"{args.label} design: FAIL, {plural(comparison.failures, 'difference')} not allowed, {comparison.allowed} allowed")
         return 1

@@ -35,6 +35,7 @@ set classes {
   {write-back to bank 2}          {.}                                {^u_hist\.u_bank2\.u_mem/}
   {write-back to bank 3}          {.}                                {^u_hist\.u_bank3\.u_mem/}
   {history to sorter}             {^u_hist(_l[01])?\.}               {^u_sort_l[01]\.}
+  {seed engine}                   {.}                                {^u_ingress\.(seed_|need_l[01]|carrier_ready)}
   {lane 0 sorter}                 {.}                                {^u_sort_l0\.}
   {lane 1 sorter}                 {.}                                {^u_sort_l1\.}
   {CFAR to gate enables, FIFO full} {^u_cfar\.}                      {^u_cfar\.g_slot\[\d+\]\.u_gate\.|^u_fifo\.g_row\[\d+\]\.u_gate\.|^u_fifo\.full}
