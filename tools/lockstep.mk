@@ -13,6 +13,7 @@ LOCKSTEP_DESIGN := hist256/design.json
 LOCKSTEP_FAULT :=
 LOCKSTEP_OUT := $(LOCKSTEP_DIR)/check
 LOCKSTEP_ONLY :=
+LOCKSTEP_PERIOD := $(SIM_PERIOD)
 
 # release 1.2's macro models and the level's own
 LOCKSTEP_MODELS := $(addprefix $(SIM_ECO_SOURCE)/,$(SIM_MODELS)) models/fakeram7_256x256.sv
@@ -65,13 +66,21 @@ lockstep-runs: $(SIM_CELLS)
 	  log=$(LOCKSTEP_OUT)/$$name.log; \
 	  start=$$(date +%s%N); \
 	  if timeout $(LOCKSTEP_TIMEOUT) $(SIM) sim --threads 1 --build-threads 1 $$LOCKSTEP_SOURCES $(LOCKSTEP_LIBRARY) \
-	    --top lockstep_top "$$@" +period_ns=$(SIM_PERIOD) > $$log 2>&1; then code=0; else code=$$?; fi; \
+	    --top lockstep_top "$$@" +period_ns=$(LOCKSTEP_PERIOD) > $$log 2>&1; then code=0; else code=$$?; fi; \
 	  if [ $$code = 124 ]; then echo "lockstep: run timed out after $(LOCKSTEP_TIMEOUT) s" >> $$log; fi; \
 	  echo "$$code $$(( ($$(date +%s%N) - start) / 1000000 ))" > $$log.status; \
 	}; \
 	export -f lockstep_run; \
 	xargs -P $(THREADS) -L 1 bash -c 'lockstep_run "$$@"' lockstep_run < $(LOCKSTEP_OUT)/jobs.txt
 	@$(PYTHON) scripts/lockstep_summary.py $(LOCKSTEP_OUT)/jobs.txt
+
+# the same check on garret_npd_hist256_1ghz's copy, at the grade's period
+.PHONY: check-lockstep-hist256-1ghz
+check-lockstep-hist256-1ghz: lockstep-sources
+	@$(MAKE) --no-print-directory GRADE=hist256_1ghz grade-source
+	@$(MAKE) --no-print-directory lockstep-runs LOCKSTEP_LEVEL=$(SIM_HIST256_1GHZ_SOURCE) \
+	  LOCKSTEP_DESIGN=hist256_1ghz/design.json LOCKSTEP_OUT=$(LOCKSTEP_DIR)/check_hist256_1ghz \
+	  LOCKSTEP_PERIOD=$(SIM_GRADE_PERIOD)
 
 # Bad inputs: each fault patch on the level's copy must fail the whole check
 # with a mismatch, and broken results of a good run must fail the summary

@@ -117,6 +117,17 @@ sim-hist256: $(SIM_CELLS) sim-hist256-source
 
 hist256_sources = $(addprefix $(1)/,$(SIM_HIST256_RTL)) $(SIM_HIST256_MODELS) $(SIM_CELLS) $(SIM_KIT)
 
+# garret_npd_hist256_1ghz: the same runs on the grade's RTL copy, at the
+# grade's clk_core period
+SIM_HIST256_1GHZ_SOURCE := build/garret_npd_hist256_1ghz/source
+
+.PHONY: sim-hist256-1ghz-source sim-hist256-1ghz sim-xcheck-hist256-1ghz sim-hist256-1ghz-macro-clock-shift
+sim-hist256-1ghz-source: $(SIM_ECO_SOURCE)/ready
+	$(MAKE) --no-print-directory GRADE=hist256_1ghz grade-source
+
+sim-hist256-1ghz: $(SIM_CELLS) sim-hist256-1ghz-source
+	$(call sim_described,hist256_1ghz/design.json,$(call hist256_sources,$(SIM_HIST256_1GHZ_SOURCE)),$(SIM_GRADE_PERIOD),$(SIM_DIR)/poppy_hist256_1ghz)
+
 # every macro clock in shift at 10 ns, with the gates opened by test enable alone
 sim-macro-clock-shift: $(SIM_CELLS) sim-low-power-source
 	@mkdir -p $(SIM_DIR)/macro_clock_shift
@@ -129,6 +140,13 @@ sim-hist256-macro-clock-shift: $(SIM_CELLS) sim-hist256-source
 	@mkdir -p $(SIM_DIR)/macro_clock_shift_hist256
 	@status=0; \
 	$(call sim_judge,macro-clock-shift-hist256,$(SIM_POPPY) +define+MERGED_HISTORY $(call hist256_sources,$(SIM_HIST256_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift_hist256/shift.log) \
+	exit $$status
+
+# the same on the grade's copy
+sim-hist256-1ghz-macro-clock-shift: $(SIM_CELLS) sim-hist256-1ghz-source
+	@mkdir -p $(SIM_DIR)/macro_clock_shift_hist256_1ghz
+	@status=0; \
+	$(call sim_judge,macro-clock-shift-hist256-1ghz,$(SIM_POPPY) +define+MERGED_HISTORY $(call hist256_sources,$(SIM_HIST256_1GHZ_SOURCE)) tests/scan/macro_clock_shift_tb.sv --top macro_clock_shift_tb,$(SIM_DIR)/macro_clock_shift_hist256_1ghz/shift.log) \
 	exit $$status
 
 # Hand mutants of the macro clock gates, each applied to a copy of the level's
@@ -274,6 +292,12 @@ sim-xcheck-hist256: $(SIM_CELLS) sim-hist256-source
 	$(call sim_judge,xcheck-hist256,$(SIM_POPPY) $(SIM_HIST256_SOURCES) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_PERIOD),$(SIM_DIR)/xcheck_hist256/xcheck.log) \
 	exit $$status
 
+sim-xcheck-hist256-1ghz: $(SIM_CELLS) sim-hist256-1ghz-source
+	@mkdir -p $(SIM_DIR)/xcheck_hist256_1ghz
+	@status=0; \
+	$(call sim_judge,xcheck-hist256-1ghz,$(SIM_POPPY) $(call hist256_sources,$(SIM_HIST256_1GHZ_SOURCE)) tb/garret_npd_xcheck_tb.sv --top garret_npd_xcheck_tb +period_ns=$(SIM_GRADE_PERIOD),$(SIM_DIR)/xcheck_hist256_1ghz/xcheck.log) \
+	exit $$status
+
 # design in two states from random starts, against the four-state run
 sim-random: $(SIM_CELLS)
 	@mkdir -p $(SIM_DIR)/random
@@ -287,6 +311,7 @@ SCAN_SIM_CELLS := $(SCAN_SIM_DIR)/cells/asap7_lvt.v
 
 # the macro models that a level's netlist instantiates
 SCAN_SIM_MODELS_hist256 = $(SIM_HIST256_MODELS)
+SCAN_SIM_MODELS_hist256_1ghz = $(SIM_HIST256_MODELS)
 SCAN_SIM_MODELS = $(or $(SCAN_SIM_MODELS_$(GRADE)),$(SIM_MODELS))
 
 # $(1) folder of scan_chains.svh, $(2) netlist, $(3) work folder
