@@ -246,6 +246,7 @@ ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(CI_DIR) \
 	  "model=$(PYTHON) -m unittest tests/test_model.py" \
 	  "cases=$(PYTHON) tests/gen_cases.py --check" \
+	  "run-steps-selftest=$(MAKE) check-run-steps-selftest" \
 	  "unit=$(MAKE) -C tests/unit test JOBS=4" \
 	  "unit-lint=$(MAKE) -C tests/unit lint" \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function" \
@@ -416,3 +417,66 @@ signoff:
 	  "hist256-clock-slew=$(MAKE) hist256-check-clock-slew"
 
 .PHONY: signoff
+
+# The runner on plans of shell steps. Groups a and b must overlap, since a
+# waits for a flag that b sets, and c must wait until one of them has ended,
+# since the three outweigh the budget. A failed step must fail the run, name
+# itself and hold back the rest of its group and the last steps, while other
+# groups finish. A failed first step holds back every group, and a malformed
+# step or a group over the budget refuses the plan.
+RUN_STEPS ?= scripts/run_steps.py
+RUN_STEPS_BUDGET ?= 4
+RUN_STEPS_SELFTEST := $(CURDIR)/$(BUILD)/selftest/run_steps
+check-run-steps-selftest:
+	rm -rf $(RUN_STEPS_SELFTEST)
+	mkdir -p $(RUN_STEPS_SELFTEST)
+	cd $(RUN_STEPS_SELFTEST) && $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir good.logs --budget $(RUN_STEPS_BUDGET) \
+	  "first=touch first" \
+	  --group a 2 "a-wait=test -e first && for i in \$$(seq 50); do test -e b && break; sleep 0.1; done; test -e b" "a-end=touch a_end" \
+	  --group b 2 "b-flag=touch b; sleep 1" "b-end=touch b_end" \
+	  --group c 3 "c-after=test -e a_end -o -e b_end" \
+	  --last "last=test -e a_end -a -e b_end" > good.txt 2>&1 \
+	  || { cat good.txt; echo "run_steps failed the good plan"; exit 1; }
+	grep -x "7 passed, 0 failed" $(RUN_STEPS_SELFTEST)/good.txt
+	grep -E "^start b at .*, 4 of $(RUN_STEPS_BUDGET) in use" $(RUN_STEPS_SELFTEST)/good.txt
+	grep -E "^PASS  c-after +[0-9.]+ s  c$$" $(RUN_STEPS_SELFTEST)/good.txt
+	grep "^wall clock" $(RUN_STEPS_SELFTEST)/good.txt
+
+	cd $(RUN_STEPS_SELFTEST) && if $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir failing.logs --budget $(RUN_STEPS_BUDGET) \
+	  --group x 1 "x-fail=echo planted failure; false" "x-after=touch x_after" \
+	  --group y 1 "y-slow=sleep 0.5" "y-end=touch y_end" \
+	  --last "z=touch z" > failing.txt 2>&1; then \
+	  cat failing.txt; echo "run_steps passed a plan with a failing step"; exit 1; fi
+	grep -E "^FAIL  x-fail +[0-9.]+ s  x  exit 1, log failing.logs/x-fail.log" $(RUN_STEPS_SELFTEST)/failing.txt
+	grep -q "planted failure" $(RUN_STEPS_SELFTEST)/failing.txt
+	grep -E "^FAIL  x-after +0.0 s  x  not run: x-fail failed" $(RUN_STEPS_SELFTEST)/failing.txt
+	grep -E "^FAIL  z +0.0 s  last  not run: x-fail failed" $(RUN_STEPS_SELFTEST)/failing.txt
+	grep -E "^PASS  y-end " $(RUN_STEPS_SELFTEST)/failing.txt
+	grep -x "2 passed, 3 failed" $(RUN_STEPS_SELFTEST)/failing.txt
+	test -e $(RUN_STEPS_SELFTEST)/y_end -a ! -e $(RUN_STEPS_SELFTEST)/x_after -a ! -e $(RUN_STEPS_SELFTEST)/z
+
+	cd $(RUN_STEPS_SELFTEST) && if $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir first.logs --budget $(RUN_STEPS_BUDGET) \
+	  "first-fail=false" --group g 1 "g-step=touch g_step" > first.txt 2>&1; then \
+	  cat first.txt; echo "run_steps passed a plan whose first step fails"; exit 1; fi
+	grep -E "^FAIL  g-step +0.0 s  g  not run: first-fail failed" $(RUN_STEPS_SELFTEST)/first.txt
+	test ! -e $(RUN_STEPS_SELFTEST)/g_step
+
+	cd $(RUN_STEPS_SELFTEST) && if $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir malformed.logs --budget $(RUN_STEPS_BUDGET) \
+	  "ok=touch ok" --group g 1 "g-ok=true" "no-command" > malformed.txt 2>&1; then \
+	  cat malformed.txt; echo "run_steps passed a malformed step"; exit 1; fi
+	grep -x "malformed step: 'no-command'" $(RUN_STEPS_SELFTEST)/malformed.txt
+	test ! -e $(RUN_STEPS_SELFTEST)/ok
+
+	cd $(RUN_STEPS_SELFTEST) && if $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir heavy.logs --budget $(RUN_STEPS_BUDGET) \
+	  --group heavy $$(($(RUN_STEPS_BUDGET) + 1)) "heavy=true" > heavy.txt 2>&1; then \
+	  cat heavy.txt; echo "run_steps passed a group over the budget"; exit 1; fi
+	grep "^run_steps: group heavy weighs .*, over the budget" $(RUN_STEPS_SELFTEST)/heavy.txt
+
+	cd $(RUN_STEPS_SELFTEST) && if $(PYTHON) $(abspath $(RUN_STEPS)) --log-dir serial.logs \
+	  "one=true" "two=false" "three=true" > serial.txt 2>&1; then \
+	  cat serial.txt; echo "run_steps passed a serial plan with a failing step"; exit 1; fi
+	grep -E "^FAIL  two +[0-9.]+ s  exit 1, log serial.logs/two.log$$" $(RUN_STEPS_SELFTEST)/serial.txt
+	grep -E "^PASS  three +[0-9.]+ s$$" $(RUN_STEPS_SELFTEST)/serial.txt
+	grep -x "2 passed, 1 failed" $(RUN_STEPS_SELFTEST)/serial.txt
+	@echo "check-run-steps-selftest: the groups overlapped within the budget and every bad plan failed as it should"
+.PHONY: check-run-steps-selftest
