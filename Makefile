@@ -283,140 +283,213 @@ ci:
 
 .PHONY: ci
 
-# full sign-off: the three layouts rebuilt from committed files, release
-# 1.0's, the spare cells on it (1.1) and the metal-only threshold change on
-# that (1.2), each signed off by the sign-off command under its own
-# configuration, then the project's own checks on the layout of 1.2, which the
-# hand-off takes, then the speed grade at 1 GHz, garret_npd_low_power, the
-# compact derivative garret_npd_compact and last the memory derivative
-# garret_npd_hist256, each with its own checks
+# full sign-off: every layout rebuilt from committed files, one after the
+# other, since each level takes its pins from the one before it (release 1.0,
+# its spare cells 1.1, the metal-only threshold change 1.2, then the speed
+# grade at 1 GHz and garret_npd_low_power on 1.2, the compact derivative
+# garret_npd_compact on the low-power level, the memory derivative
+# garret_npd_hist256 on the compact and its speed grade garret_npd_hist256_1ghz
+# on that). Then each configuration is signed off by the sign-off command
+# beside its own checks, in groups side by side, and last the abstracts are
+# compared level against level.
 SIGNOFF_ARGS ?=
 SPARE_CONFIG := signoff/$(TOP)_spares.toml
 THRESHOLD_CONFIG := signoff/$(TOP)_threshold.toml
-signoff:
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps \
-	  "layout=$(MAKE) final" \
-	  "signoff=signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
-	  "spares=$(MAKE) final-spares" \
-	  "signoff-spares=signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS)" \
-	  "eco-source=$(MAKE) eco-source" \
-	  "eco-synthesis=$(MAKE) eco-threshold-synth" \
-	  "eco-layout=$(MAKE) final-eco-threshold" \
-	  "signoff-threshold=signoff run $(THRESHOLD_CONFIG) $(SIGNOFF_ARGS)" \
-	  "handoff=$(MAKE) handoff" \
-	  "handoff-sdc-selftest=$(MAKE) check-handoff-sdc-selftest" \
-	  "gds-layers=$(MAKE) gds-layers" \
-	  "bench-simulator=$(MAKE) sim" \
-	  "bench-simulator-eco=$(MAKE) sim-eco-threshold" \
-	  "xcheck=$(MAKE) sim-xcheck" \
-	  "random-starts=$(MAKE) sim-random" \
-	  "equiv-spares=$(MAKE) equiv-spares" \
-	  "equiv-eco=$(MAKE) equiv-eco-threshold" \
-	  "equiv-eco-unpatched=$(MAKE) equiv-eco-threshold-unpatched" \
-	  "scan-shift-spares=$(MAKE) scan-shift-spares" \
-	  "scan-shift-eco=$(MAKE) scan-shift-eco-threshold" \
-	  "vt=$(PYTHON) scripts/vt_report.py $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
-	  "floorplan=$(PD_CHECK) $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
-	  "spare-check-spares=$(MAKE) check-spares" \
-	  "spare-check-spares-selftest=$(MAKE) check-spares-selftest" \
-	  "spare-check-eco=$(MAKE) check-spares-eco-threshold" \
-	  "spare-check-eco-selftest=$(MAKE) check-spares-eco-threshold-selftest" \
-	  "clock-tree=$(MAKE) clock-report" \
-	  "clock-slew=$(MAKE) check-clock-slew" \
-	  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest" \
-	  "grade-design=$(MAKE) check-grade-design" \
-	  "grade-design-selftest=$(MAKE) check-grade-design-selftest" \
-	  "grade-layout=$(MAKE) grade-final-spares" \
-	  "signoff-grade=signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS)" \
-	  "grade-classes=$(MAKE) grade-timing-classes CLASS_STAGE=spares" \
-	  "grade-handoff=$(MAKE) grade-handoff" \
-	  "grade-lef=$(MAKE) check-grade-lef" \
-	  "grade-lef-selftest=$(MAKE) check-grade-lef-selftest" \
-	  "grade-bench-simulator=$(MAKE) sim-grade" \
-	  "grade-xcheck=$(MAKE) sim-xcheck-grade" \
-	  "grade-equiv=$(MAKE) grade-equiv-spares" \
-	  "grade-scan-shift=$(MAKE) scan-shift-grade" \
-	  "grade-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
-	  "grade-floorplan=$(MAKE) grade-check-floorplan-final" \
-	  "grade-spare-check=$(MAKE) grade-check-spares" \
-	  "grade-spare-check-selftest=$(MAKE) grade-check-spares-selftest" \
-	  "grade-clock-tree=$(MAKE) grade-clock-report" \
-	  "grade-clock-slew=$(MAKE) grade-check-clock-slew" \
-	  "low-power-design=$(MAKE) check-low-power-design" \
-	  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
-	  "low-power-bench-simulator=$(MAKE) sim-low-power" \
-	  "low-power-xcheck=$(MAKE) sim-xcheck-low-power" \
-	  "low-power-shift-rtl=$(MAKE) sim-macro-clock-shift" \
-	  "low-power-gate-mutants=$(MAKE) check-gate-mutants" \
-	  "low-power-gate-mutants-selftest=$(MAKE) check-gate-mutants-selftest" \
-	  "low-power-read-rule=$(MAKE) check-read-rule" \
-	  "low-power-read-rule-selftest=$(MAKE) check-read-rule-selftest" \
-	  "low-power-read-rule-survivors=$(MAKE) check-read-rule-survivors" \
-	  "low-power-layout=$(MAKE) low-power-final-spares" \
-	  "signoff-low-power=signoff run $(LOW_POWER_CONFIG) $(SIGNOFF_ARGS)" \
-	  "low-power-classes=$(MAKE) low-power-timing-classes CLASS_STAGE=spares" \
-	  "low-power-handoff=$(MAKE) low-power-handoff" \
-	  "low-power-lef=$(MAKE) check-low-power-lef" \
-	  "low-power-equiv=$(MAKE) low-power-equiv-spares" \
-	  "low-power-scan-shift=$(MAKE) low-power-scan-shift-grade" \
-	  "low-power-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def" \
-	  "low-power-floorplan=$(MAKE) low-power-check-floorplan-final" \
-	  "low-power-gates-selftest=$(MAKE) low-power-check-floorplan-gates-selftest" \
-	  "low-power-spare-check=$(MAKE) low-power-check-spares" \
-	  "low-power-spare-check-selftest=$(MAKE) low-power-check-spares-selftest" \
-	  "low-power-clock-tree=$(MAKE) low-power-clock-report" \
-	  "low-power-clock-slew=$(MAKE) low-power-check-clock-slew" \
-	  "compact-design=$(MAKE) check-compact-design" \
-	  "compact-design-selftest=$(MAKE) check-compact-design-selftest" \
-	  "compact-bench-simulator=$(MAKE) sim-compact" \
-	  "compact-xcheck=$(MAKE) sim-xcheck-compact" \
-	  "compact-layout=$(MAKE) compact-final-spares" \
-	  "signoff-compact=signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS)" \
-	  "compact-classes=$(MAKE) compact-timing-classes CLASS_STAGE=spares" \
-	  "compact-handoff=$(MAKE) compact-handoff" \
-	  "compact-lef=$(MAKE) check-compact-lef" \
-	  "compact-lef-selftest=$(MAKE) check-compact-lef-selftest" \
-	  "compact-pin-table=$(MAKE) check-compact-pin-table" \
-	  "compact-pin-table-selftest=$(MAKE) check-compact-pin-table-selftest" \
-	  "compact-equiv=$(MAKE) compact-equiv-spares" \
-	  "compact-scan-shift=$(MAKE) compact-scan-shift-grade" \
-	  "compact-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def" \
-	  "compact-floorplan=$(MAKE) compact-check-floorplan-final" \
-	  "floorplan-utilization-selftest=$(MAKE) check-floorplan-utilization-selftest" \
-	  "compact-gates-selftest=$(MAKE) compact-check-floorplan-gates-selftest" \
-	  "compact-spare-check=$(MAKE) compact-check-spares" \
-	  "compact-spare-check-selftest=$(MAKE) compact-check-spares-selftest" \
-	  "compact-clock-tree=$(MAKE) compact-clock-report" \
-	  "compact-clock-slew=$(MAKE) compact-check-clock-slew" \
-	  "hist256-design=$(MAKE) check-hist256-design" \
-	  "hist256-design-selftest=$(MAKE) check-hist256-design-selftest" \
-	  "hist256-bench-simulator=$(MAKE) sim-hist256" \
-	  "hist256-xcheck=$(MAKE) sim-xcheck-hist256" \
-	  "hist256-lockstep=$(MAKE) check-lockstep" \
-	  "hist256-lockstep-selftest=$(MAKE) check-lockstep-selftest" \
-	  "hist256-shift-rtl=$(MAKE) sim-hist256-macro-clock-shift" \
-	  "hist256-gate-mutants=$(MAKE) check-hist256-gate-mutants" \
-	  "hist256-read-rule=$(MAKE) check-hist256-read-rule" \
-	  "hist256-read-rule-selftest=$(MAKE) check-hist256-read-rule-selftest" \
-	  "hist256-read-rule-survivors=$(MAKE) check-hist256-read-rule-survivors" \
-	  "hist256-layout=$(MAKE) hist256-final-spares" \
-	  "signoff-hist256=signoff run $(HIST256_CONFIG) $(SIGNOFF_ARGS)" \
-	  "hist256-classes=$(MAKE) hist256-timing-classes CLASS_STAGE=spares" \
-	  "hist256-handoff=$(MAKE) hist256-handoff" \
-	  "hist256-lef=$(MAKE) check-hist256-lef" \
-	  "hist256-lef-selftest=$(MAKE) check-hist256-lef-selftest" \
-	  "hist256-equiv=$(MAKE) hist256-equiv-spares" \
-	  "hist256-scan-shift=$(MAKE) hist256-scan-shift-grade" \
-	  "hist256-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_hist256/spares_final/$(TOP).def" \
-	  "hist256-floorplan=$(MAKE) hist256-check-floorplan-final" \
-	  "hist256-floorplan-selftest=$(MAKE) check-hist256-floorplan-selftest" \
-	  "hist256-gates-selftest=$(MAKE) hist256-check-floorplan-gates-selftest" \
-	  "hist256-spare-check=$(MAKE) hist256-check-spares" \
-	  "hist256-spare-check-selftest=$(MAKE) hist256-check-spares-selftest" \
-	  "hist256-clock-tree=$(MAKE) hist256-clock-report" \
-	  "hist256-clock-slew=$(MAKE) hist256-check-clock-slew"
 
-.PHONY: signoff
+# Threads held by each group, within STEP_BUDGET. Without -j a sign-off run
+# takes every core: garret_npd_hist256's ran 812 s beside another sign-off on
+# 8161 s of CPU (10 cores on average, over 5 for 93% of the run) and held up
+# to 14.5 GB across its processes (8.9 GB on average, 6.5 GB in the largest).
+# At 5 cores at most three runs fit the budget, in 44 GB if their peaks meet.
+SIGNOFF_CORES := 5
+CHECK_THREADS := $(THREADS)
+BENCH_THREADS := 2
+STEP_BUDGET ?= 15
+
+SIGNOFF_LAYOUTS = \
+  "layout=$(MAKE) final" \
+  "spares=$(MAKE) final-spares" \
+  "eco-source=$(MAKE) eco-source" \
+  "bench-cells=$(MAKE) $(SIM_CELLS)" \
+  "eco-synthesis=$(MAKE) eco-threshold-synth" \
+  "eco-layout=$(MAKE) final-eco-threshold" \
+  "grade-layout=$(MAKE) grade-final-spares" \
+  "low-power-layout=$(MAKE) low-power-final-spares" \
+  "compact-layout=$(MAKE) compact-final-spares" \
+  "hist256-layout=$(MAKE) hist256-final-spares" \
+  "hist256-1ghz-layout=$(MAKE) hist256-1ghz-final-spares"
+
+# sign-off runs
+SIGNOFF_RUNS = \
+  --group release-1.0 $(SIGNOFF_CORES) "signoff=signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group release-1.1 $(SIGNOFF_CORES) "signoff-spares=signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group release-1.2 $(SIGNOFF_CORES) "signoff-threshold=signoff run $(THRESHOLD_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group grade $(SIGNOFF_CORES) "signoff-grade=signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group low-power $(SIGNOFF_CORES) "signoff-low-power=signoff run $(LOW_POWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group compact $(SIGNOFF_CORES) "signoff-compact=signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group hist256 $(SIGNOFF_CORES) "signoff-hist256=signoff run $(HIST256_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)" \
+  --group hist256-1ghz $(SIGNOFF_CORES) "signoff-hist256-1ghz=signoff run $(HIST256_1GHZ_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"
+
+# Every make in build/garret_npd stays in this group, because the checks of
+# releases 1.1 and 1.2 share its equivalence reference and scan folders.
+SIGNOFF_RELEASE_CHECKS = --group release-checks $(CHECK_THREADS) \
+  "handoff=$(MAKE) handoff" \
+  "handoff-sdc-selftest=$(MAKE) check-handoff-sdc-selftest" \
+  "gds-layers=$(MAKE) gds-layers" \
+  "equiv-spares=$(MAKE) equiv-spares" \
+  "equiv-eco=$(MAKE) equiv-eco-threshold" \
+  "equiv-eco-unpatched=$(MAKE) equiv-eco-threshold-unpatched" \
+  "scan-shift-spares=$(MAKE) scan-shift-spares" \
+  "scan-shift-eco=$(MAKE) scan-shift-eco-threshold" \
+  "vt=$(PYTHON) scripts/vt_report.py $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
+  "floorplan=$(PD_CHECK) $(ECO_THRESHOLD_FINAL)/$(TOP).def" \
+  "spare-check-spares=$(MAKE) check-spares" \
+  "spare-check-spares-selftest=$(MAKE) check-spares-selftest" \
+  "spare-check-eco=$(MAKE) check-spares-eco-threshold" \
+  "spare-check-eco-selftest=$(MAKE) check-spares-eco-threshold-selftest" \
+  "clock-tree=$(MAKE) clock-report" \
+  "clock-slew=$(MAKE) check-clock-slew" \
+  "clock-slew-selftest=$(MAKE) check-clock-slew-selftest"
+
+SIGNOFF_GRADE_CHECKS = --group grade-checks $(CHECK_THREADS) \
+  "grade-design=$(MAKE) check-grade-design" \
+  "grade-design-selftest=$(MAKE) check-grade-design-selftest" \
+  "grade-classes=$(MAKE) grade-timing-classes CLASS_STAGE=spares" \
+  "grade-handoff=$(MAKE) grade-handoff" \
+  "grade-equiv=$(MAKE) grade-equiv-spares" \
+  "grade-scan-shift=$(MAKE) scan-shift-grade" \
+  "grade-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_1ghz/spares_final/$(TOP).def" \
+  "grade-floorplan=$(MAKE) grade-check-floorplan-final" \
+  "grade-spare-check=$(MAKE) grade-check-spares" \
+  "grade-spare-check-selftest=$(MAKE) grade-check-spares-selftest" \
+  "grade-clock-tree=$(MAKE) grade-clock-report" \
+  "grade-clock-slew=$(MAKE) grade-check-clock-slew"
+
+SIGNOFF_LOW_POWER_CHECKS = --group low-power-checks $(CHECK_THREADS) \
+  "low-power-design=$(MAKE) check-low-power-design" \
+  "low-power-design-selftest=$(MAKE) check-low-power-design-selftest" \
+  "low-power-classes=$(MAKE) low-power-timing-classes CLASS_STAGE=spares" \
+  "low-power-handoff=$(MAKE) low-power-handoff" \
+  "low-power-equiv=$(MAKE) low-power-equiv-spares" \
+  "low-power-scan-shift=$(MAKE) low-power-scan-shift-grade" \
+  "low-power-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_low_power/spares_final/$(TOP).def" \
+  "low-power-floorplan=$(MAKE) low-power-check-floorplan-final" \
+  "low-power-gates-selftest=$(MAKE) low-power-check-floorplan-gates-selftest" \
+  "low-power-spare-check=$(MAKE) low-power-check-spares" \
+  "low-power-spare-check-selftest=$(MAKE) low-power-check-spares-selftest" \
+  "low-power-clock-tree=$(MAKE) low-power-clock-report" \
+  "low-power-clock-slew=$(MAKE) low-power-check-clock-slew"
+
+SIGNOFF_COMPACT_CHECKS = --group compact-checks $(CHECK_THREADS) \
+  "compact-design=$(MAKE) check-compact-design" \
+  "compact-design-selftest=$(MAKE) check-compact-design-selftest" \
+  "compact-classes=$(MAKE) compact-timing-classes CLASS_STAGE=spares" \
+  "compact-handoff=$(MAKE) compact-handoff" \
+  "compact-equiv=$(MAKE) compact-equiv-spares" \
+  "compact-scan-shift=$(MAKE) compact-scan-shift-grade" \
+  "compact-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_compact/spares_final/$(TOP).def" \
+  "compact-floorplan=$(MAKE) compact-check-floorplan-final" \
+  "floorplan-utilization-selftest=$(MAKE) check-floorplan-utilization-selftest" \
+  "compact-gates-selftest=$(MAKE) compact-check-floorplan-gates-selftest" \
+  "compact-spare-check=$(MAKE) compact-check-spares" \
+  "compact-spare-check-selftest=$(MAKE) compact-check-spares-selftest" \
+  "compact-clock-tree=$(MAKE) compact-clock-report" \
+  "compact-clock-slew=$(MAKE) compact-check-clock-slew"
+
+SIGNOFF_HIST256_CHECKS = --group hist256-checks $(CHECK_THREADS) \
+  "hist256-design=$(MAKE) check-hist256-design" \
+  "hist256-design-selftest=$(MAKE) check-hist256-design-selftest" \
+  "hist256-classes=$(MAKE) hist256-timing-classes CLASS_STAGE=spares" \
+  "hist256-handoff=$(MAKE) hist256-handoff" \
+  "hist256-equiv=$(MAKE) hist256-equiv-spares" \
+  "hist256-scan-shift=$(MAKE) hist256-scan-shift-grade" \
+  "hist256-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_hist256/spares_final/$(TOP).def" \
+  "hist256-floorplan=$(MAKE) hist256-check-floorplan-final" \
+  "hist256-floorplan-selftest=$(MAKE) check-hist256-floorplan-selftest" \
+  "hist256-gates-selftest=$(MAKE) hist256-check-floorplan-gates-selftest" \
+  "hist256-spare-check=$(MAKE) hist256-check-spares" \
+  "hist256-spare-check-selftest=$(MAKE) hist256-check-spares-selftest" \
+  "hist256-clock-tree=$(MAKE) hist256-clock-report" \
+  "hist256-clock-slew=$(MAKE) hist256-check-clock-slew"
+
+SIGNOFF_HIST256_1GHZ_CHECKS = --group hist256-1ghz-checks $(CHECK_THREADS) \
+  "hist256-1ghz-design=$(MAKE) check-hist256-1ghz-design" \
+  "hist256-1ghz-design-selftest=$(MAKE) check-hist256-1ghz-design-selftest" \
+  "hist256-1ghz-classes=$(MAKE) hist256-1ghz-timing-classes CLASS_STAGE=spares" \
+  "hist256-1ghz-handoff=$(MAKE) hist256-1ghz-handoff" \
+  "hist256-1ghz-equiv=$(MAKE) hist256-1ghz-equiv-spares" \
+  "hist256-1ghz-scan-shift=$(MAKE) hist256-1ghz-scan-shift-grade" \
+  "hist256-1ghz-vt=$(PYTHON) scripts/vt_report.py $(BUILD)/$(TOP)_hist256_1ghz/spares_final/$(TOP).def" \
+  "hist256-1ghz-floorplan=$(MAKE) hist256-1ghz-check-floorplan-final" \
+  "hist256-1ghz-gates-selftest=$(MAKE) hist256-1ghz-check-floorplan-gates-selftest" \
+  "hist256-1ghz-spare-check=$(MAKE) hist256-1ghz-check-spares" \
+  "hist256-1ghz-spare-check-selftest=$(MAKE) hist256-1ghz-check-spares-selftest" \
+  "hist256-1ghz-clock-tree=$(MAKE) hist256-1ghz-clock-report" \
+  "hist256-1ghz-clock-slew=$(MAKE) hist256-1ghz-check-clock-slew"
+
+# Every run of the simulator with the cache in build/bench/poppy stays in
+# this group, so that no two runs write that cache at once.
+SIGNOFF_BENCH = --group bench $(BENCH_THREADS) \
+  "bench-simulator=$(MAKE) sim" \
+  "bench-simulator-eco=$(MAKE) sim-eco-threshold" \
+  "xcheck=$(MAKE) sim-xcheck" \
+  "random-starts=$(MAKE) sim-random" \
+  "grade-bench-simulator=$(MAKE) sim-grade" \
+  "grade-xcheck=$(MAKE) sim-xcheck-grade" \
+  "low-power-bench-simulator=$(MAKE) sim-low-power" \
+  "low-power-xcheck=$(MAKE) sim-xcheck-low-power" \
+  "low-power-shift-rtl=$(MAKE) sim-macro-clock-shift" \
+  "low-power-gate-mutants=$(MAKE) check-gate-mutants" \
+  "low-power-gate-mutants-selftest=$(MAKE) check-gate-mutants-selftest" \
+  "compact-bench-simulator=$(MAKE) sim-compact" \
+  "compact-xcheck=$(MAKE) sim-xcheck-compact" \
+  "hist256-bench-simulator=$(MAKE) sim-hist256" \
+  "hist256-xcheck=$(MAKE) sim-xcheck-hist256" \
+  "hist256-shift-rtl=$(MAKE) sim-hist256-macro-clock-shift" \
+  "hist256-gate-mutants=$(MAKE) check-hist256-gate-mutants" \
+  "hist256-1ghz-bench-simulator=$(MAKE) sim-hist256-1ghz" \
+  "hist256-1ghz-xcheck=$(MAKE) sim-xcheck-hist256-1ghz" \
+  "hist256-1ghz-shift-rtl=$(MAKE) sim-hist256-1ghz-macro-clock-shift"
+
+# read-data rule and lockstep runs, four simulator runs at a time
+SIGNOFF_RULES = --group rules $(THREADS) \
+  "low-power-read-rule=$(MAKE) check-read-rule" \
+  "low-power-read-rule-selftest=$(MAKE) check-read-rule-selftest" \
+  "low-power-read-rule-survivors=$(MAKE) check-read-rule-survivors" \
+  "hist256-read-rule=$(MAKE) check-hist256-read-rule" \
+  "hist256-read-rule-selftest=$(MAKE) check-hist256-read-rule-selftest" \
+  "hist256-read-rule-survivors=$(MAKE) check-hist256-read-rule-survivors" \
+  "hist256-lockstep=$(MAKE) check-lockstep" \
+  "hist256-lockstep-selftest=$(MAKE) check-lockstep-selftest" \
+  "hist256-1ghz-lockstep=$(MAKE) check-lockstep-hist256-1ghz"
+
+# Each abstract is compared with the hand-off of the level before it, which
+# another group writes, so these run after every group.
+SIGNOFF_ABSTRACTS = --last \
+  "grade-lef=$(MAKE) check-grade-lef" \
+  "grade-lef-selftest=$(MAKE) check-grade-lef-selftest" \
+  "low-power-lef=$(MAKE) check-low-power-lef" \
+  "compact-lef=$(MAKE) check-compact-lef" \
+  "compact-lef-selftest=$(MAKE) check-compact-lef-selftest" \
+  "compact-pin-table=$(MAKE) check-compact-pin-table" \
+  "compact-pin-table-selftest=$(MAKE) check-compact-pin-table-selftest" \
+  "hist256-lef=$(MAKE) check-hist256-lef" \
+  "hist256-lef-selftest=$(MAKE) check-hist256-lef-selftest" \
+  "hist256-1ghz-lef=$(MAKE) check-hist256-1ghz-lef" \
+  "hist256-1ghz-lef-selftest=$(MAKE) check-hist256-1ghz-lef-selftest"
+
+SIGNOFF_PLAN = $(SIGNOFF_LAYOUTS) $(SIGNOFF_RUNS) $(SIGNOFF_RELEASE_CHECKS) $(SIGNOFF_GRADE_CHECKS) \
+  $(SIGNOFF_LOW_POWER_CHECKS) $(SIGNOFF_COMPACT_CHECKS) $(SIGNOFF_HIST256_CHECKS) $(SIGNOFF_HIST256_1GHZ_CHECKS) \
+  $(SIGNOFF_BENCH) $(SIGNOFF_RULES) $(SIGNOFF_ABSTRACTS)
+
+signoff:
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps --budget $(STEP_BUDGET) $(SIGNOFF_PLAN)
+
+# the plan of the full sign-off, printed and not run
+signoff-plan:
+	@$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/signoff_steps --budget $(STEP_BUDGET) --list $(SIGNOFF_PLAN)
+
+.PHONY: signoff signoff-plan
 
 # The runner on plans of shell steps. Groups a and b must overlap, since a
 # waits for a flag that b sets, and c must wait until one of them has ended,

@@ -5,6 +5,7 @@ GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 LOW_POWER_CONFIG := signoff/$(TOP)_low_power.toml
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 HIST256_CONFIG := signoff/$(TOP)_hist256.toml
+HIST256_1GHZ_CONFIG := signoff/$(TOP)_hist256_1ghz.toml
 
 # the level's own copy of release 1.2's RTL, with the level's patches
 ifneq ($(GRADE),)
