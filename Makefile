@@ -286,6 +286,10 @@ ci:
 	  "hist256-source=$(MAKE) hist256-grade-source" \
 	  "hist256-lockstep=$(MAKE) check-lockstep" \
 	  "function-hist256=signoff run $(HIST256_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_hist256" \
+	  "hist256-1ghz-design=$(MAKE) check-hist256-1ghz-design" \
+	  "hist256-1ghz-design-selftest=$(MAKE) check-hist256-1ghz-design-selftest" \
+	  "hist256-1ghz-source=$(MAKE) hist256-1ghz-grade-source" \
+	  "function-hist256-1ghz=signoff run $(HIST256_1GHZ_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_function_hist256_1ghz" \
 	  "place=$(MAKE) place" \
 	  "equiv-placed=$(MAKE) equiv-placed" \
 	  "floorplan=$(MAKE) check-floorplan" \
