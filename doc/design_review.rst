@@ -21,7 +21,10 @@ outline, keep-out, band widths, room above the band and pins per edge
 recomputed. Rows HW1 to HW6 come from a review of the memory derivative
 garret_npd_hist256, its history, top-level and seeding RTL and the kit's
 views of both history macros, with cases worked through the merged read,
-write-back and seeding, and its power and leakage estimated again.
+write-back and seeding, and its power and leakage estimated again. Rows
+HG1 to HG5 come from a review of the speed grade garret_npd_hist256_1ghz,
+its limits beside release 1.6's and release 1.3's, and the build and
+sign-off set-up that the plan leans on.
 
 Bench runs are named by their plusarg (+test=NAME).
 
@@ -610,6 +613,72 @@ Bench runs are named by their plusarg (+test=NAME).
      - minor
      - The trials are compared with run 30.
      - the placement trial table in the run notes of the memory derivative
+   * - HG1
+     - Each derivative takes its pins and frozen table from the level
+       before it (the compact level from release 1.4's level's final DEF,
+       the memory derivative from the compact's, the grade from release
+       1.6's), so the layouts form one line, and only release 1.3's grade
+       branches off. A chain started beside its predecessor finds no DEF or
+       copies a partial one, and every layout stamp hashes the thread
+       count, so a chain pinned to another count would rebuild its layouts,
+       not byte for byte. In one line, eight configurations take more than
+       the 181 min of seven.
+     - moderate
+     - make signoff builds every layout once, in dependency order, at the
+       flow's 4 threads, then runs the sign-offs and each level's own
+       checks side by side in groups, each at a pinned thread count, with
+       their sum within the machine's cores. A step that fails in any group
+       fails the run.
+     - the step record of the clean-clone record run and of the release
+       commit's clean-clone rebuild, each complete with every DEF byte for
+       byte; make check-run-steps-selftest
+   * - HG2
+     - The fallback fix for the seed engine's path registers the write-back
+       decision a cycle earlier. A new register is beyond combinational
+       equivalence, and the term that it moves predicts at R+1 a clash at
+       R+2, which only an order break followed by a corner beat makes, a
+       pattern that only the lockstep check's own case holds.
+     - moderate
+     - Such a patch names its register in the register table and the scan
+       chains, asserts in every cycle that it equals the original decision
+       one cycle later, in every bench run and the shift run, has a
+       finished induction proof on the history unit, and keeps the lockstep
+       check equal; the description check allows the patch.
+     - the placement class report at 1.0 ns: the seed engine's path closed
+       by the grade's own synthesis (+98.4 ps at placement, against +34.7 ps
+       in run 47 at 1.111 ns), so no patch was made and the grade's RTL is
+       release 1.6's
+   * - HG3
+     - The shift constraints set the crossing and reset bounds from the
+       functional clk_core period, 1.111 ns by default. With the functional
+       SDC alone at 1.0 ns, sign-off's SDC check in shift would fail
+       against the limits' 1.0 ns bound.
+     - minor
+     - Both modes' SDCs are the grade's, release 1.3's grade's constraints,
+       which name every macro through the common file. The description
+       check compares both sign-off configurations' modes and the period
+       that each SDC sets.
+     - sign-off's SDC check in both modes; make
+       check-hist256-1ghz-design-selftest, which fails on the default shift
+       SDC
+   * - HG4
+     - The corner comment carried from the earlier limits read "TT for
+       power" while their power tables name SS, so the grade's limits would
+       misstate where both goals are measured.
+     - minor
+     - The grade's limits say SS for setup and power. The released levels'
+       files keep their comment, since their power tables say SS.
+     - none; read in the grade's limits
+   * - HG5
+     - Run 47's +68.1 ps is the flow's placed worst, while its class report
+       on the same database put the seed engine's path at +34.7 ps. At
+       1.0 ns that is -43 ps by one timer and -76 ps by the other, and the
+       flow read about 16 ps under sign-off on release 1.6.
+     - minor
+     - The trial compares class by class with run 47's class report, on the
+       same timer, keeps the flow's worst as a cross-check, and names each
+       figure's timer.
+     - the placement trial's class table in the grade's run notes
 
 Fully configured 12-tone sets
 -----------------------------
@@ -655,3 +724,23 @@ The review of the memory derivative found the following sound:
   release 1.2) against the longer span of one history that serves both
   lanes
 * the frozen scan and west pins
+
+The review of the speed grade of the memory derivative found the following
+sound:
+
+* the limits change only clk_core's period, the crossing bound, the macro
+  power for IR (2.67 and 0.67 mW, 13.36 mW in all) and the power and
+  leakage goals, and every clock and port entry names its mode
+* the tone port's 515 ps inside the block and the 50 ps window of the port
+  registers
+* each timing delta of 111 ps from release 1.6, and release 1.6's
+  +103.8 ps bounding the grade as laid out at about -7 ps
+* the power estimate of 29.0 mW (release 1.3's rise of 10.2% gives the
+  same), and the goal of 30.0 mW, which a history gate left open (about
+  30.9 mW), an extra access a beat on every bank (about +2.7 mW) or an
+  accumulator enable stuck high (about +2.4 mW) would fail
+* the leakage goal of 1.23 mW against about 1.20 mW expected and about
+  1.37 mW at the Vt rule's floor
+* IR drop of about 0.79%, the reset minimum in cycles, and insertion,
+  clock-path transition and hold, which do not follow the period
+* the keep-out's open M6 and M7

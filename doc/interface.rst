@@ -442,6 +442,8 @@ Release  Layout                                THRESH write to an enabled carrie
          own
 1.6      garret_npd_hist256, a layout of its   accepted, no status
          own
+1.7      garret_npd_hist256_1ghz, a layout of  accepted, no status
+         its own
 =======  ====================================  =======================================
 
 Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
@@ -465,3 +467,12 @@ which is release 1.5's level with the history of both lanes in four
 256x256 macros. Its cycle behaviour at every port is that of release 1.5's
 level, which is release 1.2's, cycle for cycle, each carrier's arming cycle
 included, and every rule and time value of this document holds for it.
+
+Release 1.7 is garret_npd_hist256_1ghz, release 1.6's level with clk_core at
+1 GHz. Its RTL is release 1.6's, so its cycle behaviour at every port is that
+of release 1.6's level, cycle for cycle, each carrier's arming cycle
+included, and every rule of this document holds for it in clk_core and
+clk_noc cycles. As for release 1.3, only the time values that follow the
+clk_core period change (the reset minimum stays 18 clk_core cycles, 18 ns on
+rst_core_n), and the port delays of the section Port timing stay as they
+are.

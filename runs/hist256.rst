@@ -237,7 +237,10 @@ it did for release 1.5's 137.6 um wire. No clock buffer needed sizing.
 Closure
 -------
 
-Figures of run 48 against run 31 (release 1.5). Utilization is by
+Figures of run 48, the level's sign-off in the working checkout, against
+run 31 (release 1.5). Run 49, the clean-clone record of release 1.6, rebuilt
+the same layout byte for byte (DEF cb238c7c) and signed it off with the same
+figures, which the README gives as run 49's. Utilization is by
 ``scripts/check_floorplan.py``, the clock figures by ``make
 hist256-clock-report`` and ``make hist256-check-clock-slew``, and the power
 by sign-off's power check on the workload.
