@@ -554,6 +554,72 @@ To take the level, the chip team must:
 
 Reset minimum, port timing and cycle behaviour are release 1.2's.
 
+Speed grade garret_npd_hist256_1ghz
+-----------------------------------
+
+Release 1.7 is garret_npd_hist256_1ghz, release 1.6's level with clk_core
+at 1 GHz (Garret-NPD specification, section Speed grade
+garret_npd_hist256_1ghz). Its RTL, and so its function and cycle behaviour
+at every port, are release 1.6's. It is a layout of its own on release
+1.6's outline, with the ports, every pin's position and the pin order of
+release 1.6's final DEF, so that a chip can take it in place of release
+1.6's abstract. Its views are built by ``make hist256-1ghz-handoff`` into
+build/garret_npd_hist256_1ghz/handoff, with the same names and set as
+release 1.2's.
+
+Its macros are release 1.6's. The macro power for IR analysis follows the
+clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 34
+
+   * - Instances
+     - Macro
+     - Count
+     - Macro power for IR analysis at 1 GHz
+   * - u_hist.u_bank{0..3}.u_mem
+     - fakeram7_256x256
+     - 4
+     - 2.67 mW each, 10.68 mW
+   * - u_norm.u_acc_b{0,1}_p{0,1}.u_mem
+     - fakeram7_256x32
+     - 4
+     - 0.67 mW each, 2.68 mW
+   * - All macros
+     -
+     - 8
+     - 13.36 mW
+
+The chip's power plan at 1 GHz must use these figures, release 1.6's
+scaled by 1.111 and rounded up. They rest on the kit's model of the 256x256
+macro, with release 1.6's caveat: a compiler's instance draws more per
+access and leaks about twice as much.
+
+``make check-hist256-1ghz-lef`` compares the grade's abstract with release
+1.6's, pin by pin, and passes 19 of 19: the outline is 216.270 x 135.000
+um, all 187 pins have release 1.6's shapes and places to the nanometre, the
+pin order is equal, and the obstructions are equal on M1 to M5 and outside
+the keep-out on M6 to M8. Over the keep-out M6 and M7 are open in both,
+and M8 carries the same 41.4 um² of supply straps.
+
+To take the grade, the chip team must:
+
+* keep release 1.6's abstract LEF and pin order, and the monitor in release
+  1.6's keep-out
+* read the grade's standalone SDCs, which set clk_core to 1.0 ns and the
+  crossing and reset bounds to 1.0 ns, with reference pins chosen on the
+  grade's layout
+* take the grade's Liberty views for func and shift at SS, TT and FF, its
+  netlist, SPEF, Vt report and GDS
+* redo the chip's power figures on the grade's own figures. The power goals
+  are at most 30.0 mW of workload power and 1.23 mW of leakage at SS, and
+  the macro power for IR analysis is 13.36 mW. For the measured figures see
+  the grade's run notes.
+* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 18 ns on
+  rst_core_n at 1 GHz
+* run chip-level timing at 1 GHz, LVS and DRC with the grade's views and GDS
+
 Estimates
 ---------
 

@@ -1441,6 +1441,246 @@ clock pocket, the short rows beside the clock pin at the closed end of its
 channel, and every gate is an ICGx5, sized as in release 1.5 on the
 extracted transition at the macro pin.
 
+Speed grade garret_npd_hist256_1ghz
+-----------------------------------
+
+The speed grade garret_npd_hist256_1ghz is release 1.6's level
+garret_npd_hist256 with clk_core at 1.000 ns (1 GHz), the fast bin of the
+block with its macro clocks gated. It is synthesized from its own copy of
+release 1.6's RTL (release 1.2's, the gate patch and the merged history
+patch) and laid out anew in a build folder of its own, from release 1.6's
+floorplan and with every pin copied from release 1.6's final DEF. No
+timing report called for an RTL change (below), so the grade's RTL is
+release 1.6's, byte for byte. It keeps from release 1.6's level:
+
+* the function and cycle behaviour at every port, every carrier's arming
+  cycle and every register
+* the four fakeram7_256x256 history macros, the four 256x32 accumulator
+  macros and their eight ICGx5 gates
+* clk_noc at 600 MHz, scan shift at 100 MHz on both clocks, the
+  uncertainties and the port budgets in ns. The tone stream's 450 ps is the
+  FFT engine's output delay and does not shrink with the period, so 515 ps
+  are left inside the block after the uncertainty.
+* the layers, the keep-out rule, the Vt, IR, spare-cell and clock rules
+* the outline (die 216.270 x 135.000 um), the keep-out, the ports, every
+  pin's position and the pin order, so that a chip can take the grade in
+  place of release 1.6's abstract. Its signal wires stay off the keep-out
+  on M6 and M7, so its abstract obstructs the keep-out on M6 to M8 at most
+  where release 1.6's does.
+
+Its design description differs from release 1.6's only in clk_core's
+period and target, the functional SDC and the folder of the RTL copy, and
+its sign-off configuration names the grade's SDCs in both modes. The
+grade's flow settings stand in flow/config_hist256_1ghz.tcl, which the flow
+reads after release 1.6's flow/config_hist256.tcl.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Target
+     - garret_npd_1ghz (release 1.3)
+     - garret_npd_hist256 (release 1.6)
+     - garret_npd_hist256_1ghz
+   * - clk_core in func
+     - 1.000 ns
+     - 1.111 ns
+     - 1.000 ns
+   * - Macros and macro clock gates
+     - 12, none gated
+     - 8 and 8 ICGx5
+     - 8 and 8 ICGx5
+   * - Workload power at SS in func
+     - not bounded (56.9 mW signed off)
+     - at most 26.5 mW
+     - at most 30.0 mW
+   * - Leakage at SS
+     - not bounded (1.69 mW signed off)
+     - at most 1.20 mW
+     - at most 1.23 mW
+   * - Macro power for static IR
+     - 1.34 mW per fakeram_256x128, 0.67 mW per fakeram7_256x32
+     - 2.4 mW per fakeram7_256x256, 0.6 mW per fakeram7_256x32, 12.0 mW
+     - 2.67 mW and 0.67 mW, scaled with the clock and rounded up,
+       13.36 mW
+   * - Die area
+     - 33,540 to 33,560 um²
+     - 29,186 to 29,206 um²
+     - 29,186 to 29,206 um²
+   * - Frozen
+     - ports, pins, pin order, outline (from release 1.2)
+     - ports, pins, pin order, outline (from release 1.5)
+     - ports, pins, pin order, outline (from release 1.6)
+
+Every other target of the section Targets applies as it stands. The power
+and leakage goals rest on the kit's model of the 256x256 macro, with the
+caveat of the section Memory derivative garret_npd_hist256.
+
+Bounds that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes' constraints are the grade's, constraints/garret_npd_1ghz_func.sdc
+and constraints/garret_npd_1ghz_shift.sdc, release 1.3's grade's, which set
+func_core_period to 1000 ps and then read the release's files, whose common
+part names every macro. The shift constraints set the crossing bounds from
+the functional period too, so with the functional file alone at 1.0 ns
+sign-off's SDC check in shift would judge a 1.111 ns bound against the
+limits' 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound
+     - func
+     - shift
+   * - clk_core period
+     - 1.000 ns
+     - 10.0 ns
+   * - clk_core to clk_noc and back (Gray pointers)
+     - at most 1.0 ns
+     - at most 1.0 ns
+   * - rst_core_n and rst_noc_n to their synchronizers
+     - at most 1.0 ns
+     - (held high by case analysis)
+   * - Macro power for static IR
+     - 13.36 mW
+     - (not analysed)
+
+Registers on port paths in func must stand within 50 ps of the mean clock
+arrival, 5% of the period. The reset minimum stays 18 clk_core and 12
+clk_noc cycles, 18 ns on
+rst_core_n. At 1 GHz the reset chain of the section Resets is 9.7 ns, as
+for release 1.3's grade.
+
+Timing by path class
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 less the 111 ps of the period, the plan expected the
+combine adder into the normalizer, sign-off's worst in release 1.6 at
++103.8 ps, at about -7 ps as laid out; the seed engine's path from the
+history's write-back decision to seed_busy, +34.7 ps at placement in
+release 1.6, at about -76 ps; the write-back to bank 3 at about +103 ps;
+the bank reads at +356 ps or more; and the gates' clock-gating checks at
+about +151 ps. The classes that release 1.3's grade closed at 1.0 ns by its
+own synthesis and repair (the sorter stages, the CFAR sum to its gate
+enables, the hopping carrier to lane noise, the combine adder, the ingress
+tone register to the lanes and the history update data to the sorters) are
+no shorter on the compact outline.
+
+The grade's own synthesis at 1.0 ns closed every class before layout. The
+table gives the router's timer at placement, estimated parasitics, both
+with scan flops, the gates, OCV and uncertainty, against release 1.6's
+placement on the same timer, and the final layout on its extracted
+parasitics (runs/hist256_1ghz.rst gives the paths):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - release 1.6 placed, 1.111 ns
+     - grade placed, 1.0 ns
+     - grade final, 1.0 ns
+   * - Seed engine
+     - +34.7 ps
+     - +98.4 ps
+     - +104.2 ps
+   * - Combine adder to normalizer
+     - +110.1 ps
+     - +80.1 ps
+     - +78.5 ps
+   * - Lane 0 / lane 1 sorter
+     - +102.1 / +103.8 ps
+     - +100.6 / +117.5 ps
+     - +115.3 / +124.5 ps
+   * - Ingress lanes
+     - +68.3 ps
+     - +62.5 ps
+     - +23.1 ps
+   * - Hopping
+     - +71.9 ps
+     - +74.3 ps
+     - +19.4 ps
+   * - History to sorter
+     - +118.4 ps
+     - +99.9 ps
+     - +104.7 ps
+   * - Bank reads into either lane (least)
+     - +466.7 ps
+     - +374.0 ps
+     - +363.7 ps
+   * - Write-back to bank 3
+     - +214.0 ps
+     - +136.4 ps
+     - +128.5 ps
+   * - Macro clock gates (setup)
+     - +287.0 ps
+     - +194.6 ps
+     - +136.9 ps
+
+The seed engine's class had 98.4 ps to spare at placement, its worst a
+reset synchronizer into carrier_ready; the path from the write-back
+decision to seed_busy, synthesized for 1.0 ns, had more, where release
+1.6's netlist, synthesized for 1.111 ns, left it +34.7 ps. The fallback of
+registering that decision a cycle earlier (review row HG2) was therefore
+not needed, and the grade keeps every register. Sign-off's worst on the final layout is in the ingress lanes,
+u_ingress.tone_data_q[41] to u_ingress.g_lane[1].i_cross[15], as for
+release 1.3's grade. Hold does not follow the period, and is +8.4 ps at
+FF, on a scan path into the lane 1 sorter.
+
+Power and leakage
+~~~~~~~~~~~~~~~~~
+
+Each access costs the same energy and the workload's cycles are the same,
+so the dynamic power follows the clock. Release 1.6's 26.23 mW is 12.0 mW
+of fixed macro power, 5.46 mW of the macros' own Liberty power (1.03 mW of
+it leakage) and 8.77 mW of logic (0.15 mW of it leakage), so at 1 GHz:
+
+   13.36 + (4.43 x 1.111 + 1.03) + (8.62 x 1.111 + 0.15) = about 29.0 mW
+
+Release 1.3's grade rose by 10.2% beyond its fixed macro power, which gives
+the same. The goal of at most 30.0 mW fails on one history gate left open
+(about 30.9 mW), an extra access a beat on every bank (about +2.7 mW) or an
+accumulator enable stuck high (about +2.4 mW). Leakage is release 1.6's
+1.176 mW plus about 3.6 uW per point of LVT share, which release 1.3's
+grade needed 6.5 points more of than its 900 MHz layout, so about 1.20 mW
+at about 21% LVT was expected. The goal of at most 1.23 mW allows about 30%
+of the logic in LVT, and keeps the grade from closing by LVT alone, which
+the Vt rule's floor of 30% RVT would allow at about 1.37 mW.
+
+Measured by sign-off on the workload at SS, the grade draws 28.79 mW:
+19.34 mW of macros (the fixed 13.36 mW, 4.23 mW of history macros and
+1.75 mW of accumulators by their Liberty), 2.45 mW of clock tree,
+4.59 mW of flip-flops and 2.41 mW of other logic. Leakage is 1.171 mW, with
+16.25% of the logic cells in LVT. The clock tree's 497 BUFx8 leaves
+replace release 1.6's 1,035 BUFx4 ones (floorplan, below), 613 fewer LVT
+clock cells, which leaves room for the LVT that repair added on the data
+paths. Both figures are the kit model's, with release 1.6's caveat.
+
+Grade floorplan
+~~~~~~~~~~~~~~~
+
+The floorplan is release 1.6's (section Memory derivative floorplan):
+banks 0 and 1 facing at the west core edge, bank 2 facing their back,
+bank 3 east of the keep-out facing the east rows, 8.5 um channels, the
+accumulator group at x 124.31 um and a placement density of 0.64. Placed
+at 1.0 ns, it overflowed 133 gcell edges against release 1.6's 120, in the
+same two places (bank 2's back beside the keep-out and round the keep-out's
+column), with 42.9% density above the band, 52.5% in the keep-out's column
+and 34.7% east of bank 3 against 41.8, 55.0 and 35.7%. Nothing there gave
+a cause to move a macro or a channel.
+
+The clock tree changed. With release 1.6's BUFx4 leaf buffers, the
+registers placed at 1.0 ns took 1,127 leaves, seven registers to a leaf on
+average, and the tree nine levels, which put clk_core's insertion at
+370.7 ps at SS against the limit of 350 ps and the first trunk buffer's
+input at 82.1 ps at TT against 60 ps. BUFx8 leaves drive twice as many
+registers: 497 leaves, eight levels, 304.1 ps of insertion and 54.1 ps at
+TT (flow/config_hist256_1ghz.tcl). The eight gates stay ICGx5 in their
+pockets, sized on the extracted figure at every pin of the macro clock
+path (gate outputs at most 69.0 ps at SS).
+
 Technology set-up and threshold voltage
 ---------------------------------------
 

@@ -429,3 +429,13 @@ low_power/read_rule/survivor_93.patch and runs the level's read-data rule
 check on the workload: the bench passes, and the trace of accumulator
 accesses differs from release 1.2's at its fourth line (u_acc_b1_p1 with ce
 1), so the check fails as it must.
+
+garret_npd_hist256_1ghz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL copy equals release 1.6's file for file, so sign-off's draw
+on it is the same draw (run 53): 28 of 30 caught and 18 of 20 in control
+logic, with the same survivors 11, 17, 95 and 104 at the same places as in
+the table above. ``make check-hist256-read-rule-survivors`` catches 95 on
+release 1.6's copy, which is the grade's.
+

@@ -59,6 +59,9 @@ Run  Name                           Stage     Setup WNS      TNS        Hold WNS
 48   memory derivative sign-off     sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
 49   release 1.6, recorded          sign-off  +103.8         0          +6.1         130       0      5,449.7    hist256
 50   release rebuild of 1679b97     sign-off  n.r.           n.r.       n.r.         130       0      5,449.7    release
+51   grade placement trial          place     +63.9/+305.9   0          +2.2/+15.7   133       n.r.   5,068.8    hist256_1ghz
+52   grade, BUFx4 leaves            route     +41.2/+184.3   0          +10.0/+10.8  131       0      5,468.3    hist256_1ghz
+53   grade, BUFx8 leaves            sign-off  +30.1          0          +8.4         91        0      5,360.0    hist256_1ghz
 ===  =============================  ========  =============  =========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
@@ -136,7 +139,21 @@ clone and had passed 8 of its 119 steps, the first three sign-offs with the
 record check, when it was recorded; a layout-only clean clone of the same
 commit gave all seven DEFs byte for byte (runs/release.rst).
 
-Other records: runs/hist256.rst (garret_npd_hist256, its floorplans, the
+Runs 51 to 53 are garret_npd_hist256_1ghz, release 1.6's level at 1.0 ns,
+laid out anew in build/garret_npd_hist256_1ghz. Run 51 placed release 1.6's
+floorplan and routed it globally before any clock tree. Run 52 is the first
+full layout, whose clock tree of nine levels failed the project's insertion
+and clock-path slew checks (its row gives the flow's report after the
+engineering-change stage; sign-off passed every check but the record). Run
+53 is the layout with BUFx8 leaf buffers and its sign-off in the working
+checkout, whose only failed check was the record, and its overflow is that
+of global routing after the clock tree, which detailed routing cleared. The
+flow's own report of run 53 gave +19.4 / +187.4 ps of setup and +10.1 /
++10.8 ps of hold, and sign-off's workload power was 28.79 mW.
+
+Other records: runs/hist256_1ghz.rst (garret_npd_hist256_1ghz, its
+placement trial by path class against run 47, the clock tree and figures
+against runs 49 and 19), runs/hist256.rst (garret_npd_hist256, its floorplans, the
 placement trial by path class, the clock tree and figures against run 31),
 runs/compact.rst (garret_npd_compact, its floorplans and figures against run
 23), runs/low_power.rst (garret_npd_low_power, its power, placement
