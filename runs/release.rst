@@ -27,6 +27,10 @@ Version  Commit      Layout of    Runs        What changed
                                               its history in four 256x256 macros shared by
                                               both lanes, 26.2 mW and 1.18 mW of leakage by
                                               the kit's model, a drop-in for 1.5's abstract
+1.7      (this)      f19b082      54, 55      garret_npd_hist256_1ghz: release 1.6's level
+                                              at 1 GHz, 28.8 mW with its macro clocks gated,
+                                              a drop-in for 1.6's abstract; make signoff
+                                              with the sign-offs side by side
 =======  ==========  ===========  ==========  =============================================
 
 Release 1.0
@@ -264,6 +268,97 @@ in 49 min 38 s::
 
 The record check found every main figure of run 15 again in all three
 configurations.
+
+Release 1.7
+-----------
+
+Release 1.7 of Garret-NPD is the commit that holds these records. It adds
+garret_npd_hist256_1ghz, release 1.6's level with clk_core at 1 GHz, as a
+drop-in for release 1.6's abstract. It is synthesized at 1.0 ns from its own
+copy of release 1.6's RTL, which it equals, and laid out anew in
+build/garret_npd_hist256_1ghz on release 1.6's floorplan with BUFx8 leaf
+buffers in its clock tree, every pin copied from release 1.6's final DEF and
+spare cells designed in, and signed off under
+signoff/garret_npd_hist256_1ghz.toml with the grade's own limits. ``make
+signoff`` now builds every layout first, in the order in which the levels
+take their pins, and then runs the sign-offs and the levels' checks side by
+side. The layouts of releases 1.0 to 1.6 stay as they were, and make still
+rebuilds them byte for byte. Its layout and scripts are those of commit
+f19b082, signed off in run 54 (runs/hist256_1ghz.rst). The later commits
+before the release add documents and the tools' README rows.
+
+Recorded run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit f19b082
+beside the project's locked limits, with an empty build folder and an empty
+HOME, as run 54. All 142 steps passed in 117 min 33 s (wall clock 7,053 s):
+the eleven layout steps one after the other in 747 s, then the eight
+sign-offs three at a time at 5 cores each, the levels' checks, the benches
+and the rules in groups beside them, and last the abstract comparisons.
+Memory in use on the machine peaked at 29.4 GB. An excerpt::
+
+  PASS  hist256-layout             123.9 s  serial
+  PASS  hist256-1ghz-layout        150.3 s  serial
+  PASS  signoff                   1733.5 s  release-1.0
+  PASS  signoff-spares            1773.5 s  release-1.1
+  PASS  signoff-threshold         1850.7 s  release-1.2
+  PASS  signoff-grade             1690.8 s  grade
+  PASS  signoff-low-power         1658.9 s  low-power
+  PASS  signoff-compact           1524.6 s  compact
+  PASS  signoff-hist256           1475.3 s  hist256
+  PASS  signoff-hist256-1ghz      1447.9 s  hist256-1ghz
+  PASS  hist256-1ghz-handoff       564.2 s  hist256-1ghz-checks
+  PASS  hist256-1ghz-lockstep       64.0 s  rules
+  wall clock 7053.0 s
+  142 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd-threshold: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_hist256: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS garret_npd_hist256_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The seven earlier DEFs of run 54 equal run 49's byte for byte (md5
+b719ed55, 414348eb, 7b019e09, 58e82024, fa46527e, 5a5492ed and cb238c7c),
+and the grade's DEF equals run 53's (682b6600). The record wrote the
+grade's 15 figures to runs/signoff.csv. Its figures of the seven earlier
+configurations equal run 49's, so their rows did not change. A CI trial of
+f19b082 shared the machine, at the lowest priority, for its first 12
+minutes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/garret_npd_hist256_1ghz.toml --release`` ran in the
+clone of run 54 on its layout, with the runs/signoff.csv that run 54
+recorded. Nothing was open::
+
+  PASS  lock         3 of 3 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS garret_npd_hist256_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Rebuild of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` is run once more in a clean clone of the release commit,
+as run 55, after these records (see the records that follow the release).
+``.ci/run`` on a clean clone of f19b082 passed 40 of 40 steps in 12 min 12 s
+with an empty HOME, beside run 54.
 
 Release 1.6
 -----------

@@ -62,6 +62,8 @@ Run  Name                           Stage     Setup WNS      TNS        Hold WNS
 51   grade placement trial          place     +63.9/+305.9   0          +2.2/+15.7   133       n.r.   5,068.8    hist256_1ghz
 52   grade, BUFx4 leaves            route     +41.2/+184.3   0          +10.0/+10.8  131       0      5,468.3    hist256_1ghz
 53   grade, BUFx8 leaves            sign-off  +30.1          0          +8.4         91        0      5,360.0    hist256_1ghz
+54   release 1.7, recorded          sign-off  +30.1          0          +8.4         91        0      5,360.0    hist256_1ghz
+55   release rebuild of 1.7         sign-off  n.r.           n.r.       n.r.         91        0      5,360.0    release
 ===  =============================  ========  =============  =========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
@@ -150,6 +152,13 @@ checkout, whose only failed check was the record, and its overflow is that
 of global routing after the clock tree, which detailed routing cleared. The
 flow's own report of run 53 gave +19.4 / +187.4 ps of setup and +10.1 /
 +10.8 ps of hold, and sign-off's workload power was 28.79 mW.
+Run 54 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit f19b082, which signed off all eight configurations in 142 steps,
+the layouts first and the sign-offs side by side. It rebuilt the seven
+earlier DEFs byte for byte equal to run 49's, and its grade DEF equals run
+53's (682b6600). runs/signoff.csv holds run 54's figures of all eight
+configurations. Run 55 rebuilds the release 1.7 commit in a clean clone
+and had not been reached when the release was recorded.
 
 Other records: runs/hist256_1ghz.rst (garret_npd_hist256_1ghz, its
 placement trial by path class against run 47, the clock tree and figures

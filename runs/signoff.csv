@@ -89,6 +89,21 @@ garret_npd_hist256,setup_slack_ns,0.103755
 garret_npd_hist256,synth_cells,26082
 garret_npd_hist256,timed_endpoints,34334
 garret_npd_hist256,wire_length_um,409838
+garret_npd_hist256_1ghz,bench_cycles,18432
+garret_npd_hist256_1ghz,bench_tones_per_cycle,2
+garret_npd_hist256_1ghz,cell_area_um2,5360.03
+garret_npd_hist256_1ghz,core_area_um2,28442.4
+garret_npd_hist256_1ghz,die_area_um2,29196.5
+garret_npd_hist256_1ghz,excepted_endpoints,312
+garret_npd_hist256_1ghz,exceptions,10
+garret_npd_hist256_1ghz,hold_slack_ns,0.008398
+garret_npd_hist256_1ghz,max_delays_ns,1
+garret_npd_hist256_1ghz,period_ns,1
+garret_npd_hist256_1ghz,power_mw,28.7882
+garret_npd_hist256_1ghz,setup_slack_ns,0.030128
+garret_npd_hist256_1ghz,synth_cells,26217
+garret_npd_hist256_1ghz,timed_endpoints,34334
+garret_npd_hist256_1ghz,wire_length_um,408151
 garret_npd_low_power,bench_cycles,18432
 garret_npd_low_power,bench_tones_per_cycle,2
 garret_npd_low_power,cell_area_um2,5367.42
