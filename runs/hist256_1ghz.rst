@@ -381,8 +381,8 @@ release 1.6's survivors 11, 17, 95 and 104, the draw being the same on the
 same RTL (runs/mutants.rst). Sign-off's equiv and rtl checks and ``make
 hist256-1ghz-equiv-spares`` prove the netlists equal to the RTL; sign-off's
 rtl note says that 26 of its 25,367 compare points (the ingress lanes'
-i_cross bits) rest on 20,000 random cycles, which the project's own proof
-covers in full.
+i_cross bits) rest on 20,000 random cycles (27 in run 54 and the release
+bars), which the project's own proof covers in full.
 
 Hand-off
 --------

@@ -27,7 +27,7 @@ Version  Commit      Layout of    Runs        What changed
                                               its history in four 256x256 macros shared by
                                               both lanes, 26.2 mW and 1.18 mW of leakage by
                                               the kit's model, a drop-in for 1.5's abstract
-1.7      (this)      f19b082      54, 55      garret_npd_hist256_1ghz: release 1.6's level
+1.7      e523cf4     f19b082      54, 55      garret_npd_hist256_1ghz: release 1.6's level
                                               at 1 GHz, 28.8 mW with its macro clocks gated,
                                               a drop-in for 1.6's abstract; make signoff
                                               with the sign-offs side by side
@@ -272,7 +272,7 @@ configurations.
 Release 1.7
 -----------
 
-Release 1.7 of Garret-NPD is the commit that holds these records. It adds
+Release 1.7 of Garret-NPD is commit e523cf4. It adds
 garret_npd_hist256_1ghz, release 1.6's level with clk_core at 1 GHz, as a
 drop-in for release 1.6's abstract. It is synthesized at 1.0 ns from its own
 copy of release 1.6's RTL, which it equals, and laid out anew in
@@ -355,10 +355,41 @@ recorded. Nothing was open::
 Rebuild of the release commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` is run once more in a clean clone of the release commit,
-as run 55, after these records (see the records that follow the release).
-``.ci/run`` on a clean clone of f19b082 passed 40 of 40 steps in 12 min 12 s
-with an empty HOME, beside run 54.
+``make signoff`` ran once more in a clean clone of the release commit
+e523cf4 beside the project's locked limits, with an empty build folder and
+an empty HOME, as run 55. All 142 steps passed in 90 min 7 s (wall clock
+5,407 s), the layouts in 685 s, and memory in use on the machine peaked at
+32.1 GB::
+
+  PASS  hist256-1ghz-layout        128.3 s  serial
+  PASS  signoff                   1435.3 s  release-1.0
+  PASS  signoff-spares            1432.9 s  release-1.1
+  PASS  signoff-threshold         1441.3 s  release-1.2
+  PASS  signoff-grade             1234.0 s  grade
+  PASS  signoff-low-power         1229.4 s  low-power
+  PASS  signoff-compact           1137.3 s  compact
+  PASS  signoff-hist256           1061.2 s  hist256
+  PASS  signoff-hist256-1ghz      1023.1 s  hist256-1ghz
+  wall clock 5407.2 s
+  142 passed, 0 failed
+
+  SIGNOFF PASS garret_npd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd-threshold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_hist256: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS garret_npd_hist256_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 17 of 17 items in each of the eight configurations
+against run 54's figures, and all eight DEFs equal run 54's byte for byte
+(b719ed55, 414348eb, 7b019e09, 58e82024, fa46527e, 5a5492ed, cb238c7c and
+682b6600). The sign-offs took 17 to 24 minutes each at 5 cores, against 24
+to 31 in run 54, which shared the machine with a CI trial for its first
+minutes. ``.ci/run`` on clean clones of f19b082 and of the release commit
+e523cf4 passed 40 of 40 steps in 12 min 12 s and 11 min 15 s, with an empty
+HOME, beside runs 54 and 55.
 
 Release 1.6
 -----------

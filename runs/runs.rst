@@ -63,7 +63,7 @@ Run  Name                           Stage     Setup WNS      TNS        Hold WNS
 52   grade, BUFx4 leaves            route     +41.2/+184.3   0          +10.0/+10.8  131       0      5,468.3    hist256_1ghz
 53   grade, BUFx8 leaves            sign-off  +30.1          0          +8.4         91        0      5,360.0    hist256_1ghz
 54   release 1.7, recorded          sign-off  +30.1          0          +8.4         91        0      5,360.0    hist256_1ghz
-55   release rebuild of 1.7         sign-off  n.r.           n.r.       n.r.         91        0      5,360.0    release
+55   release rebuild of e523cf4     sign-off  +30.1          0          +8.4         91        0      5,360.0    release
 ===  =============================  ========  =============  =========  ===========  ========  =====  =========  =========================
 
 n.m. is not measured in that run and n.r. is not reached. Run 32 rebuilt the
@@ -157,8 +157,8 @@ commit f19b082, which signed off all eight configurations in 142 steps,
 the layouts first and the sign-offs side by side. It rebuilt the seven
 earlier DEFs byte for byte equal to run 49's, and its grade DEF equals run
 53's (682b6600). runs/signoff.csv holds run 54's figures of all eight
-configurations. Run 55 rebuilds the release 1.7 commit in a clean clone
-and had not been reached when the release was recorded.
+configurations. Run 55 rebuilt the release 1.7 commit e523cf4 in a clean
+clone and passed all 142 steps, and all eight of its DEFs equal run 54's.
 
 Other records: runs/hist256_1ghz.rst (garret_npd_hist256_1ghz, its
 placement trial by path class against run 47, the clock tree and figures
