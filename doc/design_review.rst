@@ -366,10 +366,17 @@ Bench runs are named by their plusarg (+test=NAME).
        cycles). At 1 GHz the bench holds rst_core_n for 18 lines, 18 ns, below
        that minimum, and no case applied the minimum.
      - serious
-     - The interface states the minimum in cycles of each clock, which the
-       bench applies. At 1 GHz, 18 ns is 1.86 times the 9.7 ns chain. The
-       other figures that follow the period (the 50 ps port-register window,
-       the reset and crossing bounds at 1.0 ns) are restated for the grade.
+     - The interface states one rule for every release: each reset pin is
+       held low for at least 18 clk_core and 12 clk_noc cycles, which is
+       20 ns, 2.06 times the 9.7 ns chain at 1 GHz. At 1.0 ns the project's
+       bench holds rst_noc_n for at least 12 clk_noc cycles (20 ns) and
+       rst_core_n for its reset run's count of clk_core cycles: 18 (18 ns)
+       in the runs within the cases, 20 in the reset that opens every case
+       and 24 in one run of reset_core. It does not apply both counts to
+       each pin, so the 18-cycle runs hold rst_core_n 2 ns shorter than the
+       minimum. The other
+       figures that follow the period (the 50 ps port-register window, the
+       reset and crossing bounds at 1.0 ns) are restated for the grade.
      - reset_core, reset_noc, reset_both and scan_reset runs at 1.0 ns in
        signoff run of garret_npd_1ghz (bench, gatesim), make sim-grade and
        make sim-xcheck-grade

@@ -84,7 +84,7 @@ Resets
 
 Each reset pin may be driven asynchronously. It is synchronized inside the
 block in both domains, and it must be held low for at least 18 clk_core and
-12 clk_noc cycles with both clocks running (20 ns at 900 MHz), as the
+12 clk_noc cycles with both clocks running (20 ns in every release), as the
 interface specification requires. A reset applied with
 either clock stopped is not guaranteed to empty the report FIFO. After
 rst_core_n all carriers are disabled and their registers are at their reset
@@ -382,8 +382,8 @@ To take the grade, the chip team must:
   the keep-out open on M6 and M7, since it keeps its wires off there. A
   chip that routes to its monitor between release 1.2's wires can use the
   same routes with either grade.
-* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 18 ns on
-  rst_core_n at 1 GHz
+* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 20 ns at
+  1 GHz as at 900 MHz
 * run chip-level timing at 1 GHz, LVS and DRC with the grade's GDS
 
 Power recovery garret_npd_low_power
@@ -616,8 +616,8 @@ To take the grade, the chip team must:
   are at most 30.0 mW of workload power and 1.23 mW of leakage at SS, and
   the macro power for IR analysis is 13.36 mW. For the measured figures see
   the grade's run notes.
-* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 18 ns on
-  rst_core_n at 1 GHz
+* hold each reset for 18 clk_core and 12 clk_noc cycles, which is 20 ns at
+  1 GHz as at 900 MHz
 * run chip-level timing at 1 GHz, LVS and DRC with the grade's views and GDS
 
 Estimates

@@ -179,12 +179,14 @@ An armed carrier becomes active at its next tone beat at antenna 0, pair 0
 with the first-of-period flag set. That beat is processed as symbol group 0
 of a new period.
 
-Writing CTRL with enable clear moves any other state to disabled. An
+Writing CTRL with enable clear moves any other state to disabled. An enable
+written to a carrier that is not disabled, and a disable written to a disabled
+carrier, change nothing and raise no status. When a carrier is disabled, an
 unfinished period is discarded, any readout of the carrier that has not
 finished is dropped, seeding stops, and a status report with cause DISABLE is
-queued. A carrier must stay disabled for at least 16 clk_core cycles before
-it is enabled again; otherwise its history rows may hold a mix of seed and
-older codes.
+queued. A carrier must stay disabled for at least 16 clk_core cycles before it
+is enabled again; otherwise its history rows may hold a mix of seed and older
+codes.
 
 Periods and the first-of-period flag
 ------------------------------------
@@ -260,9 +262,15 @@ waits while the report path is full.
 
 If a carrier's next period completes before the readout of its previous one
 has finished, the rest of that readout is dropped, a status report with cause
-DROP is queued, and the new period's readout begins. Disabling a carrier
-drops its readout (cause DISABLE). Detection reports written in the two
-cycles after the CTRL write is sampled can still leave, at most two of them.
+DROP is queued, and the new period's readout is queued like any other. A
+period completes at clk_core edge L + 15, where L samples its last tone beat,
+and reports that the earlier readout wrote into the report path by then still
+leave. Disabling a carrier drops its readout (cause DISABLE). Detection
+reports written in the two cycles after the CTRL write is sampled can still
+leave, at most two of them.
+
+With rpt_ready held high and no status event meanwhile, a readout ends within
+250 clk_core cycles of its start.
 
 Threshold writes
 ~~~~~~~~~~~~~~~~
@@ -343,7 +351,9 @@ Status events are kept as one pending bit for each carrier and cause, so they
 are never lost while the report path is full. Repeated events of one cause
 merge into one. When the report path has space, a carrier with pending causes
 is sent before any detection report, lowest carrier first, and one status
-report carries all of that carrier's pending causes.
+report carries all of that carrier's pending causes. An event becomes
+pending, and a STATUS_CLEAR write takes effect, 15 clk_core cycles after its
+beat is sampled. A DROP becomes pending when the next period completes.
 
 Reports of one readout leave in preamble order. The order between reports of
 different carriers follows the readout order and is not otherwise specified.
@@ -355,8 +365,11 @@ A report transfers at a rising clk_noc edge with rpt_valid and rpt_ready both
 high. Once rpt_valid is high, it and rpt_data hold until the transfer. The
 report path holds 17 reports: 16 in the crossing FIFO and one at the port.
 While it is full, the readout waits and status events stay pending. The
-latency from the last tone beat of a period to its first report is about 30
-clk_core cycles plus four clk_noc cycles.
+latency from the last tone beat of a period to its first report is about 21
+clk_core cycles plus four clk_noc cycles. Either clock may stop and start
+again without a reset. Meanwhile reports wait in the report path, as they do
+behind a NoC that is not ready. While clk_noc is stopped and tones keep
+coming, readouts can therefore be dropped with cause DROP.
 
 Resets
 ------
@@ -371,9 +384,10 @@ Reset           Effect
 ==============  ===========================================================================
 rst_core_n      all clk_core state to its reset value: carriers disabled, registers at reset
                 values, sticky and pending status cleared, readouts dropped, order tracking
-                closed. Reports in the crossing FIFO are lost. A report already presented
-                on rpt_valid stays until it is transferred. History and accumulator
-                contents are kept (a carrier is seeded again when enabled).
+                closed. The FIFO still moves reports to the port at the first two rising
+                clk_noc edges after rst_core_n falls, and loses the rest. A report already
+                presented on rpt_valid stays until it is transferred. History and
+                accumulator contents are kept (a carrier is seeded again when enabled).
 rst_noc_n       rpt_valid low, the report at the port and the FIFO's reports are lost.
                 Processing continues; the report path counts as full, so readouts wait
                 and status events stay pending until the reset ends.
@@ -384,14 +398,16 @@ are ignored while the clk_core logic is in reset, and rpt_valid is low while
 the clk_noc logic is in reset. Let E1 be the first rising clk_core edge after
 rst_core_n rises. The beat sampled at E1 is ignored and beats sampled from the
 next edge on are accepted. On the noc side, rpt_valid can first rise after
-the third rising clk_noc edge after rst_noc_n rises.
+the third rising clk_noc edge after rst_noc_n rises. After rst_noc_n falls,
+rpt_valid falls at the third rising clk_noc edge, and a transfer at one of
+the first three edges completes.
 
-Each reset must be held low for at least 18 clk_core cycles and 12 clk_noc
-cycles with both clocks running, which is 20 ns at 900 MHz and 18 ns on
-rst_core_n for the speed grade at 1 GHz. That covers the synchronizers in
-both domains and the overlap that the crossing FIFO needs to empty both
-sides. At 1 GHz the longest chain takes 9.7 ns, so the minimum has a margin
-of 1.86 times.
+Each reset pin must be held low for at least 18 clk_core cycles and 12
+clk_noc cycles with both clocks running, which is 20 ns in every release,
+since clk_noc runs at 600 MHz in all of them. That covers the synchronizers
+in both domains and the overlap that the crossing FIFO needs to empty both
+sides. The longest chain takes 10.0 ns at 900 MHz and 9.7 ns at 1 GHz, so
+the minimum is 2.0 and 2.06 times the chain.
 
 Outcomes of requests that meet
 ------------------------------
@@ -403,7 +419,8 @@ tone read and write-back of one history bank         cannot meet in a stream tha
                                                      at antenna 0, pair 0 of an armed or active carrier follows an
                                                      order break in the next cycle, and the beat in the cycle before
                                                      the break was processed at a pair that is a multiple of 4, that
-                                                     beat's history write is dropped
+                                                     beat's history write is dropped: its code is lost, and a read of
+                                                     that row by the antenna 0, pair 0 beat sees the row without it
 tone read of a row with a write-back pending         the newer data is used (same-row bypass); cannot occur in an
                                                      ordered stream
 seed write and tone access to one bank               the tone access goes first; the seed write waits for an idle cycle
@@ -449,9 +466,9 @@ Release  Layout                                THRESH write to an enabled carrie
 Release 1.3 is the speed grade garret_npd_1ghz, with clk_core at 1 GHz. Its
 cycle behaviour is that of release 1.2 at every port, cycle for cycle, and
 every rule of this document holds for it in clk_core and clk_noc cycles.
-Only the time values that follow the clk_core period change, as the reset
-minimum above shows. The port delays of the section Port timing stay as they
-are.
+Only the time values that follow the clk_core period change. The reset
+minimum stays 20 ns, which the 12 clk_noc cycles set, and the port delays of
+the section Port timing stay as they are.
 
 Release 1.4 is garret_npd_low_power, release 1.2 at 900 MHz with the macro
 clocks gated. Its cycle behaviour at every port is that of release 1.2, cycle
@@ -473,6 +490,5 @@ Release 1.7 is garret_npd_hist256_1ghz, release 1.6's level with clk_core at
 of release 1.6's level, cycle for cycle, each carrier's arming cycle
 included, and every rule of this document holds for it in clk_core and
 clk_noc cycles. As for release 1.3, only the time values that follow the
-clk_core period change (the reset minimum stays 18 clk_core cycles, 18 ns on
-rst_core_n), and the port delays of the section Port timing stay as they
-are.
+clk_core period change, the reset minimum stays 20 ns, and the port delays
+of the section Port timing stay as they are.

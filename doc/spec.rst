@@ -120,16 +120,16 @@ not held after a cycle without a read. It stalls while the FIFO is full.
 The planned latencies are listed below in clk_core cycles. The latency seen at
 the ports is given in the interface specification.
 
-=====================================  ====================================
+=====================================  ============================================
 Step                                   Cycles
-=====================================  ====================================
+=====================================  ============================================
 Input register                         1
 Log energy                             3
 History read to read-data register     2 (R and R+1)
 History write-back                     in R+2
 Sorter network                         5, followed by the rank select
-Last tone of a period to first report  about 30, plus the FIFO crossing
-=====================================  ====================================
+Last tone of a period to first report  20 to the FIFO write, plus the FIFO crossing
+=====================================  ============================================
 
 Clocks, resets and modes
 ------------------------
@@ -637,7 +637,7 @@ targets:
      - 1.34 mW and 0.67 mW, scaled with the clock and rounded up
    * - Reset minimum
      - 18 clk_core and 12 clk_noc cycles (20 ns)
-     - 18 clk_core and 12 clk_noc cycles (18 ns on rst_core_n)
+     - 18 clk_core and 12 clk_noc cycles (20 ns)
    * - Frozen from release 1.2
      - (not applicable)
      - ports, pins, pin order, outline
@@ -654,7 +654,7 @@ Resets is
 
    3 x 1.666 + 3 x 1.0 + 1.666 = 9.7 ns
 
-so 18 clk_core cycles on rst_core_n, 18 ns, are 1.86 times the chain.
+so the 20 ns minimum is 2.06 times the chain.
 
 Power recovery garret_npd_low_power
 -----------------------------------
@@ -1549,9 +1549,8 @@ limits' 1.0 ns.
 
 Registers on port paths in func must stand within 50 ps of the mean clock
 arrival, 5% of the period. The reset minimum stays 18 clk_core and 12
-clk_noc cycles, 18 ns on
-rst_core_n. At 1 GHz the reset chain of the section Resets is 9.7 ns, as
-for release 1.3's grade.
+clk_noc cycles, 20 ns. At 1 GHz the reset chain of the section Resets is
+9.7 ns, as for release 1.3's grade, and the minimum is 2.06 times it.
 
 Timing by path class
 ~~~~~~~~~~~~~~~~~~~~

@@ -167,7 +167,9 @@ blockages over the keep-out on M6 and M7 as well as on M1 to M5. The power
 grid then has no M6 or M7 straps over the keep-out, and the abstract leaves
 the keep-out open on those layers. M8 and M9 cross it as in release 1.2.
 Spare cells are designed in by release 1.1's rule: 496 cells in 31 clusters
-(1.54% of 32,186 logic cells), every logic cell within 22.7 um of a cluster.
+(1.54% of 32,186 logic cells), every logic cell outside the pin channels
+and clock pockets within 22.7 um of a cluster (298 cells there, where no
+spare can stand).
 
 Run 18 is the grade's sign-off in the working checkout. It passed 29 checks,
 and failed only the record check, since runs/signoff.csv had no row for the
